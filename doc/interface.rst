@@ -1,0 +1,596 @@
+Ruff-BTB interface
+==================
+
+Ruff-BTB is the second-level branch target buffer of the core's front end.
+You present one fetch address in each cycle and receive both ways of the
+addressed set five cycles later. Entries that leave the first-level buffer
+are taken on the eviction port, packed by 4 KB code region into 64-byte lines,
+and written to reserved ways of the last-level cache (LLC). An instruction-cache
+miss in a region that was spilled reads that line back, and its entries are
+installed into the target store. Software reaches the configuration and the
+event counters through a 32-bit register port on its own clock.
+
+Every port on ``core_clk`` is sampled and driven at the rising edge. Every
+output is driven straight from a register. All names below are the pins of
+the top module ``ruff_btb``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Pin
+     - Dir
+     - Use
+   * - ``core_clk``
+     - in
+     - 900 MHz (1.111 ns). Clocks everything except the register port's
+       own side of the handshake.
+   * - ``core_rst_n``
+     - in
+     - Core reset, active low, asynchronous at the pin. It is synchronized
+       by two flops and then acts synchronously, so it must be held low for
+       at least four ``core_clk`` cycles.
+   * - ``cfg_clk``
+     - in
+     - 100 MHz register-port clock, asynchronous to ``core_clk``.
+   * - ``cfg_rst_n``
+     - in
+     - Register-port reset, active low, asynchronous at the pin, synchronized
+       by two ``cfg_clk`` flops. Hold it low for at least four ``cfg_clk``
+       cycles.
+
+After ``core_rst_n`` rises, the block clears the tag macros and the filter
+macro in 256 cycles (the clear walk). The core side is ready when
+``STATUS.init_done`` reads 1. During reset and the clear walk every port on
+``core_clk`` refuses transfers, as listed under `Resets`_.
+
+Formats
+-------
+
+A branch is identified by its 48-bit byte address ``pc``. Its region is
+``pc[47:12]`` and its offset ``pc[11:0]``. The bank is ``pc[7:5]`` and the set
+is ``{pc[17:12], pc[9:8]}``.
+
+Eviction entry (112 bits, ``evict_entry0`` and ``evict_entry1``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[47:0]``
+     - pc
+     - Branch address
+   * - ``[95:48]``
+     - target
+     - Branch target address
+   * - ``[97:96]``
+     - type
+     - Branch type, stored and returned unchanged
+   * - ``[99:98]``
+     - confidence
+     - Confidence, stored and returned unchanged
+   * - ``[111:100]``
+     - reserved
+     - Must be zero. An entry with any of these bits set is taken, discarded
+       and counted in ``EVICTS_DISCARDED``, because a later format may give
+       them a meaning that this block cannot store.
+
+Prediction entry (64 bits, ``pred_entry0`` and ``pred_entry1``), which is also
+one way of a data macro row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[47:0]``
+     - target
+     - Branch target address
+   * - ``[49:48]``
+     - type
+     - As evicted
+   * - ``[51:50]``
+     - confidence
+     - As evicted
+   * - ``[63:52]``
+     - offset
+     - ``pc[11:0]`` of the branch
+
+Tag way (32 bits, one way of a tag macro row): ``[29:0]`` tag (``pc[47:18]``),
+``[30]`` recent, ``[31]`` valid. Way 0 lies in bits ``[63:0]`` of a data row
+and ``[31:0]`` of a tag row, way 1 above it.
+
+A packed line is 512 bits in two 256-bit halves. Half 0 is LLC beat 0 and
+half 1 is beat 1. Each half holds a 16-bit header in bits ``[15:0]`` and six
+40-bit slots, slot ``i`` in bits ``[16+40*i +: 40]``.
+
+.. list-table:: Half-line header
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[2:0]``
+     - count
+     - Slots used in this half, 0 to 6, always slots 0 to count-1
+   * - ``[8:3]``
+     - far
+     - Bit ``i`` set: slots ``i`` and ``i+1`` hold one far entry
+   * - ``[15:9]``
+     - check
+     - ``region[20:14]`` of the line's region
+
+.. list-table:: Slot
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[11:0]``
+     - offset
+     - ``pc[11:0]``
+   * - ``[13:12]``
+     - type
+     -
+   * - ``[15:14]``
+     - confidence
+     -
+   * - ``[39:16]``
+     - delta
+     - ``target - pc``, 24 bits two's complement
+
+A target is near when ``target - pc`` lies in -2\ :sup:`23` to
+2\ :sup:`23`-1. A far entry takes two adjacent slots of one half. Its first
+slot carries offset, type and confidence with ``target[23:0]`` in the delta
+field, and its second slot carries ``target[47:24]`` in bits ``[23:0]`` and
+zero above. An empty half (count 0) is all zeros, header included.
+
+Fetch and prediction
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Pin
+     - Dir
+     - Use
+   * - ``fetch_valid``
+     - in
+     - A lookup is requested this cycle
+   * - ``fetch_addr[47:0]``
+     - in
+     - Fetch address (byte address)
+   * - ``pred_valid``
+     - out
+     - The prediction for the lookup taken five cycles earlier
+   * - ``pred_hit[1:0]``
+     - out
+     - Way hit, bit 0 for way 0
+   * - ``pred_entry0[63:0]``
+     - out
+     - Way 0 entry when ``pred_hit[0]``, else zero
+   * - ``pred_entry1[63:0]``
+     - out
+     - Way 1 entry when ``pred_hit[1]``, else zero
+
+Every cycle can carry a lookup, and there is no ready. A lookup presented at
+rising edge ``n`` (``fetch_valid`` high) is answered by ``pred_valid`` high
+with the hits and entries of that address, sampled by you at rising edge
+``n+5``. The latency is exactly five cycles, for every bank, whatever else the
+block is doing. A lookup presented while the core is in reset or in the clear
+walk gets ``pred_valid`` low five cycles later, and is not counted.
+
+Way ``w`` hits when its tag way is valid, its tag equals
+``fetch_addr[47:18]``, and the offset of its data way has bits ``[11:10]``
+equal to ``fetch_addr[11:10]``. Bits ``[4:0]`` of the fetch address are not
+compared, so both ways of a 32-byte fetch block may hit at once. A lookup
+never changes the store.
+
+Evictions
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Pin
+     - Dir
+     - Use
+   * - ``evict_valid[1:0]``
+     - in
+     - Lane 0 and lane 1 each offer one entry
+   * - ``evict_entry0[111:0]``
+     - in
+     - Lane 0 entry
+   * - ``evict_entry1[111:0]``
+     - in
+     - Lane 1 entry
+   * - ``evict_ready``
+     - out
+     - The block takes both lanes at this edge
+
+An entry on lane ``i`` is taken at a rising edge where ``evict_valid[i]`` and
+``evict_ready`` are both high. ``evict_ready`` is a registered output and
+always means room for two entries, so you never need to split a pair. Lane 0
+is older than lane 1 in the same cycle. Either lane may be valid alone.
+``evict_ready`` is low during reset and the clear walk. It is high while
+spilling is disabled (``CTRL.spill_en`` low), and every entry taken then is
+discarded and counted in ``EVICTS_DISCARDED``.
+
+The block takes at least one eviction every two cycles in the sustained
+workload defined in the plan (``evictions_per_cycle`` at least 0.5 with two
+entries offered in every cycle).
+
+I-cache misses
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Pin
+     - Dir
+     - Use
+   * - ``icm_valid``
+     - in
+     - An instruction-cache miss occurred
+   * - ``icm_addr[47:0]``
+     - in
+     - Its address
+
+Misses have no ready and are always taken. A miss looks up the spill filter
+with its region. It issues a group read when the filter holds the region,
+``CTRL.fill_en`` is set, a staging line is free and the miss queue has room.
+A miss whose region matches but cannot issue is dropped and counted in
+``MISSES_DROPPED``. A miss that does not match is ignored. The miss queue
+holds two misses, and a miss that finds it full is dropped without a lookup
+and counted in ``MISSES_DROPPED`` too. The filter forgets
+a region when its group read issues, so a run of misses in one region reads
+its line once.
+
+LLC request channel
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Pin
+     - Dir
+     - Use
+   * - ``llc_req_valid``
+     - out
+     - One request beat this cycle
+   * - ``llc_req_write``
+     - out
+     - The beat belongs to a line write (else a group read)
+   * - ``llc_req_addr[47:0]``
+     - out
+     - 64-byte line number
+   * - ``llc_req_data[255:0]``
+     - out
+     - Write data, half 0 in the first beat and half 1 in the second;
+       zero for a read
+   * - ``llc_req_credit``
+     - in
+     - One request-beat credit returned by the LLC
+
+Each beat costs one credit. The block's credit count is 8 when the core
+reset ends, and each cycle with ``llc_req_credit`` high adds one. The LLC must
+never return more credits than beats it has taken. A line write is two beats
+in consecutive cycles with the same address, and starts only with two
+credits in hand. A group read is one beat. The line number of a region is
+``{BASE[47:14], region[13:0]}``, so every write and read stays inside the
+16,384-line reserved area that ``BASE`` names.
+
+When a line write and a group read both wait, they alternate, so a waiting
+read gets at least every other request.
+
+LLC response channel
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Pin
+     - Dir
+     - Use
+   * - ``llc_rsp_valid``
+     - in
+     - One response beat this cycle
+   * - ``llc_rsp_data[255:0]``
+     - in
+     - Beat data
+   * - ``llc_rsp_credit``
+     - out
+     - One response-beat credit returned to the LLC
+
+Every group read is answered by exactly two beats, half 0 first, in the order
+of the reads. The beats of one read need not be in consecutive cycles. The
+LLC's response credit count is 4 when the core reset ends, it spends one per
+beat, and it may send only with a credit in hand. The block returns a credit
+(``llc_rsp_credit`` high for one cycle) in the cycle after it takes each beat.
+The block reserves a staging line for each read when it issues it, so it
+never refuses a beat.
+
+Requirements on the LLC
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block relies on the following, which integration must provide:
+
+* Requests to one line address are performed in issue order.
+* Read responses return in request order.
+* ``core_rst_n`` also resets the LLC's side of this port. Pending requests
+  and beats are discarded, the request count returns to 8 and the response
+  count to 4, and no credit is sent for a discarded beat.
+
+Register port
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Pin
+     - Dir
+     - Use
+   * - ``cfg_req``
+     - in
+     - Request, four-phase
+   * - ``cfg_write``
+     - in
+     - 1 for a write
+   * - ``cfg_addr[5:0]``
+     - in
+     - Word address
+   * - ``cfg_wdata[31:0]``
+     - in
+     - Write data
+   * - ``cfg_ack``
+     - out
+     - Acknowledge
+   * - ``cfg_rdata[31:0]``
+     - out
+     - Read data, valid while ``cfg_ack`` is high
+
+All register-port pins are on ``cfg_clk``. You raise ``cfg_req`` with
+``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, and hold all four until
+``cfg_ack`` rises. You then lower ``cfg_req``, and the block lowers
+``cfg_ack``. The next request may start once ``cfg_ack`` is low. The request
+crosses to ``core_clk`` by a two-flop synchronizer, the access is performed
+on the core side, and the acknowledge returns the same way, so an access
+takes about four ``cfg_clk`` cycles. An access does not start while the core
+is in reset or in the clear walk. It waits and completes afterwards.
+
+.. list-table:: Registers
+   :header-rows: 1
+   :widths: 10 22 10 58
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x00
+     - ``CTRL``
+     - RW
+     - ``[0]`` spill_en, ``[1]`` fill_en. Reset 0.
+   * - 0x01
+     - ``STATUS``
+     - RO
+     - ``[0]`` init_done, ``[1]`` idle
+   * - 0x02
+     - ``BASE_LO``
+     - RW
+     - Line-number bits ``BASE[45:14]``. Reset 0.
+   * - 0x03
+     - ``BASE_HI``
+     - RW
+     - ``[1:0]`` line-number bits ``BASE[47:46]``. Reset 0.
+   * - 0x10 to 0x1D
+     - counters
+     - RW
+     - 32-bit event counters, listed below. A write of any value clears the
+       counter.
+
+Other addresses read as zero and ignore writes. Unused bits read as zero.
+
+The block is idle (``STATUS.idle``) when no closed line waits for the LLC, no
+line write is in progress, no group read is outstanding, no staging line is in
+use and the filter is not being cleared. A write to ``BASE_LO`` or
+``BASE_HI`` is performed only while ``CTRL`` is zero and the block is idle,
+and is otherwise ignored, so no line is ever written or read at a mix of old
+and new base bits. A performed base write also clears the filter, because
+its regions were stored at the old base. To move the reserved area, clear
+``CTRL``, poll ``STATUS`` until idle is 1, write both base registers and set
+``CTRL`` again.
+
+Clearing ``spill_en`` discards the open groups and the entries queued for
+packing. Lines that were already closed are still written to the LLC at the
+current base. Clearing ``fill_en`` stops new group reads. Outstanding reads
+complete and are installed.
+
+.. list-table:: Event counters
+   :header-rows: 1
+   :widths: 10 26 64
+
+   * - Address
+     - Name
+     - Counts
+   * - 0x10
+     - ``LOOKUPS``
+     - Lookups taken
+   * - 0x11
+     - ``LOOKUP_HITS``
+     - Lookups with at least one way hit
+   * - 0x12
+     - ``EVICTS_TAKEN``
+     - Entries taken on the eviction lanes
+   * - 0x13
+     - ``EVICTS_DISCARDED``
+     - Entries taken and discarded (spilling disabled, reserved bits set)
+   * - 0x14
+     - ``VICTIMS``
+     - Valid entries displaced by installs
+   * - 0x15
+     - ``VICTIMS_DROPPED``
+     - Victims lost because the victim path was full or spilling was disabled
+   * - 0x16
+     - ``LINES_WRITTEN``
+     - Line writes issued
+   * - 0x17
+     - ``ENTRIES_DROPPED``
+     - Packed entries dropped: one-entry groups above the outgoing threshold,
+       and far entries that no longer fit their group
+   * - 0x18
+     - ``LINES_REPLACED``
+     - Line writes for a region that the filter already held
+   * - 0x19
+     - ``GROUP_READS``
+     - Group reads issued
+   * - 0x1A
+     - ``MISSES_DROPPED``
+     - Misses lost because the miss queue was full, and matching misses
+       that could not issue a read
+   * - 0x1B
+     - ``LINES_REJECTED``
+     - Returned lines whose header does not match the read's region
+   * - 0x1C
+     - ``INSTALLS``
+     - Entries written into the target store
+   * - 0x1D
+     - ``INSTALLS_DROPPED``
+     - Entries dropped after waiting 32 cycles for their bank
+
+Counters wrap. Several events in one cycle add together.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Pin
+     - Dir
+     - Use
+   * - ``scan_en``
+     - in
+     - Shift enable. Also the test enable of every clock gate.
+   * - ``scan_in[8:0]``
+     - in
+     - Chain inputs. Chains 0 to 7 are on ``core_clk``, chain 8 on
+       ``cfg_clk``.
+   * - ``scan_out[8:0]``
+     - out
+     - Chain outputs. The chains invert, because the scan flops have only
+       an inverted output.
+
+``scan_en`` must be low in functional mode. In the RTL the chains are not yet
+stitched, and ``scan_out`` is zero.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Lookup and install to one set in one cycle
+     - The lookup takes the macros and the install waits. The lookup returns
+       the set as it was before the install. An install reads its set and
+       writes it back in a later access, and a lookup between the two also
+       returns the old contents. Lookups after the write see the new entry.
+   * - Two installs to one set
+     - They are performed one after the other in the order that the bank
+       took them. The second reads the set after the first has written it.
+       When both are the same branch, the second one's fields remain.
+   * - Install of a branch that is already stored
+     - The way that holds the same ``pc`` is overwritten, and no victim is
+       produced.
+   * - Line write and group read of one LLC line
+     - The order of the two requests is free. The LLC performs them in
+       issue order, so the read returns the line written before it, if any.
+       A read that overtakes a write of the same region installs the older
+       line.
+   * - Two regions on one LLC line (same ``region[13:0]``)
+     - The newer line write replaces the older line. A group read for the
+       other region returns a line whose check bits differ in most cases.
+       It is rejected and counted in ``LINES_REJECTED``. Regions that also
+       agree in ``region[20:14]`` are not told apart, and the other region's
+       entries are installed at this region's addresses. They are real
+       branches of the program at wrong addresses, so they mispredict until
+       replaced, and never break the block.
+   * - Eviction and victim of one region
+     - Both join the region's open group in the order that the packer takes
+       them (eviction lane 0, lane 1, then victims).
+   * - Same ``pc`` twice in one group
+     - Both slots are kept. At install the later slot is issued later, so
+       its fields remain.
+   * - Filter update and miss lookup of one set
+     - The order is free. A miss that is looked up before the region is
+       learned does not match.
+   * - Register write and counter event in one cycle
+     - The write wins and the counter reads zero afterwards. A read
+       returns the value before the events of its cycle.
+   * - ``BASE`` write while busy
+     - Ignored, as described under `Register port`_.
+
+Resets
+------
+
+A core reset alone (``core_rst_n`` low, ``cfg_rst_n`` high) resets every
+``core_clk`` register except the holding registers of the register handshake.
+``CTRL``, ``BASE`` and the counters return to zero. Open groups, queued lines,
+outstanding reads, staging lines and install buffers are discarded, and the
+clear walk then invalidates the whole target store and empties the filter.
+The data macros and the line-store and staging macros keep stale contents,
+which are never read before they are written again. A register access that
+was acknowledged on the core side before the reset completes with the data
+that it captured, because the acknowledge and read-data holding registers
+follow ``cfg_req`` alone. An access that had not started waits until the
+clear walk ends.
+
+A register-port reset alone (``cfg_rst_n`` low, ``core_rst_n`` high) resets
+only the ``cfg_clk`` side of the handshake. ``cfg_ack`` and ``cfg_rdata`` go
+low, an access in progress is abandoned, and a write that the core side had
+already performed stays done. Configuration and counters keep their values.
+
+While the logic behind it is in reset or in the clear walk, no port accepts a
+transfer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Port
+     - During core reset and the clear walk
+   * - Fetch
+     - Lookups are not taken. ``pred_valid`` is low.
+   * - Evictions
+     - ``evict_ready`` is low.
+   * - I-cache misses
+     - Ignored.
+   * - LLC request
+     - ``llc_req_valid`` is low. ``llc_req_credit`` must be low.
+   * - LLC response
+     - ``llc_rsp_valid`` must be low. ``llc_rsp_credit`` is low.
+   * - Register port
+     - No access starts.
+
+A transfer is taken in the first cycle after the clear walk ends on every
+port. During a register-port reset, ``cfg_req`` is ignored, and an access
+may start in the first ``cfg_clk`` cycle after the reset ends.

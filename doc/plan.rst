@@ -1,0 +1,1042 @@
+Ruff-BTB plan
+=============
+
+Ruff-BTB is the second-level branch target buffer of the core's front end. It
+answers one fetch address in each cycle from a target store of 4,096 entries in
+eight banks. More of the program's branches are kept in reserved ways of the
+last-level cache (LLC). Entries that leave the first-level buffer, and entries
+that the block displaces itself, are packed by 4 KB code region into 64-byte
+lines and written to the LLC. An instruction-cache miss in a region that was
+spilled reads its line back, and its entries are installed into the banks.
+
+The block is one flat level in ASAP7 with 21 SRAM macros and about 50,000
+cells, clocked by ``core_clk`` at 900 MHz. A 32-bit register port on
+``cfg_clk`` holds the reserved-way base, the enables and the event counters.
+The pins, formats, registers, collision outcomes and reset behaviour are
+specified in *Ruff-BTB interface*, and this plan refers to its sections instead
+of repeating them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Module
+     - Job
+     - Macros
+   * - ``btb_lookup``
+     - Fetch register, address broadcast to the banks, OR of the bank
+       returns, prediction registers, lookup events
+     - none
+   * - ``btb_bank`` (8)
+     - Port arbitration with lookups first, way compare, two-entry install
+       buffer, install read-modify-write, victim register
+     - one 256x128 data, one 256x64 tag
+   * - ``btb_victim_lanes``
+     - Round-robin grant of the eight victim registers onto four victim
+       lanes
+     - none
+   * - ``btb_pack``
+     - Eviction input registers and queue, victim queue, 16-entry region
+       CAM, slot encoder, line-store control, outgoing queue
+     - two 64x256 (line store)
+   * - ``btb_filter``
+     - Spilled-region filter, miss lookup, group read requests, learning of
+       written regions
+     - one 256x32
+   * - ``btb_llc``
+     - Request arbitration, request and response credits, request and
+       response beat registers
+     - none
+   * - ``btb_unpack``
+     - Staging store, header check, entry rebuild, install lanes
+     - two 64x256 (staging store)
+   * - ``btb_regs``
+     - Register port on ``cfg_clk``, handshake crossing, ``CTRL``, ``BASE``,
+       ``STATUS`` and the event counters
+     - none
+   * - ``btb_init``
+     - Clear walk of the tag macros and the filter macro
+     - none
+
+Each macro, clock gate and synchronizer is reached through a wrapper, and the
+units name no kit cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 18 14 24
+
+   * - Wrapper
+     - Kit cell
+     - Size (um)
+     - Count
+     - Use
+   * - ``btb_sram_256x128``
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - 8
+     - Data ways, two 64-bit entries a row
+   * - ``btb_sram_256x64``
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - 8
+     - Tag ways, two 32-bit tag ways a row
+   * - ``btb_sram_64x256``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 4
+     - Line store halves 0 and 1, staging halves 0 and 1
+   * - ``btb_sram_256x32``
+     - ``fakeram7_256x32``
+     - 8.36 x 42
+     - 1
+     - Filter
+   * - ``btb_clock_gate``
+     - ICGx1
+     -
+     -
+     - Register banks with a load enable
+   * - ``btb_sync``
+     - two scan flops
+     -
+     - 4
+     - Both resets, the register request and the acknowledge
+
+The 21 macros are single-port and have no write mask. They read in 218 ps and
+need 50 ps of setup and hold at their inputs. The kit gives them a typical view
+only. They are therefore timed with a 10% derate, and all figures in this plan
+that rest on them are estimates. Some of the kit's behavioural models are
+missing, and the others merge a write into the old word. The project has a
+plain-write model of each of the four types for simulation instead, and the
+sign-off configuration names them.
+
+The hierarchy is shallow. Each wrapper is one level below the unit that uses
+it, and ``btb_clock_gate`` appears inside each unit that has gated banks.
+
+.. code-block:: text
+
+   ruff_btb
+     btb_sync            core_rst_n, cfg_rst_n
+     btb_init
+     btb_regs
+       btb_sync          request, acknowledge
+     btb_lookup
+     btb_bank  x8
+       btb_sram_256x128  data
+       btb_sram_256x64   tag
+     btb_victim_lanes
+     btb_pack
+       btb_sram_64x256   x2, line store
+     btb_filter
+       btb_sram_256x32
+     btb_llc
+     btb_unpack
+       btb_sram_64x256   x2, staging store
+
+Lookup
+------
+
+A lookup uses one bank, chosen by ``fetch_addr[7:5]``, and takes five register
+stages, placed where the floorplan needs them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Edge
+     - Where
+     - Registered at this edge
+   * - n
+     - South strip
+     - Fetch register, broadcast to all eight banks. ``fetch_valid`` is
+       taken as low during reset and the clear walk.
+   * - n+1
+     - Bank channel
+     - The addressed bank's data and tag macros capture the set. The bank
+       also registers the compare bits of the address.
+   * - n+2
+     - Bank channel
+     - Both ways compared. Return valid, the two hits and the two entries,
+       each entry forced to zero unless its way hits.
+   * - n+3
+     - South strip
+     - OR of the eight bank returns. A bank that served no lookup returns
+       zeros, and the OR needs no select.
+   * - n+4
+     - South strip
+     - Output registers ``pred_valid``, ``pred_hit``, ``pred_entry0`` and
+       ``pred_entry1``
+   * - n+5
+     - Front end
+     - The prediction is sampled.
+
+Latency is counted from the rising edge at which the block samples
+``fetch_valid`` (edge n) to the rising edge at which the front end samples the
+prediction (edge n+5). That is five cycles, and the bench reports the largest
+difference it sees as ``lookup_latency_cycles``. The figure has no term for
+contention, because a lookup always takes its bank's macros and an install
+waits. Each of the five cycles carries a long wire leg, a macro read or a port
+budget (see `Timing budgets`_), and no register can be added to the path within
+the bound. A lookup does not write the macros.
+
+Target store
+------------
+
+Index and hit
+~~~~~~~~~~~~~
+
+An entry is stored in bank ``pc[7:5]``, row ``{pc[17:12], pc[9:8]}``, in one of
+two ways. The tag way keeps ``pc[47:18]`` with a valid bit and a ``recent``
+bit, and the data way keeps the target, type, confidence and the full
+``pc[11:0]``. The fields are laid out in the Formats section of *Ruff-BTB
+interface*. The tag, the row and the offset field together hold all bits of
+``pc``, and a stored entry can be turned back into a full eviction entry. A way
+hits when it is valid, its tag equals ``fetch_addr[47:18]`` and its offset bits
+[11:10] equal ``fetch_addr[11:10]``. Bits [4:0] are not compared. A hit
+therefore names a branch in the 32-byte fetch block, and both ways may hit.
+
+Installs
+~~~~~~~~
+
+An install is a read-modify-write of one row pair. The bank reads the data and
+tag rows of the entry's set in one access, keeps them in a register, and writes
+both rows back in a later access. Each access needs a cycle in which no lookup
+uses the bank. The way is chosen in this order:
+
+#. the way that holds the same branch (valid, tag equal, offset equal to
+   ``pc[11:0]``),
+#. an invalid way, way 0 first,
+#. the way whose ``recent`` bit is 0, way 0 when both are 0.
+
+The written way gets valid and ``recent`` set, and the other way keeps its
+contents with ``recent`` cleared. Lookups leave the replacement state
+unchanged.
+
+Each bank has a two-entry install buffer. It performs one install at a time,
+and the second entry reads its set only after the first has written. Two
+installs to one set therefore see each other. A full buffer lowers the bank's
+registered ``install_ready``, and the unpacker sends it nothing until there is
+room. An entry that has not been written 32 cycles after it entered the buffer
+is dropped and counted in ``INSTALLS_DROPPED``. With lookups spread over the
+banks, an install waits a few cycles at most, and 32 cycles is reached only
+when the fetch stream stays on one bank, as a loop inside one 32-byte block
+does. The bound keeps such a loop from holding the unpacker. The two buffered
+entries time out together, and a line with all twelve entries in the blocked
+bank leaves the staging store after about 6 x 32 = 192 cycles. The lines behind
+it wait no longer than that, and then fill normally.
+
+Victims
+~~~~~~~
+
+When the chosen way is valid and holds another branch, its entry is displaced.
+The bank rebuilds its ``pc`` from the tag (``pc[47:18]``), the upper six row
+bits (``pc[17:12]``) and the stored offset (``pc[11:0]``). The lower row bits
+(``pc[9:8]``) and the bank number (``pc[7:5]``) are already part of the offset.
+The displaced entry is counted in ``VICTIMS`` and loaded into the bank's victim
+register.
+
+Because lookups defer installs, up to eight banks can displace an entry in one
+cycle, while four victim lanes carry them to the packer. Each bank therefore
+holds its victim register until ``btb_victim_lanes`` grants it a lane. The
+grant is round-robin over the eight registers, up to four per cycle, and a
+waiting register is granted within two cycles. A bank displaces at most one
+entry every two cycles, because each install takes two accesses. If a second
+victim still finds the register full, the new one is dropped and counted in
+``VICTIMS_DROPPED``, because holding it would stall the install. The lanes push
+into the packer's victim queue without back-pressure. This covers the case of
+five or more banks displacing entries in one cycle (*Ruff-BTB design review*,
+SR-3).
+
+Spill path
+----------
+
+Queues and packing pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eviction lanes enter input registers in ``btb_pack`` and a four-entry
+eviction queue. ``evict_ready`` is high while the queue has room for two
+entries. The victim queue holds eight entries and takes up to four pushes a
+cycle from the victim lanes. A victim that finds it full is dropped and
+counted, and victims cannot stall installs. The packing pipeline takes one
+entry per cycle, alternating between the two queues when both hold entries.
+Evictions therefore get at least half of the entries that the pipeline moves,
+and ``evictions_per_cycle`` reaches 0.5 while victims are waiting only if the
+pipeline moves one entry in each cycle.
+
+Open groups
+~~~~~~~~~~~
+
+A 16-entry region CAM holds the open groups. Each CAM entry keeps the region
+(``pc[47:12]``), the slots used, the far marks and the line that holds the
+group. An entry whose region hits joins that group. An entry whose region
+misses takes a free CAM entry and a free line, or else reclaims the oldest open
+group, which closes. A group also closes when its twelve slots are full.
+
+A far target takes two adjacent slots of one half. A far entry that does not
+fit in the group's current half moves to the other half when that half is still
+empty. Otherwise the group closes and the far entry is dropped and counted in
+``ENTRIES_DROPPED``.
+
+Line store
+~~~~~~~~~~
+
+Open and closed lines share a 64-line store of two macros, one for half 0 and
+one for half 1, with a free-line pool. Each macro row is one half-line. The
+macros have no write mask, and adding a slot means reading its row and writing
+the whole row back, two accesses of one macro. Four rules keep the cost down:
+
+* A half's first slot needs no read, because a header count of zero marks
+  the rest of the row as unused.
+* A register per macro keeps the last row written, and a slot for that row
+  needs no read.
+* A new line starts in the half whose macro is less busy, to spread the writes
+  over both macros.
+* When a line goes out, only the halves that hold slots are read. An empty
+  half goes out as 256 zero bits, header included.
+
+Closed lines wait in the outgoing queue for ``btb_llc``, and each leaves as one
+line write of two beats. With more than eight closed lines waiting, the packer
+drops a reclaimed one-entry group instead of queuing it. Its line is freed, the
+entry is counted in ``ENTRIES_DROPPED`` and ``evict_ready`` stays high. A
+one-entry group costs two request beats for one entry, the worst ratio, which
+makes it the first traffic to shed. Groups of two or more entries always queue.
+
+Each region maps to a single LLC line, ``{BASE[47:14], region[13:0]}``. A new
+group for the region overwrites whatever line is stored there, and older
+entries of the region that are no longer in the banks are lost. This costs
+prediction capacity and is not a fault. The filter counts such writes in
+``LINES_REPLACED`` (see `Filter`_).
+
+Spill budget
+~~~~~~~~~~~~
+
+Three resources limit the spill path: the two line-store macros (two accesses a
+cycle together), the request channel (one beat a cycle) and the filter macro
+(one access a cycle). Let k be the number of entries in a closed group.
+
+Counted without the savings above, each entry costs a read and a write of its
+row, and each group two outgoing reads, which is 2 + 2/k line-store accesses
+per eviction. The rules take one read off each used half and read out only used
+halves, which removes the 2/k term. With the last-row register saving a little
+more, the cost is at most 2 accesses per eviction at any k. Each closed group
+is one line write of two beats, which gives 2/k request beats per eviction.
+Each written group makes the filter read its set, and write it when the region
+is absent, which is at most 2/k filter accesses per eviction.
+
+The table gives these costs, and the use at 0.5 evictions per cycle before any
+group read, miss or victim.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 16 16 16 16 14
+
+   * - k
+     - Line store per eviction, without savings (2 + 2/k)
+     - Line store use of 2, without savings (with the rules)
+     - Request beats per eviction (2/k)
+     - Request use of 1
+     - Filter accesses per eviction
+     - Filter use of 1
+   * - 1
+     - 4
+     - 2.0 (1.0)
+     - 2
+     - 1.0
+     - up to 2
+     - up to 1.0
+   * - 2
+     - 3
+     - 1.5 (1.0)
+     - 1
+     - 0.5
+     - up to 1
+     - up to 0.5
+   * - 6
+     - 2.33
+     - 1.17 (1.0)
+     - 0.33
+     - 0.17
+     - up to 0.33
+     - up to 0.17
+   * - 12
+     - 2.17
+     - 1.08 (1.0)
+     - 0.17
+     - 0.08
+     - up to 0.17
+     - up to 0.08
+
+The request channel binds. At k = 1 it is full with line writes alone, and each
+group read needs one more beat. With the rules the line store stays at half of
+its accesses at any k, which leaves the other half for victims (up to 0.5 a
+cycle at two accesses each). Writing the filter only for absent regions keeps
+it well below its limit, because a region that stays in the filter costs one
+read per written group. The outgoing threshold is what keeps the request
+channel within its beat at k = 1.
+
+Sustained workload
+------------------
+
+The sustained throughput is defined on the following workload, which the
+``workload`` run of the bench drives. It has two phases of 20,000 measured
+cycles each, and each phase starts with 2,000 unmeasured cycles. After the
+clear walk and before the first phase, ``BASE`` is written and ``CTRL`` is set
+to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Traffic
+     - Phase 1 (live regions)
+     - Phase 2 (rotating regions)
+   * - Lookups
+     - One in each cycle. Addresses walk 32-byte blocks of the live regions.
+       The bank changes each cycle, and all eight banks are used.
+     - As in phase 1, over the 32 regions
+   * - Evictions
+     - Two offered in each cycle (``evict_valid`` = 3), each from one of 8
+       live regions at random. Every 500 cycles one region is retired and a
+       new one started. All targets near.
+     - Two offered in each cycle, the regions taken in turn from a rotation
+       of 32, more than the CAM holds. All targets near.
+   * - I-cache misses
+     - One every 10 cycles, alternating between a region that was spilled and
+       has not been read back since (matching), and a region that was never
+       spilled
+     - As in phase 1
+   * - LLC model
+     - Each request credit returned 4 cycles after its beat. Request
+       credits held back for 100 cycles out of each 2,000 (credit stall).
+       Read data sent 40 cycles after the read beat, as response credits
+       allow.
+     - As in phase 1
+   * - Register port
+     - One counter read every 200 ``core_clk`` cycles
+     - As in phase 1
+
+The targets are one lookup per cycle (``lookups_per_cycle`` = 1.0), at least
+0.5 evictions taken per cycle while two are offered (``evictions_per_cycle``),
+and a latency of at most five cycles (``lookup_latency_cycles``).
+``lookups_per_cycle`` is the number of predictions with ``pred_valid`` divided
+by the cycles measured, ``evictions_per_cycle`` the entries taken divided by
+the cycles measured, and each figure is reported as the worse of the two
+phases.
+
+In phase 1 the eight live regions fit in the CAM. Groups close full, and k is
+about 12. Victims of other regions share the spare CAM entries and can close a
+live group early, which lowers k somewhat. In phase 2 each entry's region
+misses the CAM and reclaims the oldest group, and k is about 1. At 0.5
+evictions per cycle the budgets are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Resource
+     - Phase 1 (k about 12)
+     - Phase 2 (k about 1)
+   * - Line store, 2 a cycle
+     - 1.0 for evictions, at most 1.08 counted without the savings. The
+       other 1.0 carries up to 0.5 victims a cycle. Once the store is full,
+       installs can displace up to 0.6 a cycle, and the excess is dropped
+       and counted.
+     - 1.0 for evictions (a write without read and one outgoing read each).
+       A dropped group costs its write only.
+   * - Request channel, 1 beat a cycle
+     - 0.08 for writes and 0.05 for reads, 0.13 in all
+     - 1.0 for writes and 0.05 for reads, above the channel. The credit stall
+       takes 5% more. About 0.45 lines a cycle are written, and at least 0.05
+       one-entry groups a cycle are dropped above the threshold.
+   * - Response channel, 1 beat a cycle
+     - 0.1
+     - 0.1
+   * - Filter, 1 a cycle
+     - Learning 0.04 reads and up to 0.04 writes. Misses 0.1 reads and 0.05
+       forgets. At most 0.23 in all.
+     - Learning about 0.45 reads and about 0.05 writes (regions read back and
+       learned again). Misses 0.15. About 0.65 in all.
+   * - Banks, 1 access a cycle each
+     - Lookups 0.125 a bank. Installs up to 12 entries a read, 0.6 a cycle in
+       all, 0.15 accesses a bank.
+     - Lookups 0.125 a bank. About one install a read, 0.05 a cycle.
+
+No resource exceeds its limit in phase 1. In phase 2 the request channel is
+held at its limit by dropping one-entry groups, which keeps ``evict_ready``
+high. The bench reads the drop counters back at the end of each phase.
+
+Fill path
+---------
+
+Filter
+~~~~~~
+
+An I-cache miss looks up the spilled-region filter with its region
+(``icm_addr[47:12]``). The filter has 256 sets of three ways. The set is
+``region[7:0]`` and the tag is a 10-bit fold of the rest of the region,
+``region[17:8] ^ region[27:18] ^ {2'b00, region[35:28]}``, with a fold of zero
+stored as 1 because zero marks an empty way. A 32-bit row holds three tags in
+bits [9:0], [19:10] and [29:20] and a replacement pointer (0 to 2) in bits
+[31:30]. The filter holds up to 768 regions.
+
+Short tags follow the miss classification table of "Hardware Identification of
+Cache Conflict Misses" (Collins and Tullsen), section 3, which keeps only the
+low bits of each evicted tag and shows that about ten bits lose little accuracy
+at a fraction of the storage. Here a false match costs a group read for a line
+that the header check then rejects, or that holds no slots.
+
+A matching miss issues a group read when ``CTRL.fill_en`` is set and a staging
+line is free. The filter then clears the tag in its row. It forgets the region
+when the read issues, and further misses in that region do not read the line
+again. A matching miss that cannot issue is counted in ``MISSES_DROPPED``.
+Misses wait in a two-entry queue, and a miss that finds it full is dropped and
+counted in ``MISSES_DROPPED`` too, without a lookup.
+
+The filter learns a region when a line write for it issues. It reads the set,
+and if the tag is absent it writes it into an empty way or the way that the
+pointer names, and advances the pointer. If the tag is present, the write is
+counted in ``LINES_REPLACED`` and the row is not written. Learn requests wait
+in a four-entry queue. The filter port serves the clear walk first, then miss
+lookups, then learning.
+
+LLC unit
+~~~~~~~~
+
+``btb_llc`` shares the request channel between line writes and group reads and
+counts credits per beat in both directions. The request count is 8 and the
+LLC's response count is 4 at the end of a core reset, and no credit pulse is
+sent at start-up. A line write starts only with two credits in hand and sends
+its two beats in consecutive cycles. A group read needs one credit and a free
+staging line. When a write and a read both wait they alternate, and a read
+waits for at most one line write. The pin-level rules are in the LLC request
+channel and LLC response channel sections of *Ruff-BTB interface*.
+
+Staging store
+~~~~~~~~~~~~~
+
+The staging store holds 64 lines in two macros (half 0 and half 1) and is used
+as a circular buffer. A line is reserved in read order when its read issues,
+and a beat always has a place and is not refused. A region FIFO of 64 entries
+keeps each read's region for the header check. A 256-bit register keeps beat 0
+until beat 1 arrives, and the two halves are then written together. A line
+takes at least two beat cycles. Staging writes therefore occupy at most every
+other cycle, and the unpacker reads both halves of a line in the cycles
+between. A read holds its line for the 40-cycle response latency and its
+unpacking, and responses bring at most one line in two cycles. About 25 lines
+cover that, and 64 lines leave more than twice the margin.
+
+Unpacker
+~~~~~~~~
+
+The unpacker takes staged lines in order. It first checks the header of each
+half. The check bits must equal ``region[20:14]`` of the read (an all-zero
+empty half passes), the count must be 6 or less, and each far mark must name a
+slot pair inside the count without overlap. A line that fails is dropped and
+counted in ``LINES_REJECTED``. It then rebuilds each entry: ``pc`` is the
+region joined with the slot's offset, a near target is ``pc`` plus the
+sign-extended delta, and a far target joins the two slots of its pair.
+
+Entries issue in slot order on ``INSTALL_WIDTH`` registered lanes, broadcast to
+all banks, each lane to a different bank with ``install_ready`` high. Each bank
+takes the lane whose entry has its bank number in ``pc[7:5]``. For each bank
+only its earliest pending entry may issue, and the same branch twice in a line
+installs in slot order.
+
+Install bound
+~~~~~~~~~~~~~
+
+Because each install needs two accesses of its bank, the eight banks can finish
+at most four installs per cycle at any width. With no lookup conflict and the
+best spread over the banks, a group of twelve entries issues in ceil(12 /
+``INSTALL_WIDTH``) cycles, and the last write lands one cycle after the last
+issue. Counting the cycle of the first bank read as cycle 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``INSTALL_WIDTH``
+     - Issue cycles for 12 entries
+     - Last write in cycle
+   * - 2
+     - 6
+     - 7
+   * - 3
+     - 4
+     - 5
+   * - 4
+     - 3
+     - 4
+   * - 5
+     - 3
+     - 4
+   * - 6
+     - 3
+     - 4
+
+At width 6, six banks read in cycle 1 and write in cycle 2. Only the two other
+banks can read in cycle 2, and the group still needs three issue cycles. Widths
+5 and 6 cannot issue faster than width 4 for this reason, and the trial
+synthesis covers widths 2 to 4. ``INSTALL_WIDTH`` is planned at 4 and is set
+after that trial. When entries share a bank, that bank writes one of them every
+two cycles.
+
+Ordering rules
+--------------
+
+The block relies on the LLC to perform requests to one line address in issue
+order and to return read data in request order. These are stated as
+requirements on integration in the Requirements on the LLC section of
+*Ruff-BTB interface*, with the outcomes of requests that meet in its Requests
+that meet section.
+
+When a region has a group still open or queued in the packer, a miss can read
+the region's older line first and install it. Both orders are correct. Inside
+the block the request and response channels are independent. Victims, late
+installs, misses and one-entry groups above the threshold are dropped and
+counted instead of stalling either one. The message and pipeline rules are
+checked in *Protocol models* before the packer, unpacker and LLC logic are
+written.
+
+Register port rules
+-------------------
+
+The reserved-way base is 34 bits and takes two register writes. A line issued
+between them would go to a mix of old and new base bits, outside the reserved
+area. ``BASE_LO`` and ``BASE_HI`` are therefore written only while ``CTRL`` is
+zero and ``STATUS.idle`` is 1, and a write at any other time is ignored. A
+performed base write clears the filter with a 256-cycle walk of the filter
+macro, because its regions were learned at the old base. The block is not idle
+during that walk.
+
+Clearing ``spill_en`` discards the open groups and the entries queued for
+packing, and entries taken afterwards are discarded and counted. Lines that
+were already closed still drain to the LLC at the current base. Clearing
+``fill_en`` stops new group reads, and outstanding reads complete and install.
+The register map, and the steps you follow to move the reserved area, are in
+the Register port section of *Ruff-BTB interface*.
+
+Resets
+------
+
+A core reset alone clears all ``core_clk`` registers except the holding
+registers of the register handshake. Open groups, queued lines, outstanding
+reads, staging lines and install buffers are discarded, and the credit counts
+return to their start values. When the reset ends, ``btb_init`` writes zero to
+row r of all eight tag macros and of the filter macro in cycle r, 256 cycles in
+all. During the walk the ports take no transfers, the install lanes are idle
+and register accesses wait. The data macros are not cleared, because a data way
+counts only when its tag way is valid. Line-store and staging rows are written
+before they are read, and are not cleared either. The LLC's side of the port
+must be reset with the block, as the interface requires.
+
+A register-port reset alone clears only the ``cfg_clk`` side of the handshake.
+Configuration and counters keep their values, and a write already performed on
+the core side stays done. The pin behaviour of both resets, and the first cycle
+in which each port takes a transfer again, are given in the Resets section of
+*Ruff-BTB interface*.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Mode
+     - ``core_clk``
+     - ``cfg_clk``
+     - Use
+   * - ``func``
+     - 1.111 ns
+     - 10 ns, asynchronous
+     - Normal operation, ``scan_en`` low
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - Scan shift, ``scan_en`` high
+
+Setup is checked at SS (0.63 V, 100 C) and hold at FF, with TT also analysed.
+The clock uncertainty is 35 ps for setup and 10 ps for hold.
+
+The ASAP7 scan flops have no asynchronous reset. Each reset pin therefore
+passes through a ``btb_sync`` clocked by its domain, and the result is used as
+a synchronous reset. Assertion is synchronized too, which is why the interface
+asks for a reset of at least four cycles of its clock.
+
+The register port crosses with a four-phase handshake. On the ``cfg_clk`` side,
+input flops capture ``cfg_req``, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``.
+The request crosses to ``core_clk`` through a ``btb_sync``. Address and write
+data are held stable by the protocol while the request is high. The core side
+samples them only when the synchronized request is high (qualified data). The
+core side performs the access, loads the read-data and acknowledge holding
+registers, and the acknowledge crosses back through a second ``btb_sync``,
+which qualifies the read data in the same way. The holding registers have no
+reset and follow the synchronized request alone. An access acknowledged before
+a core reset therefore completes with the data it captured.
+
+Each register bank with a load enable is clocked through a ``btb_clock_gate``,
+whose test enable is ``scan_en``. The gated banks are therefore clocked while
+they shift in mode ``shift``. All flops are ASAP7 scan flops (SDFH), which have
+only an inverted output, and each chain inverts. Chains 0 to 7 are on
+``core_clk`` and chain 8 is on ``cfg_clk``, and no chain crosses a domain. With
+about 11,000 flops the core chains hold about 1,400 each. The flops are swapped
+for scan flops after the floorplan, and the chain order follows the cell
+locations of the first global placement. No chain ends on the first stage of a
+synchronizer, to keep a flop that can go metastable in functional mode from
+driving a ``scan_out`` pin.
+
+Timing budgets
+--------------
+
+Each port on ``core_clk`` goes straight to or from a register in the south
+strip. The external delays leave these budgets inside the block, after 35 ps of
+uncertainty. The minimum external delay is zero on all ports, and the hold
+check at the ports has only the 10 ps uncertainty as margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Path
+     - External
+     - Budget inside the block
+   * - Fetch pins to fetch register
+     - 400 ps in
+     - 1,111 - 400 - 35 = 676 ps
+   * - Prediction registers to pins
+     - 450 ps out
+     - 1,111 - 450 - 35 = 626 ps
+   * - Eviction pins to input registers, ``evict_ready`` to pin
+     - 450 ps in and out
+     - 1,111 - 450 - 35 = 626 ps
+   * - I-cache miss pins to input registers
+     - 500 ps in
+     - 1,111 - 500 - 35 = 576 ps
+   * - LLC request registers to pins, ``llc_req_credit`` to register
+     - 600 ps out and in
+     - 1,111 - 600 - 35 = 476 ps
+   * - LLC response pins to registers, ``llc_rsp_credit`` to pin
+     - 600 ps in and out
+     - 1,111 - 600 - 35 = 476 ps
+   * - Register port, on ``cfg_clk``
+     - 4 ns in and out
+     - 10,000 - 4,000 = 6,000 ps, less the clock uncertainty
+
+The lookup's two long legs each get a full cycle. The address leg runs from the
+fetch register to the farthest macro address pins. The data macros' address
+pins lie near the top of the macros, about 166 um above the south edge, and the
+outer bank channels are about 88 um east or west of the array centre. With the
+wiring inside the channel, the leg is about 250 um. It must fit the
+clock-to-output, the buffered wire, the bank decode and the port select in
+1,111 - 35 - 50 = 1,026 ps, the 50 ps being the macro's setup. The return leg
+runs from the bank's return register down its channel to the OR in the strip,
+over a similar but shorter distance.
+
+The read stage holds the macro read, 218 x 1.1 = 240 ps with the derate, and
+the compare of 30 tag bits, two offset bits and the valid bit, then the masking
+of the two entries. About 1,111 - 35 - 240 = 836 ps remain for the compare, the
+masking and the register setup, which leaves room for the 5% on-chip-variation
+derate at SS.
+
+At the macro inputs the 50 ps hold requirement, with the 10 ps uncertainty and
+the clock skew between the flop and the macro, calls for hold buffers. The 21
+macros have 2,794 data, address and enable inputs, and the cell estimate allows
+buffers at about 2,500 of them. On-chip variation is a 5% derate on the late
+and early paths in all corners.
+
+The timing exceptions are few, and each has its reason:
+
+* ``core_rst_n`` and ``cfg_rst_n`` change at any time. Their paths to the
+  synchronizers are bounded by a maximum delay of one ``core_clk`` period,
+  and their hold checks are dropped, because the synchronizer absorbs any
+  arrival time.
+* The paths between ``cfg_clk`` and ``core_clk`` (the request and acknowledge
+  into their synchronizers and the qualified data) are bounded by a maximum
+  delay of one ``core_clk`` period, 1,111 ps, without clock latency. A signal
+  takes at least two destination cycles to cross, and qualified data that
+  settles within one ``core_clk`` period is stable before it is sampled. Hold
+  is not checked between the two clocks, because they have no phase
+  relation.
+
+Other budgets are the cell count (planned 50,000, with a ceiling of 100,000 in
+the limits) and the threshold-voltage mix (SLVT at most 28% of cells, LVT
+without limit).
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline follows from the macro area, the cell estimate and the utilization
+of the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - Item
+     - Derivation
+     - Area (um2)
+   * - 8 data macros
+     - 8 x 16.72 x 84
+     - 11,235.84
+   * - 8 tag macros
+     - 8 x 16.72 x 42
+     - 5,617.92
+   * - 4 line-store and staging macros
+     - 4 x 33.25 x 46.8
+     - 6,224.40
+   * - Filter macro
+     - 8.36 x 42
+     - 351.12
+   * - Macros
+     - sum
+     - 23,429.28
+   * - Cells, estimate
+     - about 50,000 cells with about 11,000 scan flops, hold buffers and taps
+     - 7,300
+   * - Placed area
+     - macros and cells
+     - 30,729
+   * - Core at 48% utilization
+     - 30,729 / 0.48
+     - 64,019
+   * - Core at 2.2 to 1
+     - sqrt(64,019 x 2.2) = 375.3 um wide, 64,019 / 375.3 = 170.6 um high
+     - 375 x 171 = 64,125
+   * - Check
+     - 30,729 / 64,125
+     - 47.9%
+
+Utilization is the placed cells and macros over the core area. The block is
+wire-bound at its crossbars, which is why 48% is planned. At RTL freeze the
+outline is set from the placed area, hold buffers and taps counted, and it does
+not change after that.
+
+Placement
+~~~~~~~~~
+
+The core is 375 um wide and 171 um high, with the long edge south. Its height
+is the bank column (126 um), a 10 um routing channel and a 35 um strip behind
+the south edge, 126 + 10 + 35 = 171 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Region
+     - Contents
+     - Position (about)
+   * - Bank array
+     - Eight columns of 16.72 x 126 um, the data macro above the tag macro.
+       Each pair is mirrored (MY on the west, R0 on the east), and the pins
+       of both columns open onto a 20 um channel where the bank logic is
+       placed. Pairs stand back to back about 5 um apart.
+     - West 229 um, from y = 45 um to the north edge. 4 x (2 x 16.72 + 20)
+       plus three gaps is 228.8 um.
+   * - Line-store pair
+     - Two 64x256 macros mirrored about a 30 um channel that holds the line
+       store control
+     - About 20 um east of the array, above the strip, y = 45 to 92 um
+   * - Staging pair
+     - Two 64x256 macros mirrored about a 30 um channel that holds the
+       unpacker
+     - Above the line store, y = 124 to 171 um
+   * - Filter
+     - One 256x32 macro in MY, pins facing the line store and the filter
+       logic between them
+     - On the east edge beside the line store, y = 45 to 87 um, at least
+       14 um from it
+   * - Routing channel
+     - 10 um kept nearly free of cells by a partial placement blockage,
+       carrying the install and victim lanes east to west
+     - Between the bank array and the strip, y = 35 to 45 um
+   * - South strip
+     - Port registers. Lookup return OR and prediction registers under the
+       centre of the array, LLC beat registers in the east.
+     - y = 0 to 35 um, full width
+
+The macros' pins are on M4 along one vertical edge (the west edge in R0).
+Macros are placed in R0 or MY only, with the pin edge facing their logic. A
+macro is placed against the core edge or 14 um or more away from it, because
+rows narrower than 14 um receive no tap cells. For the same reason the 5 um
+gaps between bank pairs are blocked for cells, and the channels are 20 um and
+30 um wide. Rows are cut 2 um around each macro. The floorplan script places
+macros by querying their cell names and derives the positions from the macro
+sizes.
+
+The install lanes (``INSTALL_WIDTH`` x 101 bits) and victim lanes (4 x 101
+bits), with the ready and grant signals, come to about 830 wires that cross the
+array from east to west. Per-bank ports would need about twice as many
+(*Ruff-BTB design review*, DR-9). The macros block M1 to M4, which leaves M6 as
+the east-west signal layer over the array. The 126 um of array height gives
+about 1,970 M6 tracks at 64 nm, shared with the power straps and the bank
+wiring, and the 10 um channel adds about 200 tracks on M4 and 150 on M6. The
+first global route's congestion map checks the share that the straps leave. The
+lookup returns run north to south in the bank channels on the vertical layers.
+
+Pins
+~~~~
+
+The wide interfaces sit on the south edge, west to east in this order. Each bus
+runs in bit order, bit 0 at its west end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Group, west to east
+     - Pins
+     - Place
+   * - ``icm_*``
+     - 49
+     - West of fetch
+   * - ``fetch_*``
+     - 49
+     - Under the array centre
+   * - ``core_clk``, ``core_rst_n``
+     - 2
+     - At the array centre, about x = 115 um
+   * - ``pred_*``
+     - 131
+     - Under the array centre
+   * - ``evict_*``
+     - 227
+     - East of the centre
+   * - ``llc_req_*``
+     - 307
+     - East
+   * - ``llc_rsp_*``
+     - 258
+     - East end
+   * - South edge
+     - 1,023
+     - 375 um, one pin per 0.37 um on average
+
+The 923 pins east of the clock share about 260 um, one pin per 0.28 um, which
+is about six tracks of a vertical layer at 48 nm. The register port (75 pins
+with ``cfg_clk`` and ``cfg_rst_n``) and the scan pins (``scan_en``, nine inputs
+and nine outputs) are on the west edge.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 rails along the cell rows, M5 and M6 straps, and an M8
+and M9 mesh. The M5 straps run over the macros and connect to the macros' M4
+supply pins, and M7 straps at the mesh pitch carry the vias from M6 up to the
+mesh. M8 and M9 are reserved for power, and signals use M1 to M7. The block's
+supply pins are the M9 straps of the mesh, and the parent grid feeds the block
+from above at those pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Macro
+     - Each, at 900 MHz
+     - Total
+   * - 256x128
+     - 3.0 mW
+     - 8 x 3.0 = 24.0 mW
+   * - 256x64
+     - 1.8 mW
+     - 8 x 1.8 = 14.4 mW
+   * - 64x256
+     - 2.5 mW
+     - 4 x 2.5 = 10.0 mW
+   * - 256x32
+     - 1.0 mW
+     - 1 x 1.0 = 1.0 mW
+   * - All macros
+     -
+     - 49.4 mW, 70.6 mA at 0.7 V
+
+These powers assume that all macros are active in each cycle. The static drop
+must stay within 3% of 0.7 V, 21 mV, on each rail. Because the block is one
+flat level, the whole 21 mV belongs to it, measured from the supply pins of the
+mesh to the cell and macro pins. The drop in the parent's grid down to those
+pins adds to it and lies outside this block's limit. The cells' current comes
+from the activity of the ``workload`` run.
+
+Verification
+------------
+
+This plan and the reference model precede the RTL. The reference model is a
+SystemVerilog package in ``tb/`` (``btb_ref_pkg``) that holds the architectural
+state: the target store with its ``recent`` bits, the open groups, the filter,
+the LLC lines and the counters. The self-checking testbench is written from
+this plan and *Ruff-BTB interface*. It drives the ports, models the LLC with
+credits, and compares each prediction, line write, group read and counter read
+with the model. Because install timing depends on lookup conflicts, a
+prediction is accepted when it matches its set before or after each install to
+that set that is still in flight. The bench also checks that each entry taken
+is found in a written line, in a drop counter, or in a group still open at the
+end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - The two phases of `Sustained workload`_. Reports
+       ``lookups_per_cycle``, ``evictions_per_cycle`` and
+       ``lookup_latency_cycles``, and writes the activity for power.
+   * - ``regions32``
+     - Phase 2 alone for a longer run, with ``ENTRIES_DROPPED``,
+       ``LINES_WRITTEN`` and ``LINES_REPLACED`` read back and checked.
+   * - ``installs``
+     - One group spread over all banks (issue cycles and last write
+       measured), a group crowded into bank 0, overwrite of a valid way, eight
+       back-to-back responses, all sets full with a bank deferred by a lookup,
+       and a region's entries displaced one at a time and read back.
+   * - ``fetchloop``
+     - One fetch address held in each cycle during a group install, then
+       other regions filling normally.
+   * - ``core_reset``
+     - Core reset in mid-traffic with reads and a write outstanding, core
+       reset one cycle after a register acknowledge, and a transfer on each
+       port in the first cycle after the clear walk.
+   * - ``cfg_reset``
+     - Register-port reset during an access, and an access in the first
+       ``cfg_clk`` cycle after it ends.
+   * - ``collisions``
+     - Each case of the Requests that meet section of the interface, a base
+       write while busy, and a base move through disable and idle.
+   * - ``far_targets``
+     - Far targets at the edges of the near range, far entries that move to
+       the other half or are dropped, and their rebuild.
+   * - ``credits``
+     - Credit counts at the end of reset, a write waiting for two credits,
+       alternation of reads and writes. The LLC model stops with an error on
+       any beat sent without a credit.
+   * - ``random``
+     - Constrained-random traffic on all ports for several seeds.
+
+The message and pipeline rules are model-checked first, as *Protocol models*
+describes, and each counterexample there becomes a bench case. ``make model``
+runs those models outside CI.
+
+Beside the bench, the project's own scripts cover the following:
+
+* Scan shift simulation through each chain in mode ``shift``, allowing for
+  the inversion of each chain.
+* A short four-state simulation from reset, in which no control output is
+  unknown after the clear walk, and a lookup and a miss in the first cycle
+  after it return known values. A gate-level run
+  starting from all-ones macro contents checks the same.
+* Utilization, the threshold-voltage mix, the lookup slack of each bank and
+  the pin order, measured on the placed and routed design.
+
+The equivalence checker proves the last netlist of the CI flow equal to the
+RTL, with ``scan_en`` held low and the scan outputs removed. Sign-off is the
+``signoff`` command, configured in ``signoff/`` with the limits of this plan.
+It runs the bench on the RTL and the netlists, coverage and mutants,
+equivalence, crossings, timing in both modes at the slow and fast corners, the
+electrical, placement and routing checks, the power grid and static IR drop,
+DRC and LVS. Which tool runs each step is listed in ``tools/README.rst``.
