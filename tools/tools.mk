@@ -1,0 +1,10 @@
+# Tool commands of the build
+
+# Synthesis: a script, with settings from the environment
+SYNTH = gatesyn tools/synth.tcl
+
+# Layout and the checks on its databases: Tcl scripts in OpenROAD's commands
+PNR = laypnr -threads $(NUM_THREADS) -exit
+
+# Layout pictures, from a DEF
+VIEW = openroad -exit
