@@ -122,9 +122,13 @@ half 1 is beat 1. Each half holds a 16-bit header in bits ``[15:0]`` and six
    * - ``[2:0]``
      - count
      - Slots used in this half, 0 to 6, always slots 0 to count-1
-   * - ``[8:3]``
+   * - ``[7:3]``
      - far
      - Bit ``i`` set: slots ``i`` and ``i+1`` hold one far entry
+   * - ``[8]``
+     - first
+     - This half was filled first. Set in exactly one non-empty half of a
+       line.
    * - ``[15:9]``
      - check
      - ``region[20:14]`` of the line's region
@@ -249,15 +253,19 @@ I-cache misses
      - in
      - Its address
 
-Misses have no ready and are always taken. A miss looks up the spill filter
-with its region. It issues a group read when the filter holds the region,
-``CTRL.fill_en`` is set, a staging line is free and the miss queue has room.
-A miss whose region matches but cannot issue is dropped and counted in
-``MISSES_DROPPED``. A miss that does not match is ignored. The miss queue
-holds two misses, and a miss that finds it full is dropped without a lookup
-and counted in ``MISSES_DROPPED`` too. The filter forgets
-a region when its group read issues, so a run of misses in one region reads
-its line once.
+Misses have no ready and are always taken. While ``CTRL.fill_en`` is set,
+each miss waits in a queue of two and then looks up the spill filter with its
+region. It issues a group read when the filter holds the region and a staging
+line is free. A matching miss that cannot issue is dropped and counted in
+``MISSES_DROPPED``, and so is a miss that finds the queue full, without a
+lookup. A miss that does not match is ignored, and so is every miss while
+``CTRL.fill_en`` is low. The filter forgets a region when its group read
+issues, so a run of misses in one region reads its line once.
+
+When a line write issues, the filter learns its region. Learns wait in a
+queue of four, and a learn that finds the queue full is lost without a
+count. The region's next miss then does not match, which costs a fill but
+never correctness.
 
 LLC request channel
 -------------------
@@ -295,7 +303,9 @@ credits in hand. A group read is one beat. The line number of a region is
 16,384-line reserved area that ``BASE`` names.
 
 When a line write and a group read both wait, they alternate, so a waiting
-read gets at least every other request.
+read gets at least every other request. The one whose turn it is keeps the
+turn until it has the credits it needs, so a waiting write is passed by at
+most one read.
 
 LLC response channel
 --------------------
@@ -334,7 +344,12 @@ The block relies on the following, which integration must provide:
 * Read responses return in request order.
 * ``core_rst_n`` also resets the LLC's side of this port. Pending requests
   and beats are discarded, the request count returns to 8 and the response
-  count to 4, and no credit is sent for a discarded beat.
+  count to 4, and no credit is sent for a discarded beat. The LLC's side must
+  leave reset within 256 cycles after ``core_rst_n`` rises, before the clear
+  walk ends.
+* A line write whose first beat was taken before a reset may be performed or
+  dropped. The torn line is never read, because the reset also empties the
+  filter.
 
 Register port
 -------------
@@ -538,8 +553,10 @@ Requests that meet
      - Both join the region's open group in the order that the packer takes
        them (eviction lane 0, lane 1, then victims).
    * - Same ``pc`` twice in one group
-     - Both slots are kept. At install the later slot is issued later, so
-       its fields remain.
+     - Both slots are kept. A group fills its first half (marked by the
+       header's first bit) and then the other half, each in slot order. The
+       unpacker issues the entries in that order, so the later entry's
+       fields remain.
    * - Filter update and miss lookup of one set
      - The order is free. A miss that is looked up before the region is
        learned does not match.
