@@ -424,12 +424,14 @@ Other addresses read as zero and ignore writes. Unused bits read as zero.
 The block is idle (``STATUS.idle``) when no closed line waits for the LLC, no
 line write is in progress, no group read is outstanding, no staging line is in
 use and the filter is not being cleared. A write to ``BASE_LO`` or
-``BASE_HI`` is performed only while ``CTRL`` is zero and the block is idle,
-and is otherwise ignored, so no line is ever written or read at a mix of old
-and new base bits. A performed base write also clears the filter, because
-its regions were stored at the old base. To move the reserved area, clear
-``CTRL``, poll ``STATUS`` until idle is 1, write both base registers and set
-``CTRL`` again.
+``BASE_HI`` is performed only while ``CTRL`` is zero and the block is idle
+apart from a filter clear, and is otherwise ignored, so no line is ever
+written or read at a mix of old and new base bits. A performed base write
+starts the filter clear again from its first row, because the filter's
+regions were stored at the old base. To move the reserved area, clear
+``CTRL``, poll ``STATUS`` until idle is 1, write both base registers, poll
+again until idle is 1 and set ``CTRL``. ``STATUS.init_done`` always reads 1,
+because no access starts during the clear walk.
 
 Clearing ``spill_en`` discards the open groups and the entries queued for
 packing. Lines that were already closed are still written to the LLC at the

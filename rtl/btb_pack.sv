@@ -68,6 +68,7 @@ module btb_pack (
   logic [2:0]              op_slot;
   logic                    op_far;
   logic [6:0]              op_check;
+  logic                    op_lead;
   logic [39:0]             op_first;
   logic [23:0]             op_second;
   logic [1:0]              queue_full;
@@ -247,6 +248,7 @@ module btb_pack (
     .op_slot        (op_slot),
     .op_far         (op_far),
     .op_check       (op_check),
+    .op_lead        (op_lead),
     .op_first       (op_first),
     .op_second      (op_second),
     .closed_room    (closed_room),
@@ -277,6 +279,7 @@ module btb_pack (
       .op_slot           (op_slot),
       .op_far            (op_far),
       .op_check          (op_check),
+      .op_lead           (op_lead),
       .op_first          (op_first),
       .op_second         (op_second),
       .queue_full        (queue_full[h]),

@@ -17,6 +17,7 @@ module btb_pack_cam (
   output logic [2:0]   op_slot,
   output logic         op_far,
   output logic [6:0]   op_check,
+  output logic         op_lead,
   output logic [39:0]  op_first,
   output logic [23:0]  op_second,
   input  logic         closed_room,
@@ -447,6 +448,7 @@ module btb_pack_cam (
     op_slot <= slot;
     op_far <= p2_far;
     op_check <= p2_region[20:14];
+    op_lead <= ~group_phase & ~far_move;
     op_first <= p2_first;
     op_second <= p2_second;
   end

@@ -11,6 +11,7 @@ module btb_pack_engine #(
   input  logic [2:0]            op_slot,
   input  logic                  op_far,
   input  logic [6:0]            op_check,
+  input  logic                  op_lead,
   input  logic [39:0]           op_first,
   input  logic [23:0]           op_second,
   output logic                  queue_full,
@@ -28,7 +29,7 @@ module btb_pack_engine #(
   input  logic [255:0]          sram_read_data
 );
 
-  localparam int OP_WIDTH = 81;
+  localparam int OP_WIDTH = 82;
   localparam int POINTER = $clog2(DEPTH);
 
   logic [OP_WIDTH-1:0]              push_word;
@@ -45,6 +46,7 @@ module btb_pack_engine #(
   logic [2:0]                       head_slot;
   logic                             head_far;
   logic [6:0]                       head_check;
+  logic                             head_lead;
   logic [39:0]                      head_first;
   logic [23:0]                      head_second;
   logic                             head_fresh;
@@ -67,7 +69,7 @@ module btb_pack_engine #(
   logic                             row_clk;
 
   // Queue the slot writes
-  assign push_word = {op_second, op_first, op_check, op_far, op_slot, op_line};
+  assign push_word = {op_lead, op_second, op_first, op_check, op_far, op_slot, op_line};
   assign tail = head + count[POINTER-1:0];
 
   for (genvar j = 0; j < DEPTH; j++) begin : g_queue
@@ -118,6 +120,7 @@ module btb_pack_engine #(
   assign head_check = head_word[16:10];
   assign head_first = head_word[56:17];
   assign head_second = head_word[80:57];
+  assign head_lead = head_word[81];
   assign head_fresh = head_slot == 3'd0;
 
   // Classify the head against the row register
@@ -186,8 +189,11 @@ module btb_pack_engine #(
   end
 
   // Rebuild the header from the row
+  // Mark the half that the group filled first, so that the unpacker issues
+  // its entries ahead of the other half's and a later duplicate wins.
   always_comb begin
     marks = base[8:3];
+    marks[5] = head_lead;
     if (head_far) begin
       marks[head_slot] = 1'b1;
     end

@@ -42,6 +42,9 @@ module btb_unpack #(
   logic               half0_ok;
   logic               half1_ok;
   logic               line_ok;
+  logic               half1_leads;
+  logic [11:0]        line_start;
+  logic [11:0][65:0]  line_fields;
   logic [5:0]         half0_start;
   logic [5:0]         half1_start;
   logic [5:0][65:0]   half0_fields;
@@ -161,6 +164,11 @@ module btb_unpack #(
   );
 
   assign line_ok = half0_ok & half1_ok;
+
+  // Put the half that was filled first ahead in slot order
+  assign half1_leads = half1_data[8];
+  assign line_start = half1_leads ? {half0_start, half1_start} : {half1_start, half0_start};
+  assign line_fields = half1_leads ? {half0_fields, half1_fields} : {half1_fields, half0_fields};
   assign line_load = decode_valid & ~line_busy;
 
   always_ff @(posedge clk) begin
@@ -179,8 +187,8 @@ module btb_unpack #(
     .clear            (clear),
     .scan_en          (scan_en),
     .line_load        (line_load),
-    .line_entry_valid ({half1_start, half0_start} & {12{line_ok}}),
-    .line_fields      ({half1_fields, half0_fields}),
+    .line_entry_valid (line_start & {12{line_ok}}),
+    .line_fields      (line_fields),
     .line_region_in   (region_read),
     .install_ready    (install_ready),
     .line_busy        (line_busy),

@@ -10,13 +10,13 @@ module btb_unpack_half (
 );
 
   logic [2:0]        count;
-  logic [5:0]        far;
+  logic [4:0]        far;
   logic [6:0]        check;
   logic [5:0][39:0]  slot;
   logic              far_legal;
 
   assign count = half_data[2:0];
-  assign far = half_data[8:3];
+  assign far = half_data[7:3];
   assign check = half_data[15:9];
 
   always_comb begin
@@ -28,12 +28,12 @@ module btb_unpack_half (
   // Check far marks against the count
   always_comb begin
     far_legal = 1'b1;
-    for (int index = 0; index < 6; index++) begin
+    for (int index = 0; index < 5; index++) begin
       if (far[index] && count <= 3'(index + 1)) begin
         far_legal = 1'b0;
       end
     end
-    for (int index = 0; index < 5; index++) begin
+    for (int index = 0; index < 4; index++) begin
       if (far[index] && far[index + 1]) begin
         far_legal = 1'b0;
       end
