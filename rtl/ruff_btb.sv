@@ -1,7 +1,7 @@
 // Ruff-BTB top level
 
 module ruff_btb #(
-  parameter int INSTALL_WIDTH = 4
+  parameter int INSTALL_WIDTH = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
