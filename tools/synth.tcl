@@ -31,10 +31,20 @@ set_keep_registers
 # Keep units apart in names, for counts by unit
 set_keep_hierarchy -all -across
 
-read_rtl -top ruff_btb {*}$::env(RTL_FILES)
+# Override parameters for trial runs, such as SYNTH_PARAMETERS="INSTALL_WIDTH=2"
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach setting $::env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $setting
+        puts "Parameter override: $setting"
+    }
+}
+
+read_rtl -top ruff_btb {*}$parameters {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize -effort medium
+# Keep the inner stages, which guide the equivalence check
+synthesize -effort medium -stages $out/stages
 
 write_netlist -flat -paths $out/ruff_btb.v
 report_results > $out/results.txt

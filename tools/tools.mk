@@ -8,3 +8,9 @@ PNR = laypnr -threads $(NUM_THREADS) -exit
 
 # Layout pictures, from a DEF
 VIEW = openroad -exit
+
+# Equivalence check
+include tools/equiv.mk
+
+# Four-state simulation of the testbench
+SIM = poppy sim --threads 4
