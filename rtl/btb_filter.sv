@@ -91,13 +91,13 @@ module btb_filter (
     if (clear) begin
       miss_in_valid <= 1'b0;
     end else begin
-      miss_in_valid <= icm_valid;
+      miss_in_valid <= icm_valid & fill_enable;
     end
   end
 
   btb_clock_gate u_miss_in_gate (
     .clk         (clk),
-    .enable      (icm_valid),
+    .enable      (icm_valid & fill_enable),
     .test_enable (scan_en),
     .gated_clk   (miss_in_clk)
   );
@@ -209,7 +209,7 @@ module btb_filter (
 
   assign present = |way_match;
   assign miss_issue = op_valid & ~op_learn & present & fill_enable & staging_free;
-  assign miss_refused = op_valid & ~op_learn & present & ~(fill_enable & staging_free);
+  assign miss_refused = op_valid & ~op_learn & present & fill_enable & ~staging_free;
   assign learn_write = op_valid & op_learn & ~present;
   assign write_back = miss_issue | learn_write;
 

@@ -6,6 +6,7 @@ module btb_init (
   input  logic       scan_en,
   input  logic       filter_clear_request,
   output logic       init_busy,
+  output logic       init_ending,
   output logic       tag_clear_valid,
   output logic [7:0] tag_clear_address,
   output logic       filter_clear_valid,
@@ -65,6 +66,7 @@ module btb_init (
   // Hold the clear writes off while reset is high, because the walk flops are
   // unknown in the first reset cycle.
   assign init_busy = reset | core_walk;
+  assign init_ending = core_walk & walk_last & ~reset;
   assign tag_clear_valid = core_walk & ~reset;
   assign tag_clear_address = walk_address;
   assign filter_clear_valid = walk_active & ~reset;

@@ -5,6 +5,7 @@ module btb_pack (
   input  logic             reset,
   input  logic             scan_en,
   input  logic             init_busy,
+  input  logic             init_ending,
   input  logic             spill_enable,
   input  logic [1:0]       evict_valid,
   input  logic [111:0]     evict_entry0,
@@ -183,7 +184,7 @@ module btb_pack (
       evict_ready <= 1'b0;
       take_discard <= 1'b0;
     end else begin
-      evict_ready <= ~init_busy & (evict_fits | ~spill);
+      evict_ready <= (~init_busy | init_ending) & (evict_fits | ~spill);
       take_discard <= ~spill;
     end
   end

@@ -51,6 +51,7 @@ module ruff_btb #(
   logic cfg_reset;
 
   logic init_busy;
+  logic init_ending;
   logic tag_clear_valid;
   logic [7:0] tag_clear_address;
   logic filter_clear_valid;
@@ -146,6 +147,7 @@ module ruff_btb #(
     .scan_en              (scan_en),
     .filter_clear_request (filter_clear_request),
     .init_busy            (init_busy),
+    .init_ending          (init_ending),
     .tag_clear_valid      (tag_clear_valid),
     .tag_clear_address    (tag_clear_address),
     .filter_clear_valid   (filter_clear_valid),
@@ -418,6 +420,7 @@ module ruff_btb #(
     .reset                 (core_reset),
     .scan_en               (scan_en),
     .init_busy             (init_busy),
+    .init_ending           (init_ending),
     .spill_enable          (spill_enable),
     .evict_valid           (evict_valid),
     .evict_entry0          (evict_entry0),
