@@ -60,7 +60,16 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=regions32",
+   "+test=installs",
+   "+test=fetchloop",
+   "+test=core_reset",
+   "+test=cfg_reset",
+   "+test=collisions",
+   "+test=limits",
+   "+test=random +seed=1",
+   "+test=random +seed=2"
   ]
  },
  "spec": "doc/plan.rst",

@@ -1,0 +1,2478 @@
+// Ruff-BTB top-level testbench
+
+`timescale 1ns/1ps
+
+module ruff_btb_tb;
+  import btb_ref_pkg::*;
+
+  // Run options
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real core_period_ns = 1.111;
+  real cfg_period_ns = 10.0;
+  longint edge_limit = 24000;
+
+  // Pins
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic fetch_valid = 1'b0;
+  logic [47:0] fetch_addr = '0;
+  logic pred_valid;
+  logic [1:0] pred_hit;
+  logic [63:0] pred_entry0;
+  logic [63:0] pred_entry1;
+  logic [1:0] evict_valid = '0;
+  logic [111:0] evict_entry0 = '0;
+  logic [111:0] evict_entry1 = '0;
+  logic evict_ready;
+  logic icm_valid = 1'b0;
+  logic [47:0] icm_addr = '0;
+  logic llc_req_valid;
+  logic llc_req_write;
+  logic [47:0] llc_req_addr;
+  logic [255:0] llc_req_data;
+  logic llc_req_credit = 1'b0;
+  logic llc_rsp_valid = 1'b0;
+  logic [255:0] llc_rsp_data = '0;
+  logic llc_rsp_credit;
+  logic cfg_req = 1'b0;
+  logic cfg_write = 1'b0;
+  logic [5:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic scan_en = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  ruff_btb dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .fetch_valid(fetch_valid),
+    .fetch_addr(fetch_addr),
+    .pred_valid(pred_valid),
+    .pred_hit(pred_hit),
+    .pred_entry0(pred_entry0),
+    .pred_entry1(pred_entry1),
+    .evict_valid(evict_valid),
+    .evict_entry0(evict_entry0),
+    .evict_entry1(evict_entry1),
+    .evict_ready(evict_ready),
+    .icm_valid(icm_valid),
+    .icm_addr(icm_addr),
+    .llc_req_valid(llc_req_valid),
+    .llc_req_write(llc_req_write),
+    .llc_req_addr(llc_req_addr),
+    .llc_req_data(llc_req_data),
+    .llc_req_credit(llc_req_credit),
+    .llc_rsp_valid(llc_rsp_valid),
+    .llc_rsp_data(llc_rsp_data),
+    .llc_rsp_credit(llc_rsp_credit),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Models and scoreboard
+  btb_known known = new;
+  btb_llc_model llc = new;
+
+  // Check results
+  int errors = 0;
+  string figures[$];
+
+  // Core-domain state
+  longint cycle = 0;
+  int core_hold = 10;
+  int core_hold_request = 0;
+  longint core_fall_edge = 0;
+  longint core_rise_edge = 0;
+  longint ready_edge = 0;
+  bit core_running = 1'b0;
+  int unsigned epoch = 0;
+  int core_resets = 0;
+  int walk_cycles_max = 0;
+  bit reset_stimulus = 1'b0;
+  bit icm_at_ready = 1'b0;
+
+  // Counters as the bench sees them at the pins
+  longint tracked[64] = '{default: 0};
+  bit tracked_exact[64] = '{default: 0};
+  longint entries_written = 0;
+  longint entries_returned = 0;
+  longint lines_rejected_expected = 0;
+  bit returns_exact = 1'b1;
+  longint line_writes_since_ready = 0;
+
+  // Configuration as last written and performed
+  bit [31:0] ctrl_model = '0;
+  bit [33:0] base_model = '0;
+  bit ctrl_write_pending = 1'b0;
+
+  // Lookups waiting for their prediction
+  longint lookup_edges[$];
+  bit [47:0] lookup_addresses[$];
+  btb_probe lookup_probes[$];
+  int latency_max = 0;
+  int bank_latency_max[8] = '{default: 0};
+  longint bank_lookups[8] = '{default: 0};
+
+  // Directed stimulus
+  btb_probe probe_queue[$];
+  btb_eviction evict_queue[$];
+  bit [47:0] miss_queue[$];
+  bit fetch_hold = 1'b0;
+  bit [47:0] fetch_hold_address = '0;
+  bit lane1_alone = 1'b0;
+
+  // Logs for directed cases
+  bit [47:0] write_addresses[$];
+  bit [511:0] write_lines[$];
+  btb_read read_log[$];
+  bit rsp_beat_last = 1'b0;
+  int outstanding_max = 0;
+
+  // Regions seen on the miss port, by line bits, and the region a directed read is for
+  bit [35:0] miss_regions[bit [13:0]][$];
+  bit [35:0] directed_read_region[bit [47:0]];
+  longint ready_low_cycles = 0;
+
+  // Generated traffic
+  bit traffic = 1'b0;
+  int traffic_regions = 8;
+  bit traffic_rotate = 1'b0;
+  int traffic_life = 500;
+  int traffic_evict_percent = 100;
+  int traffic_fetch_percent = 100;
+  int traffic_match_period = 20;
+  int traffic_other_period = 7;
+  int traffic_far_percent = 10;
+  int traffic_reserved_percent = 0;
+  int traffic_single_percent = 0;
+  bit [35:0] live_regions[$];
+  longint last_retire_edge = 0;
+  int rotate_index = 0;
+  bit [35:0] spilled_regions[$];
+  bit [47:0] fetch_pool[8][$];
+  btb_eviction traffic_offer[2];
+  int region_serial = 0;
+
+  // Measurement window
+  bit window_open = 1'b0;
+  longint window_edges = 0;
+  longint window_predictions = 0;
+  longint window_evictions = 0;
+
+  // Register-port state
+  longint cfg_edge = 0;
+  int cfg_hold = 6;
+  int cfg_hold_request = 0;
+  longint cfg_fall_edge = 0;
+  bit cfg_reset_seen = 1'b0;
+  btb_reg_op reg_queue[$];
+  btb_reg_op reg_current;
+  int cfg_state = 0;
+  int cfg_wait = 0;
+  bit [31:0] cfg_ack_data = '0;
+  longint reg_accesses = 0;
+  longint reg_access_cycles = 0;
+
+  localparam int CFG_IDLE = 0;
+  localparam int CFG_WAIT_ACK = 1;
+  localparam int CFG_WAIT_DROP = 2;
+
+  // Reporting
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("[%0d] ERROR %s", cycle, message);
+    if (errors >= 25) finish_bench();
+  endfunction
+
+  function automatic string choose(bit condition, string when_true, string when_false);
+    if (condition) return when_true;
+    return when_false;
+  endfunction
+
+  function automatic void figure(string name, string value);
+    figures.push_back($sformatf("FIGURE %s %s", name, value));
+  endfunction
+
+  function automatic void finish_bench();
+    foreach (figures[i]) $display("%s", figures[i]);
+    $display("summary: test %s, %0d edges, %0d core resets, %0d known entries, %0d line writes, %0d group reads, %0d register accesses",
+             test_name, cycle, core_resets, known.size(), write_addresses.size(), read_log.size(),
+             reg_accesses);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d checks failed in test %s", errors, test_name);
+    end
+    $finish;
+  endfunction
+
+  // Random helpers
+
+  function automatic int random_percent();
+    return int'($urandom_range(99));
+  endfunction
+
+  function automatic bit [47:0] random48();
+    return {16'($urandom), $urandom};
+  endfunction
+
+  function automatic bit [11:0] region_offset(bit [35:0] region, int index);
+    bit [31:0] mix;
+    mix = 32'(region[31:0] * 32'h9e3779b1) ^ 32'(index * 32'h85ebca6b);
+    mix = mix ^ (mix >> 13);
+    return mix[11:0];
+  endfunction
+
+  function automatic bit [47:0] random_target(bit [47:0] pc, int far_percent);
+    int pick;
+    pick = random_percent();
+    if (pick < far_percent) return random48();
+    if (pick < far_percent + 3) return pc + 48'h7f_ffff;
+    if (pick < far_percent + 6) return pc - 48'h80_0000;
+    return pc + {{27{1'b0}}, 21'($urandom)} - 48'h10_0000;
+  endfunction
+
+  function automatic btb_entry random_entry(bit [47:0] pc, int far_percent);
+    return make_entry(pc, random_target(pc, far_percent), 2'($urandom), 2'($urandom));
+  endfunction
+
+  // Clocks
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("cfg_period_ns=%f", cfg_period_ns));
+    void'($urandom(seed));
+    fork
+      forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+      begin
+        #(cfg_period_ns * 0.37);
+        forever #(cfg_period_ns / 2.0) cfg_clk = ~cfg_clk;
+      end
+    join_none
+  end
+
+  always @(negedge core_clk) core_step();
+
+  always @(negedge cfg_clk) cfg_step();
+
+  // Core-clock step, which settles every transfer at the next rising edge
+
+  function automatic void core_step();
+    cycle++;
+    if (cycle > edge_limit) begin
+      fail($sformatf("watchdog: test %s ran past %0d edges", test_name, edge_limit));
+      finish_bench();
+    end
+    drive_core_reset();
+    check_reset_rules();
+    monitor_predictions();
+    monitor_llc_requests();
+    drive_llc_credit();
+    drive_llc_response();
+    drive_fetch();
+    drive_evictions();
+    drive_misses();
+    if (window_open) window_edges++;
+  endfunction
+
+  // Apply and release the core reset
+  function automatic void drive_core_reset();
+    if (core_hold_request > 0 && core_rst_n) begin
+      core_rst_n = 1'b0;
+      core_fall_edge = cycle;
+      core_hold = core_hold_request;
+      core_hold_request = 0;
+      core_running = 1'b0;
+      core_resets++;
+      llc.reset();
+      rsp_beat_last = 1'b0;
+      foreach (lookup_probes[i]) begin
+        if (lookup_probes[i] != null) lookup_probes[i].done = 1'b1;
+      end
+      lookup_edges.delete();
+      lookup_addresses.delete();
+      lookup_probes.delete();
+      note("core reset asserted");
+    end else if (!core_rst_n && cycle >= core_fall_edge + core_hold) begin
+      core_rst_n = 1'b1;
+      core_rise_edge = cycle;
+    end
+  endfunction
+
+  // Ports refuse transfers during reset and the clear walk
+  function automatic void check_reset_rules();
+    bit acting;
+    acting = cycle >= core_fall_edge + 4;
+    if (!core_running && core_rst_n && cycle > core_rise_edge && evict_ready === 1'b1) begin
+      longint walk;
+      walk = cycle - core_rise_edge;
+      core_running = 1'b1;
+      ready_edge = cycle;
+      epoch++;
+      on_ready();
+      note($sformatf("core ready %0d edges after core_rst_n rose", walk));
+      if (walk > walk_cycles_max) walk_cycles_max = int'(walk);
+      if (walk < CLEAR_WALK_CYCLES || walk > CLEAR_WALK_CYCLES + 8)
+        fail($sformatf("clear walk took %0d edges from core_rst_n rising, expected %0d to %0d",
+                       walk, CLEAR_WALK_CYCLES, CLEAR_WALK_CYCLES + 8));
+      if (icm_at_ready) begin
+        miss_queue.push_front({36'h7_1234_5678, 12'h040});
+        icm_at_ready = 1'b0;
+      end
+    end
+    if (!core_running && acting) begin
+      if (pred_valid !== 1'b0) fail("pred_valid is not low during reset or the clear walk");
+      if (evict_ready !== 1'b0) fail("evict_ready is not low during reset or the clear walk");
+      if (llc_req_valid !== 1'b0) fail("llc_req_valid is not low during reset or the clear walk");
+      if (llc_rsp_credit !== 1'b0) fail("llc_rsp_credit is not low during reset or the clear walk");
+    end
+    if (core_running) begin
+      if ($isunknown({pred_valid, evict_ready, llc_req_valid, llc_rsp_credit}))
+        fail("a control output of the core side is unknown");
+    end
+  endfunction
+
+  // Bench state after the clear walk
+  function automatic void on_ready();
+    foreach (tracked[i]) begin
+      tracked[i] = 0;
+      tracked_exact[i] = 1'b1;
+    end
+    entries_written = 0;
+    entries_returned = 0;
+    lines_rejected_expected = 0;
+    returns_exact = 1'b1;
+    line_writes_since_ready = 0;
+    ctrl_model = '0;
+    base_model = '0;
+    spilled_regions.delete();
+    miss_regions.delete();
+    directed_read_region.delete();
+    foreach (fetch_pool[b]) fetch_pool[b].delete();
+  endfunction
+
+  // Predictions
+
+  function automatic void monitor_predictions();
+    if (cycle >= core_fall_edge && cycle < core_fall_edge + 4) return;
+    if (pred_valid === 1'b1 && core_running) begin
+      if (lookup_edges.size() == 0 || lookup_edges[0] != cycle - LOOKUP_LATENCY) begin
+        fail($sformatf("pred_valid with no lookup taken %0d edges earlier", LOOKUP_LATENCY));
+      end else begin
+        bit [47:0] address;
+        btb_probe probe;
+        void'(lookup_edges.pop_front());
+        address = lookup_addresses.pop_front();
+        probe = lookup_probes.pop_front();
+        note_latency(LOOKUP_LATENCY, address);
+        check_prediction(address, probe);
+      end
+    end
+    while (lookup_edges.size() != 0 && cycle - lookup_edges[0] >= LOOKUP_LATENCY) begin
+      btb_probe probe;
+      fail($sformatf("no prediction %0d edges after the lookup at edge %0d of %012h",
+                     LOOKUP_LATENCY, lookup_edges[0], lookup_addresses[0]));
+      note_latency(int'(cycle - lookup_edges[0]) + 1, lookup_addresses[0]);
+      void'(lookup_edges.pop_front());
+      void'(lookup_addresses.pop_front());
+      probe = lookup_probes.pop_front();
+      if (probe != null) probe.done = 1'b1;
+    end
+  endfunction
+
+  function automatic void note_latency(int latency, bit [47:0] address);
+    if (latency > latency_max) latency_max = latency;
+    if (latency > bank_latency_max[address[7:5]]) bank_latency_max[address[7:5]] = latency;
+    bank_lookups[address[7:5]]++;
+    if (window_open) window_predictions++;
+  endfunction
+
+  // Every hit way must be a known entry that fits the fetch address
+  function automatic void check_prediction(bit [47:0] address, btb_probe probe);
+    bit [63:0] way[2];
+    way[0] = pred_entry0;
+    way[1] = pred_entry1;
+    if ($isunknown(pred_hit)) begin
+      fail($sformatf("pred_hit is unknown for the lookup of %012h", address));
+      return;
+    end
+    for (int w = 0; w < 2; w++) begin
+      if (pred_hit[w]) begin
+        if ($isunknown(way[w])) begin
+          fail($sformatf("way %0d hit with unknown bits for %012h", w, address));
+        end else if (!pred_fits_fetch(address, way[w])) begin
+          fail($sformatf("way %0d entry %016h has offset %03h, which does not fit fetch address %012h",
+                         w, way[w], way[w][63:52], address));
+        end else if (!known.known(pred_key(address, way[w]), epoch)) begin
+          fail($sformatf("way %0d returns pc %012h target %012h type %0d conf %0d, which was never taken or returned since the last reset",
+                         w, pred_pc(address, way[w]), way[w][47:0], way[w][49:48], way[w][51:50]));
+        end
+      end else if (way[w] !== '0) begin
+        fail($sformatf("pred_entry%0d is %016h without a hit", w, way[w]));
+      end
+    end
+    if (pred_hit != 2'b00) tracked[CNT_LOOKUP_HITS]++;
+    if (probe == null) return;
+    probe.done = 1'b1;
+    probe.taken = 1'b1;
+    probe.lookup_cycle = cycle - LOOKUP_LATENCY;
+    probe.hit = pred_hit;
+    probe.way0 = pred_entry0;
+    probe.way1 = pred_entry1;
+    case (probe.check)
+      PROBE_PRESENT:
+        if (!probe.found())
+          fail($sformatf("lookup of %012h misses the expected entry %016h (hit %b, ways %016h %016h)",
+                         address, probe.expected, pred_hit, pred_entry0, pred_entry1));
+      PROBE_ABSENT:
+        if (probe.found())
+          fail($sformatf("lookup of %012h returns entry %016h, which should be gone", address,
+                         probe.expected));
+      PROBE_NO_HIT:
+        if (pred_hit != 2'b00)
+          fail($sformatf("lookup of %012h hits (%b), expected no hit", address, pred_hit));
+      default: ;
+    endcase
+  endfunction
+
+  // LLC request channel
+
+  function automatic void monitor_llc_requests();
+    bit [47:0] address;
+    if (!core_running) return;
+    if (llc_req_valid !== 1'b1) begin
+      if (llc.write_open) begin
+        fail($sformatf("line write to %012h stopped after its first beat", llc.write_address));
+        llc.write_open = 1'b0;
+      end
+      return;
+    end
+    if ($isunknown({llc_req_write, llc_req_addr})) begin
+      fail("LLC request beat with unknown write flag or address");
+      return;
+    end
+    address = llc_req_addr;
+
+    // Spend one request credit
+    if (llc.beats_taken + 1 > REQUEST_CREDITS + llc.credits_returned)
+      fail($sformatf("LLC request beat to %012h without a request credit (%0d beats, %0d credits returned)",
+                     address, llc.beats_taken, llc.credits_returned));
+    llc.beats_taken++;
+    llc.owe_credit(cycle);
+    if (address[47:14] != base_model)
+      fail($sformatf("LLC request address %012h lies outside the reserved area at base %09h",
+                     address, {base_model, 14'h0}));
+
+    // Second beat of a line write
+    if (llc.write_open) begin
+      if (!llc_req_write || address != llc.write_address) begin
+        fail($sformatf("line write to %012h not followed by its second beat (got write %0b address %012h)",
+                       llc.write_address, llc_req_write, address));
+        llc.write_open = 1'b0;
+        return;
+      end
+      llc.write_open = 1'b0;
+      complete_write(address, {llc_req_data, llc.write_half0});
+      return;
+    end
+
+    // First beat of a line write
+    if (llc_req_write) begin
+      if (llc.beats_taken - 1 + 2 > REQUEST_CREDITS + llc.credits_returned)
+        fail($sformatf("line write to %012h started with fewer than two request credits", address));
+      llc.write_open = 1'b1;
+      llc.write_address = address;
+      llc.write_half0 = llc_req_data;
+      return;
+    end
+
+    // Group read
+    if (llc_req_data !== '0) fail($sformatf("group read of %012h carries non-zero data", address));
+    if (line_writes_since_ready == 0)
+      fail($sformatf("group read of %012h before any line write since the last reset", address));
+    if (!miss_regions.exists(address[13:0]))
+      fail($sformatf("group read of %012h for a region that was never missed", address));
+    read_log.push_back(llc.add_read(address, cycle));
+    tracked[CNT_GROUP_READS]++;
+    if (llc.outstanding_reads() > outstanding_max) outstanding_max = llc.outstanding_reads();
+    if (llc.outstanding_reads() > STAGING_LINES)
+      fail($sformatf("%0d group reads outstanding, more than the %0d staging lines",
+                     llc.outstanding_reads(), STAGING_LINES));
+  endfunction
+
+  // A complete line write: well formed, at the right address, and made of known entries
+  function automatic void complete_write(bit [47:0] address, bit [511:0] line);
+    btb_entry entries[$];
+    bit [14:0] common[$];
+    bit [35:0] region;
+    bit [6:0] check;
+    string problem;
+    bit used[2];
+    tracked[CNT_LINES_WRITTEN]++;
+    line_writes_since_ready++;
+    write_addresses.push_back(address);
+    write_lines.push_back(line);
+    llc.memory[address] = line;
+    for (int h = 0; h < 2; h++) begin
+      problem = half_format_error(line[256*h+:256]);
+      if (problem != "") begin
+        fail($sformatf("line write to %012h, half %0d: %s", address, h, problem));
+        return;
+      end
+      used[h] = line[256*h+:3] != 3'd0;
+    end
+    if (!used[0] && !used[1]) begin
+      note($sformatf("line write to %012h holds no entries", address));
+      return;
+    end
+    if (used[0] && used[1] && line[FIRST_BIT] == line[256+FIRST_BIT])
+      fail($sformatf("line write to %012h marks %0s half as filled first", address,
+                     choose(line[FIRST_BIT], "each", "neither")));
+    if (used[0] != used[1] && !line[256*int'(used[1])+FIRST_BIT])
+      fail($sformatf("line write to %012h does not mark its only half as filled first", address));
+    check = used[0] ? line[15:9] : line[271:265];
+    if (used[0] && used[1] && line[15:9] != line[271:265])
+      fail($sformatf("line write to %012h has check bits %02h and %02h in its halves", address,
+                     line[15:9], line[271:265]));
+    region = {15'h0, check, address[13:0]};
+    decode_line(line, region, entries);
+    foreach (entries[i]) begin
+      bit [14:0] highs[$];
+      bit [14:0] kept[$];
+      known.region_highs(entries[i], epoch, highs);
+      if (highs.size() == 0) begin
+        fail($sformatf("line write to %012h, entry %0d (offset %03h type %0d conf %0d target or delta %012h) is not a known entry of region bits %06h",
+                       address, i, entries[i].pc[11:0], entries[i].branch_type,
+                       entries[i].confidence, entries[i].target, region[20:0]));
+        return;
+      end
+      if (i == 0) begin
+        common = highs;
+      end else begin
+        foreach (common[j]) begin
+          foreach (highs[k]) begin
+            if (highs[k] == common[j]) begin
+              kept.push_back(common[j]);
+              break;
+            end
+          end
+        end
+        common = kept;
+      end
+    end
+    if (common.size() == 0) begin
+      fail($sformatf("line write to %012h mixes entries of different regions", address));
+      return;
+    end
+    region[35:21] = common[0];
+    foreach (entries[i]) begin
+      btb_entry rebuilt;
+      rebuilt = make_entry({region, entries[i].pc[11:0]}, entries[i].target,
+                           entries[i].branch_type, entries[i].confidence);
+      if (!entries[i].far_encoded) rebuilt.target = rebuilt.pc + (entries[i].target - entries[i].pc);
+      if (entries[i].far_encoded && rebuilt.near())
+        fail($sformatf("line write to %012h holds near target %012h of pc %012h as a far pair",
+                       address, rebuilt.target, rebuilt.pc));
+    end
+    entries_written += entries.size();
+    foreach (spilled_regions[i]) begin
+      if (spilled_regions[i] == region) begin
+        spilled_regions.delete(i);
+        break;
+      end
+    end
+    spilled_regions.push_back(region);
+    if (spilled_regions.size() > 64) void'(spilled_regions.pop_front());
+  endfunction
+
+  // Return request credits
+  function automatic void drive_llc_credit();
+    llc_req_credit = 1'b0;
+    if (core_running) llc_req_credit = llc.credit_pulse(cycle);
+  endfunction
+
+  // LLC response channel
+
+  function automatic void drive_llc_response();
+    bit [255:0] data;
+    btb_read read;
+    bit beat;
+    beat = 1'b0;
+    data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    if (core_running) begin
+      if (cycle > ready_edge && llc_rsp_credit !== rsp_beat_last)
+        fail($sformatf("llc_rsp_credit is %b, but a beat was %0staken at the previous edge",
+                       llc_rsp_credit, choose(rsp_beat_last, "", "not ")));
+      beat = llc.response_beat(cycle, data, read);
+      if (beat && read.beats_sent == 1) on_line_returned(read);
+      if (llc_rsp_credit === 1'b1) llc.response_credits++;
+      if (llc.response_credits > RESPONSE_CREDITS)
+        fail("the block returned more response credits than beats it took");
+    end
+    rsp_beat_last = beat;
+    llc_rsp_valid = beat;
+    llc_rsp_data = data;
+  endfunction
+
+  // Entries of a returned line become known under every region that could have read it
+  function automatic void on_line_returned(btb_read read);
+    bit [35:0] candidates[$];
+    int accepted;
+    int rejected;
+    int count;
+    if (directed_read_region.exists(read.address)) begin
+      candidates.push_back(directed_read_region[read.address]);
+      directed_read_region.delete(read.address);
+    end else if (miss_regions.exists(read.address[13:0])) begin
+      candidates = miss_regions[read.address[13:0]];
+    end
+    accepted = 0;
+    rejected = 0;
+    count = line_entries(read.line);
+    foreach (candidates[i]) begin
+      btb_entry entries[$];
+      if (!line_matches_region(read.line, candidates[i])) begin
+        rejected++;
+        continue;
+      end
+      accepted++;
+      decode_line(read.line, candidates[i], entries);
+      foreach (entries[j]) begin
+        known.add(entries[j], epoch);
+        fetch_pool[entries[j].bank()].push_back(entries[j].pc);
+        if (fetch_pool[entries[j].bank()].size() > 64) void'(fetch_pool[entries[j].bank()].pop_front());
+      end
+    end
+    if (read.line == '0 || candidates.size() != 1) returns_exact = 1'b0;
+    if (rejected != 0) lines_rejected_expected++;
+    else entries_returned += count;
+  endfunction
+
+  // Fetch, eviction and miss drivers
+
+  function automatic void drive_fetch();
+    bit valid;
+    bit [47:0] address;
+    btb_probe probe;
+    valid = 1'b0;
+    probe = null;
+    address = random48();
+    if (fetch_hold) begin
+      valid = 1'b1;
+      address = fetch_hold_address;
+    end else if (probe_queue.size() != 0 && probe_queue[0].start_edge <= cycle) begin
+      probe = probe_queue.pop_front();
+      valid = 1'b1;
+      address = probe.address;
+    end else if (traffic && random_percent() < traffic_fetch_percent) begin
+      valid = 1'b1;
+      address = traffic_fetch_address();
+    end else if (reset_stimulus && !core_running) begin
+      valid = 1'b1;
+    end
+    fetch_valid = valid;
+    fetch_addr = address;
+    if (valid && core_running) begin
+      lookup_edges.push_back(cycle);
+      lookup_addresses.push_back(address);
+      lookup_probes.push_back(probe);
+      tracked[CNT_LOOKUPS]++;
+    end else if (probe != null) begin
+      probe.done = 1'b1;
+      if (probe.check == PROBE_PRESENT) fail($sformatf("probe of %012h was not taken", address));
+    end
+  endfunction
+
+  function automatic void drive_evictions();
+    btb_eviction lane0;
+    btb_eviction lane1;
+    lane0 = null;
+    lane1 = null;
+    if (traffic) begin
+      traffic_refill();
+      lane0 = traffic_offer[0];
+      lane1 = traffic_offer[1];
+    end else if (evict_queue.size() != 0) begin
+      if (lane1_alone && random_percent() < 30) begin
+        lane1 = evict_queue[0];
+      end else begin
+        lane0 = evict_queue[0];
+        if (evict_queue.size() > 1) lane1 = evict_queue[1];
+      end
+    end else if (reset_stimulus && !core_running) begin
+      lane0 = make_eviction(random_entry(random48(), 0), '0);
+    end
+    evict_valid = {lane1 != null, lane0 != null};
+    evict_entry0 = {$urandom, random48(), random48()};
+    evict_entry1 = {$urandom, random48(), random48()};
+    if (lane0 != null) evict_entry0 = lane0.entry.evict_word(lane0.reserved);
+    if (lane1 != null) evict_entry1 = lane1.entry.evict_word(lane1.reserved);
+    if (!core_running) return;
+    if (evict_ready !== 1'b1) begin
+      ready_low_cycles++;
+      return;
+    end
+
+    // Both lanes are taken, lane 0 first
+    if (lane0 != null) take_eviction(lane0);
+    if (lane1 != null) take_eviction(lane1);
+    if (traffic) begin
+      traffic_offer[0] = null;
+      traffic_offer[1] = null;
+    end else begin
+      if (lane0 != null) void'(evict_queue.pop_front());
+      if (lane1 != null) void'(evict_queue.pop_front());
+    end
+  endfunction
+
+  function automatic void take_eviction(btb_eviction eviction);
+    eviction.taken_edge = cycle;
+    tracked[CNT_EVICTS_TAKEN]++;
+    if (window_open) window_evictions++;
+    if (ctrl_write_pending) tracked_exact[CNT_EVICTS_DISCARDED] = 1'b0;
+    if (eviction.reserved != '0 || !(ctrl_model[0] || ctrl_write_pending)) begin
+      tracked[CNT_EVICTS_DISCARDED]++;
+      return;
+    end
+    known.add(eviction.entry, epoch);
+  endfunction
+
+  function automatic void drive_misses();
+    bit valid;
+    bit [47:0] address;
+    valid = 1'b0;
+    address = random48();
+    if (miss_queue.size() != 0) begin
+      valid = 1'b1;
+      address = miss_queue.pop_front();
+    end else if (traffic && traffic_match_period != 0 && cycle % traffic_match_period == 0 &&
+                 spilled_regions.size() != 0) begin
+      valid = 1'b1;
+      address = {spilled_regions.pop_back(), 12'($urandom)};
+    end else if (traffic && traffic_other_period != 0 && cycle % traffic_other_period == 3) begin
+      valid = 1'b1;
+      address = {4'hd, 32'($urandom), 12'($urandom)};
+    end else if (reset_stimulus && !core_running && cycle % 5 == 0) begin
+      valid = 1'b1;
+    end
+    icm_valid = valid;
+    icm_addr = address;
+    if (valid) remember_miss(address[47:12]);
+  endfunction
+
+  function automatic void remember_miss(bit [35:0] region);
+    if (miss_regions.exists(region[13:0])) begin
+      bit [35:0] seen[$];
+      seen = miss_regions[region[13:0]];
+      foreach (seen[i]) if (seen[i] == region) return;
+    end
+    miss_regions[region[13:0]].push_back(region);
+  endfunction
+
+  // Generated traffic
+
+  function automatic bit [35:0] new_live_region();
+    bit [35:0] region;
+    region_serial++;
+    region = {4'h3, 18'($urandom), 14'(region_serial * 613 + 5)};
+    return region;
+  endfunction
+
+  function automatic void traffic_start(int regions);
+    live_regions.delete();
+    for (int i = 0; i < regions; i++) live_regions.push_back(new_live_region());
+    last_retire_edge = cycle;
+    traffic_offer[0] = null;
+    traffic_offer[1] = null;
+    traffic = 1'b1;
+  endfunction
+
+  function automatic btb_eviction traffic_eviction();
+    bit [35:0] region;
+    bit [47:0] pc;
+    btb_eviction eviction;
+    if (traffic_rotate) begin
+      rotate_index = (rotate_index + 1) % live_regions.size();
+      region = live_regions[rotate_index];
+    end else begin
+      region = live_regions[$urandom_range(live_regions.size() - 1)];
+    end
+    pc = {region, region_offset(region, int'($urandom_range(47)))};
+    eviction = make_eviction(random_entry(pc, traffic_far_percent), '0);
+    if (random_percent() < traffic_reserved_percent) eviction.reserved = 12'($urandom) | 12'h800;
+    return eviction;
+  endfunction
+
+  // Keep both lanes offered, and retire a live region now and then
+  function automatic void traffic_refill();
+    if (traffic_life != 0 && cycle - last_retire_edge >= traffic_life) begin
+      void'(live_regions.pop_front());
+      live_regions.push_back(new_live_region());
+      last_retire_edge = cycle;
+    end
+    if (traffic_offer[0] == null && traffic_offer[1] != null) begin
+      traffic_offer[0] = traffic_offer[1];
+      traffic_offer[1] = null;
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (traffic_offer[i] == null && random_percent() < traffic_evict_percent)
+        traffic_offer[i] = traffic_eviction();
+    end
+    if (traffic_offer[0] != null && traffic_offer[1] != null && random_percent() < traffic_single_percent) begin
+      traffic_offer[1] = traffic_offer[0];
+      traffic_offer[0] = null;
+    end
+  endfunction
+
+  // Lookups walk the banks in turn, mostly at addresses that were filled
+  function automatic bit [47:0] traffic_fetch_address();
+    int bank;
+    bit [47:0] address;
+    bank = int'(cycle % 8);
+    if (fetch_pool[bank].size() != 0 && random_percent() < 80) begin
+      address = fetch_pool[bank][$urandom_range(fetch_pool[bank].size() - 1)];
+      address[4:0] = 5'($urandom);
+      return address;
+    end
+    address = {live_regions[$urandom_range(live_regions.size() - 1)], 12'($urandom)};
+    address[7:5] = 3'(bank);
+    return address;
+  endfunction
+
+  // Register-clock step
+
+  function automatic void cfg_step();
+    cfg_edge++;
+
+    // Apply and release the register-port reset
+    if (cfg_hold_request > 0 && cfg_rst_n) begin
+      cfg_rst_n = 1'b0;
+      cfg_fall_edge = cfg_edge;
+      cfg_hold = cfg_hold_request;
+      cfg_hold_request = 0;
+      if (reg_current != null) begin
+        reg_current.abandoned = 1'b1;
+        reg_current.done = 1'b1;
+        reg_current = null;
+      end
+      cfg_state = CFG_IDLE;
+      cfg_req = 1'b0;
+      note("register-port reset asserted");
+    end else if (!cfg_rst_n && cfg_edge >= cfg_fall_edge + cfg_hold) begin
+      cfg_rst_n = 1'b1;
+      cfg_reset_seen = 1'b1;
+    end
+    if (!cfg_rst_n) begin
+      if (cfg_edge >= cfg_fall_edge + 4 && (cfg_ack !== 1'b0 || cfg_rdata !== '0))
+        fail("cfg_ack or cfg_rdata is not low during the register-port reset");
+      return;
+    end
+    if (!cfg_reset_seen) return;
+    if ($isunknown(cfg_ack)) begin
+      fail("cfg_ack is unknown");
+      return;
+    end
+
+    case (cfg_state)
+      CFG_WAIT_ACK: begin
+        cfg_wait++;
+        if (cfg_ack === 1'b1) begin
+          cfg_ack_data = cfg_rdata;
+          reg_current.rdata = cfg_rdata;
+          reg_current.ack_edge = cycle;
+          if (!reg_current.write && $isunknown(cfg_rdata))
+            fail($sformatf("read of %s returned unknown bits", register_name(reg_current.address)));
+          cfg_req = 1'b0;
+          cfg_state = CFG_WAIT_DROP;
+        end else if (cfg_wait > 200) begin
+          fail($sformatf("no acknowledge for the %s of %s after %0d register clocks",
+                         choose(reg_current.write, "write", "read"), register_name(reg_current.address),
+                         cfg_wait));
+          cfg_req = 1'b0;
+          reg_current.abandoned = 1'b1;
+          reg_current.done = 1'b1;
+          reg_current = null;
+          cfg_state = CFG_IDLE;
+        end
+      end
+      CFG_WAIT_DROP: begin
+        cfg_wait++;
+        if (cfg_ack === 1'b1) begin
+          if (cfg_rdata !== cfg_ack_data) fail("cfg_rdata changed while cfg_ack was high");
+          if (cfg_wait > 200) fail("cfg_ack stays high after cfg_req fell");
+        end else begin
+          finish_access(reg_current);
+          reg_current = null;
+          cfg_state = CFG_IDLE;
+        end
+      end
+      default: begin
+        if (cfg_ack !== 1'b0) fail("cfg_ack is high with no request");
+      end
+    endcase
+
+    // Start the next access, or move the idle pins
+    if (cfg_state == CFG_IDLE) begin
+      if (reg_queue.size() != 0) begin
+        reg_current = reg_queue.pop_front();
+        reg_current.started = 1'b1;
+        reg_current.request_edge = cycle;
+        reg_current.epoch = epoch;
+        reg_current.count_low = tracked[reg_current.address];
+        cfg_req = 1'b1;
+        cfg_write = reg_current.write;
+        cfg_addr = reg_current.address;
+        cfg_wdata = reg_current.wdata;
+        cfg_wait = 0;
+        cfg_state = CFG_WAIT_ACK;
+      end else begin
+        cfg_write = 1'($urandom);
+        cfg_addr = 6'($urandom);
+        cfg_wdata = $urandom;
+      end
+    end
+  endfunction
+
+  // Counters whose events show at the pins
+  function automatic bit is_tracked(bit [5:0] address);
+    return address == CNT_LOOKUPS || address == CNT_LOOKUP_HITS || address == CNT_EVICTS_TAKEN ||
+           address == CNT_EVICTS_DISCARDED || address == CNT_LINES_WRITTEN ||
+           address == CNT_GROUP_READS;
+  endfunction
+
+  // Checks that hold for every completed access
+  function automatic void finish_access(btb_reg_op op);
+    bit [31:0] value;
+    op.done = 1'b1;
+    reg_accesses++;
+    reg_access_cycles += cfg_wait;
+    if (op.write) return;
+    value = op.rdata;
+    if ((value & ~read_mask(op.address)) != '0)
+      fail($sformatf("read of %s returned %08h with unused bits set", register_name(op.address), value));
+    if (!is_tracked(op.address) || !tracked_exact[op.address] || op.epoch != epoch) return;
+    if (op.count_low > tracked[op.address]) return;
+    if (longint'(value) < op.count_low || longint'(value) > tracked[op.address])
+      fail($sformatf("%s read %0d, outside the %0d to %0d events seen at the pins during the access",
+                     register_name(op.address), value, op.count_low, tracked[op.address]));
+  endfunction
+
+  // Sequencing helpers
+
+  task automatic wait_edges(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic reg_access(btb_reg_op op);
+    reg_queue.push_back(op);
+    while (!op.done) @(posedge core_clk);
+  endtask
+
+  task automatic reg_write(bit [5:0] address, bit [31:0] data);
+    btb_reg_op op;
+    op = make_reg_op(1'b1, address, data);
+    if (address == REG_CTRL) ctrl_write_pending = 1'b1;
+    reg_access(op);
+    if (address == REG_CTRL) begin
+      ctrl_model = data & 32'h3;
+      ctrl_write_pending = 1'b0;
+    end
+    if (is_counter(address)) begin
+      tracked[address] = 0;
+      tracked_exact[address] = 1'b1;
+    end
+  endtask
+
+  task automatic reg_read(bit [5:0] address, output bit [31:0] data);
+    btb_reg_op op;
+    op = make_reg_op(1'b0, address, 32'h0);
+    reg_access(op);
+    data = op.rdata;
+  endtask
+
+  task automatic reg_expect(bit [5:0] address, bit [31:0] expected, string context_text);
+    bit [31:0] value;
+    reg_read(address, value);
+    if (value != expected)
+      fail($sformatf("%s: %s reads %0d (%08h), expected %0d (%08h)", context_text,
+                     register_name(address), value, value, expected, expected));
+  endtask
+
+  // Start a read and leave its checks to the register step
+  function automatic void reg_read_background(bit [5:0] address);
+    btb_reg_op op;
+    op = make_reg_op(1'b0, address, 32'h0);
+    reg_queue.push_back(op);
+  endfunction
+
+  task automatic core_reset(int hold);
+    core_hold_request = hold;
+    @(posedge core_clk);
+    while (core_rst_n) @(posedge core_clk);
+    while (!core_running) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ready();
+    while (!core_running) @(posedge core_clk);
+  endtask
+
+  // Move the reserved area while the block is idle, and read it back
+  task automatic set_base(bit [33:0] base);
+    bit [31:0] saved;
+    saved = ctrl_model;
+    if (ctrl_model != 0) reg_write(REG_CTRL, 32'h0);
+    wait_idle();
+    reg_write(REG_BASE_LO, base[31:0]);
+    reg_write(REG_BASE_HI, {30'h0, base[33:32]});
+    base_model = base;
+    reg_expect(REG_BASE_LO, base[31:0], "base written while idle");
+    reg_expect(REG_BASE_HI, {30'h0, base[33:32]}, "base written while idle");
+    wait_idle();
+    if (saved != 0) reg_write(REG_CTRL, saved);
+  endtask
+
+  task automatic wait_idle();
+    bit [31:0] status;
+    for (int i = 0; i < 60; i++) begin
+      reg_read(REG_STATUS, status);
+      if (status[1]) return;
+    end
+    fail($sformatf("STATUS.idle did not rise, last STATUS %08h", status));
+  endtask
+
+  // Wait for every stimulus and the LLC to drain, then for the block to go idle
+  task automatic wait_quiet(int settle = 80);
+    int waited;
+    waited = 0;
+    while (evict_queue.size() != 0 || probe_queue.size() != 0 || miss_queue.size() != 0 ||
+           traffic || llc.outstanding_reads() != 0 || llc.write_open) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == 3000) fail("stimulus or LLC responses did not drain");
+      if (waited > 3000) break;
+    end
+    wait_idle();
+    wait_edges(settle);
+  endtask
+
+  // Round-trip a mixed group through the model's own line codec
+  function automatic void check_codec();
+    btb_entry group[$];
+    btb_entry decoded[$];
+    bit [35:0] region;
+    bit [511:0] line;
+    region = 36'h5_a5a5_a5a5;
+    for (int i = 0; i < 9; i++) group.push_back(random_entry({region, 12'(i * 96 + 7)}, i % 3 == 0 ? 100 : 0));
+    line = pack_line(group, region);
+    decode_line(line, region, decoded);
+    if (half_format_error(line[255:0]) != "" || half_format_error(line[511:256]) != "" ||
+        !line_matches_region(line, region) || decoded.size() != group.size())
+      fail("the reference line codec does not round-trip a group");
+    foreach (decoded[i]) begin
+      if (i < group.size() && decoded[i].key() != group[i].key())
+        fail($sformatf("the reference line codec changed %s into %s", group[i].image(),
+                       decoded[i].image()));
+    end
+  endfunction
+
+  task automatic power_on();
+    note($sformatf("test %s, seed %0d, core clock %0.4f ns, register clock %0.3f ns", test_name,
+                   seed, core_period_ns, cfg_period_ns));
+    cfg_hold_request = 0;
+    core_fall_edge = 1;
+    core_hold = 10;
+    cfg_fall_edge = 0;
+    cfg_hold = 5;
+    check_codec();
+    wait_ready();
+    check_reset_values("after power-on reset");
+  endtask
+
+  // Configuration and counters read zero after a core reset
+  task automatic check_reset_values(string context_text);
+    reg_expect(REG_CTRL, 32'h0, context_text);
+    reg_expect(REG_STATUS, 32'h3, context_text);
+    reg_expect(REG_BASE_LO, 32'h0, context_text);
+    reg_expect(REG_BASE_HI, 32'h0, context_text);
+    for (int a = CNT_FIRST; a <= CNT_LAST; a++) begin
+      if (a == CNT_LOOKUPS || a == CNT_LOOKUP_HITS || a == CNT_EVICTS_TAKEN ||
+          a == CNT_EVICTS_DISCARDED)
+        reg_expect(6'(a), 32'(tracked[a]), context_text);
+      else
+        reg_expect(6'(a), 32'h0, context_text);
+    end
+  endtask
+
+  task automatic setup(bit [33:0] base, bit [31:0] ctrl);
+    set_base(base);
+    reg_write(REG_CTRL, ctrl);
+    reg_expect(REG_CTRL, ctrl & 32'h3, "control written");
+  endtask
+
+  // Counter values against what the pins showed, once the block is quiet
+  task automatic check_counters(string context_text);
+    bit [31:0] value[64];
+    longint supplied;
+    for (int a = CNT_FIRST; a <= CNT_LAST; a++) reg_read(6'(a), value[a]);
+    foreach (tracked[a]) begin
+      if (!is_tracked(6'(a)) || !tracked_exact[a]) continue;
+      if (longint'(value[a]) != tracked[a])
+        fail($sformatf("%s: %s reads %0d, the pins showed %0d", context_text, register_name(6'(a)),
+                       value[a], tracked[a]));
+    end
+    supplied = longint'(value[CNT_EVICTS_TAKEN]) - value[CNT_EVICTS_DISCARDED] +
+               value[CNT_VICTIMS] - value[CNT_VICTIMS_DROPPED] - value[CNT_ENTRIES_DROPPED];
+    if (entries_written > supplied)
+      fail($sformatf("%s: %0d entries written to the LLC, more than the %0d that evictions and victims supplied",
+                     context_text, entries_written, supplied));
+    if (value[CNT_VICTIMS_DROPPED] > value[CNT_VICTIMS])
+      fail($sformatf("%s: VICTIMS_DROPPED %0d above VICTIMS %0d", context_text,
+                     value[CNT_VICTIMS_DROPPED], value[CNT_VICTIMS]));
+    if (returns_exact) begin
+      if (longint'(value[CNT_LINES_REJECTED]) != lines_rejected_expected)
+        fail($sformatf("%s: LINES_REJECTED reads %0d, expected %0d", context_text,
+                       value[CNT_LINES_REJECTED], lines_rejected_expected));
+      if (longint'(value[CNT_INSTALLS]) + value[CNT_INSTALLS_DROPPED] != entries_returned)
+        fail($sformatf("%s: INSTALLS %0d plus INSTALLS_DROPPED %0d differ from the %0d entries returned",
+                       context_text, value[CNT_INSTALLS], value[CNT_INSTALLS_DROPPED],
+                       entries_returned));
+    end
+    note($sformatf("%s: counters lookups %0d hits %0d evictions %0d discarded %0d victims %0d/%0d dropped, lines %0d, entries dropped %0d, replaced %0d, reads %0d, misses dropped %0d, rejected %0d, installs %0d, installs dropped %0d",
+                   context_text, value[CNT_LOOKUPS], value[CNT_LOOKUP_HITS], value[CNT_EVICTS_TAKEN],
+                   value[CNT_EVICTS_DISCARDED], value[CNT_VICTIMS], value[CNT_VICTIMS_DROPPED],
+                   value[CNT_LINES_WRITTEN], value[CNT_ENTRIES_DROPPED], value[CNT_LINES_REPLACED],
+                   value[CNT_GROUP_READS], value[CNT_MISSES_DROPPED], value[CNT_LINES_REJECTED],
+                   value[CNT_INSTALLS], value[CNT_INSTALLS_DROPPED]));
+  endtask
+
+  // Read one counter and compare it with an expected change
+  task automatic expect_counter_delta(bit [5:0] address, bit [31:0] baseline, int delta,
+                                      string context_text);
+    reg_expect(address, baseline + 32'(delta), context_text);
+  endtask
+
+  task automatic read_counters(output bit [31:0] value[64]);
+    for (int a = CNT_FIRST; a <= CNT_LAST; a++) reg_read(6'(a), value[a]);
+  endtask
+
+  // Directed groups
+
+  // Directed regions differ in region[5:0], so their sets never meet
+  function automatic bit [35:0] directed_region(int index);
+    return {15'h1a2b, 7'h35 ^ 7'(index), 8'(index * 5 + 1), 6'(index)};
+  endfunction
+
+  // Twelve near branches with distinct pc[9:5], one bank and set each
+  function automatic void spread_group(bit [35:0] region, int salt, output btb_entry group[$]);
+    group.delete();
+    for (int i = 0; i < SLOTS_PER_LINE; i++) begin
+      bit [11:0] offset;
+      offset = {2'($urandom), 5'((i * 11 + salt) % 32), 5'($urandom)};
+      group.push_back(random_entry({region, offset}, 0));
+    end
+  endfunction
+
+  // Eight branches in bank 0 filling both ways of four sets, then four of them again
+  function automatic void crowded_group(bit [35:0] region, output btb_entry group[$],
+                                        output btb_entry final_entries[$]);
+    group.delete();
+    final_entries.delete();
+    for (int i = 0; i < 8; i++) begin
+      bit [11:0] offset;
+      offset = {1'b0, 1'(i / 4), 2'(i % 4), 3'b000, 5'($urandom)};
+      group.push_back(random_entry({region, offset}, 0));
+    end
+    for (int i = 0; i < 4; i++) begin
+      btb_entry again;
+      again = random_entry(group[2*i].pc, 0);
+      again.branch_type = ~group[2*i].branch_type;
+      group.push_back(again);
+    end
+    for (int i = 0; i < 8; i++) final_entries.push_back(i % 2 == 0 && i < 8 ? group[8 + i/2] : group[i]);
+  endfunction
+
+  // Regions for one-entry groups that only push others out of the CAM
+  int filler_serial = 0;
+
+  function automatic btb_entry filler_entry();
+    filler_serial++;
+    return random_entry({4'hb, 18'(filler_serial * 40503), 14'(filler_serial * 8191 + 3), 12'h5a0}, 0);
+  endfunction
+
+  // Pace the fillers so that each reclaimed group is written before the next, because
+  // one-entry groups that close above the outgoing threshold are dropped.
+  task automatic push_out_open_groups();
+    for (int i = 0; i < CAM_REGIONS; i++) begin
+      btb_entry filler[$];
+      filler.push_back(filler_entry());
+      offer_entries(filler);
+      wait_edges(6);
+    end
+  endtask
+
+  // Twelve near branches with distinct pc[9:5], none in the given bank
+  function automatic void spread_group_avoiding(bit [35:0] region, int bank, output btb_entry group[$]);
+    int values[$];
+    group.delete();
+    for (int v = 0; v < 32; v++) if (v % 8 != bank) values.push_back(v);
+    for (int i = 0; i < SLOTS_PER_LINE; i++) begin
+      bit [11:0] offset;
+      offset = {2'($urandom), 5'(values[2*i]), 5'($urandom)};
+      group.push_back(random_entry({region, offset}, 0));
+    end
+  endfunction
+
+  function automatic bit [47:0] line_address(bit [35:0] region);
+    return {base_model, region[13:0]};
+  endfunction
+
+  task automatic offer_entries(btb_entry entries[$], bit [11:0] reserved = '0);
+    int waited;
+    btb_eviction last;
+    foreach (entries[i]) begin
+      last = make_eviction(entries[i], reserved);
+      evict_queue.push_back(last);
+    end
+    waited = 0;
+    while (evict_queue.size() != 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == 2000) begin
+        fail("offered evictions were not taken");
+        evict_queue.delete();
+      end
+    end
+  endtask
+
+  // Wait for the line write of a region that follows log position start
+  task automatic wait_write(bit [35:0] region, int start, int timeout, output int position);
+    int waited;
+    position = -1;
+    waited = 0;
+    while (position < 0 && waited < timeout) begin
+      for (int i = start; i < write_addresses.size(); i++) begin
+        if (write_addresses[i] == line_address(region)) begin
+          position = i;
+          break;
+        end
+      end
+      if (position < 0) begin
+        @(posedge core_clk);
+        waited++;
+      end
+    end
+    if (position < 0) fail($sformatf("no line write of region %09h within %0d edges", region, timeout));
+  endtask
+
+  // The line holds exactly the expected entries
+  function automatic void check_line_exact(bit [511:0] line, bit [35:0] region,
+                                           btb_entry expected[$], string context_text);
+    btb_entry entries[$];
+    int counts[entry_key_t];
+    int slots;
+    decode_line(line, region, entries);
+    slots = 0;
+    foreach (expected[i]) begin
+      counts[expected[i].key()]++;
+      slots += slots_needed(expected[i]);
+    end
+    if (line_slots(line) != slots)
+      fail($sformatf("%s: line uses %0d slots, expected %0d", context_text, line_slots(line), slots));
+    if (!line_matches_region(line, region))
+      fail($sformatf("%s: line check bits do not match region %09h", context_text, region));
+    foreach (entries[i]) begin
+      entry_key_t key;
+      key = entries[i].key();
+      if (!counts.exists(key) || counts[key] == 0) begin
+        fail($sformatf("%s: line holds %s, which was not in the group", context_text,
+                       entries[i].image()));
+      end else begin
+        counts[key]--;
+      end
+    end
+    foreach (counts[key]) begin
+      if (counts[key] != 0)
+        fail($sformatf("%s: line lacks %s", context_text, entry_from_key(key).image()));
+    end
+  endfunction
+
+  // Evict a group, wait for its line and check it
+  task automatic spill_group(bit [35:0] region, btb_entry group[$], bit exact, string context_text);
+    int start;
+    int position;
+    start = write_addresses.size();
+    offer_entries(group);
+    wait_write(region, start, 600, position);
+    if (position >= 0 && exact) check_line_exact(write_lines[position], region, group, context_text);
+  endtask
+
+  // Raise a miss and wait until its line has been returned
+  task automatic fill_region(bit [35:0] region, output btb_read read);
+    int start;
+    int waited;
+    start = read_log.size();
+    read = null;
+    directed_read_region[line_address(region)] = region;
+    miss_queue.push_back({region, 12'($urandom)});
+    waited = 0;
+    while (read == null && waited < 400) begin
+      for (int i = start; i < read_log.size(); i++) begin
+        if (read_log[i].address == line_address(region)) read = read_log[i];
+      end
+      @(posedge core_clk);
+      waited++;
+    end
+    if (read == null) begin
+      fail($sformatf("miss in region %09h issued no group read", region));
+      return;
+    end
+    waited = 0;
+    while (read.beats_sent < 2 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (read.beats_sent < 2) fail($sformatf("line of region %09h was not returned", region));
+  endtask
+
+  // Look up each entry with one check, one lookup per edge from start_edge
+  task automatic probe_entries(btb_entry entries[$], probe_check_t check, longint start_edge,
+                               output btb_probe probes[$]);
+    probes.delete();
+    foreach (entries[i]) begin
+      btb_probe probe;
+      probe = make_probe(entries[i].pc, check, entries[i].pred_word());
+      probe.start_edge = start_edge;
+      probes.push_back(probe);
+      probe_queue.push_back(probe);
+    end
+  endtask
+
+  task automatic wait_probes(input btb_probe probes[$]);
+    foreach (probes[i]) begin
+      while (!probes[i].done) @(posedge core_clk);
+    end
+  endtask
+
+  task automatic expect_entries(btb_entry entries[$], probe_check_t check);
+    btb_probe probes[$];
+    probe_entries(entries, check, 0, probes);
+    wait_probes(probes);
+  endtask
+
+  // The region's newest line is installed as written
+  task automatic expect_line_installed(bit [35:0] region);
+    btb_entry entries[$];
+    for (int i = write_addresses.size() - 1; i >= 0; i--) begin
+      if (write_addresses[i] == line_address(region)) begin
+        decode_line(write_lines[i], region, entries);
+        break;
+      end
+    end
+    if (entries.size() == 0) fail($sformatf("no line of region %09h to look up", region));
+    expect_entries(entries, PROBE_PRESENT);
+  endtask
+
+  function automatic int count_found(input btb_probe probes[$]);
+    int found;
+    found = 0;
+    foreach (probes[i]) if (probes[i].taken && probes[i].found()) found++;
+    return found;
+  endfunction
+
+  // Test: sustained workload
+
+  task automatic test_workload(int regions, bit rotate, int life, int window, string prefix);
+    longint stop;
+    longint next_read;
+    longint next_stall;
+    longint stall_end;
+    real lookups_per_cycle;
+    real evictions_per_cycle;
+    setup(34'h2_a5c3_1e0f, 32'h3);
+    traffic_rotate = rotate;
+    traffic_life = life;
+    traffic_match_period = 20;
+    traffic_other_period = 7;
+    llc.latency_min = 36;
+    llc.latency_max = 44;
+    llc.gap_percent = 10;
+    traffic_start(regions);
+    note($sformatf("%s%0d live regions, rotation %0d, warming up", prefix, regions, rotate));
+
+    // Run the warm-up and then the measured window
+    next_read = cycle + 200;
+    next_stall = cycle + 300;
+    stall_end = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      stop = cycle + (phase == 0 ? 800 : window);
+      if (phase == 1) begin
+        window_open = 1'b1;
+        window_edges = 0;
+        window_predictions = 0;
+        window_evictions = 0;
+        note($sformatf("%s: measuring over %0d edges", prefix, window));
+      end
+      while (cycle < stop) begin
+        @(posedge core_clk);
+        if (cycle >= next_stall) begin
+          llc.hold_credits = 1'b1;
+          stall_end = cycle + 24 + $urandom_range(16);
+          next_stall = cycle + 300;
+        end
+        if (llc.hold_credits && cycle >= stall_end) llc.hold_credits = 1'b0;
+        if (cycle >= next_read) begin
+          reg_read_background(6'(CNT_FIRST + $urandom_range(CNT_LAST - CNT_FIRST)));
+          next_read = cycle + 150 + $urandom_range(100);
+        end
+      end
+    end
+    window_open = 1'b0;
+    llc.hold_credits = 1'b0;
+    traffic = 1'b0;
+    lookups_per_cycle = real'(window_predictions) / real'(window_edges);
+    evictions_per_cycle = real'(window_evictions) / real'(window_edges);
+    note($sformatf("%s: %0d lookups and %0d evictions in %0d edges, worst latency %0d, %0d line writes, %0d group reads, at most %0d reads outstanding",
+                   prefix, window_predictions, window_evictions, window_edges, latency_max,
+                   write_addresses.size(), read_log.size(), outstanding_max));
+    figure({prefix, "lookups_per_cycle"}, $sformatf("%0.3f", lookups_per_cycle));
+    figure({prefix, "evictions_per_cycle"}, $sformatf("%0.3f", evictions_per_cycle));
+    if (lookups_per_cycle < 1.0) fail($sformatf("%s: %0.3f lookups per cycle, below 1.0", prefix, lookups_per_cycle));
+    if (evictions_per_cycle < 0.5)
+      fail($sformatf("%s: %0.3f evictions per cycle with two offered every cycle, below 0.5", prefix,
+                     evictions_per_cycle));
+
+    // Drain and compare the counters
+    wait_quiet();
+    check_counters({prefix, "after the workload"});
+  endtask
+
+  task automatic report_latency();
+    for (int b = 0; b < 8; b++) begin
+      if (bank_lookups[b] == 0) fail($sformatf("bank %0d saw no lookup", b));
+    end
+    note($sformatf("worst lookup latency %0d, by bank %0d %0d %0d %0d %0d %0d %0d %0d", latency_max,
+                   bank_latency_max[0], bank_latency_max[1], bank_latency_max[2], bank_latency_max[3],
+                   bank_latency_max[4], bank_latency_max[5], bank_latency_max[6], bank_latency_max[7]));
+    figure("lookup_latency_cycles", $sformatf("%0d", latency_max));
+    figure("clear_walk_edges", $sformatf("%0d", walk_cycles_max));
+    if (latency_max > LOOKUP_LATENCY)
+      fail($sformatf("worst lookup latency %0d above %0d", latency_max, LOOKUP_LATENCY));
+  endtask
+
+  // Test: 32 rotating regions (DR-1)
+
+  task automatic test_regions32();
+    bit [31:0] dropped;
+    test_workload(32, 1'b1, 100, 3000, "regions32_");
+    reg_read(CNT_ENTRIES_DROPPED, dropped);
+    note($sformatf("entries dropped above the outgoing threshold: %0d", dropped));
+    figure("regions32_entries_dropped", $sformatf("%0d", dropped));
+  endtask
+
+  // Test: installs (DR-2, DR-4, DR-7, DR-10)
+
+  int directed_index = 0;
+
+  function automatic bit [35:0] next_directed_region();
+    directed_index++;
+    return directed_region(directed_index);
+  endfunction
+
+  // One trial: fill a fresh group, wait delay edges after its last beat, look up every entry
+  task automatic install_trial(bit crowded, int delay, output bit all_found, output bit broken);
+    bit [35:0] region;
+    btb_entry group[$];
+    btb_entry final_entries[$];
+    btb_probe probes[$];
+    btb_read read;
+    broken = 1'b0;
+    region = next_directed_region();
+    if (crowded) begin
+      crowded_group(region, group, final_entries);
+    end else begin
+      spread_group(region, directed_index, group);
+      final_entries = group;
+    end
+    spill_group(region, group, 1'b1, choose(crowded, "crowded group", "spread group"));
+    probe_entries(final_entries, PROBE_OBSERVE, 64'h7fff_ffff_ffff_ffff, probes);
+    fill_region(region, read);
+    if (read == null || read.beats_sent < 2) begin
+      all_found = 1'b0;
+      broken = 1'b1;
+      probe_queue.delete();
+      return;
+    end
+    foreach (probes[i]) probes[i].start_edge = read.beat1_edge + delay;
+    wait_probes(probes);
+    all_found = count_found(probes) == final_entries.size();
+    wait_edges(80);
+    expect_entries(final_entries, PROBE_PRESENT);
+    if (crowded) begin
+      btb_entry first_fields[$];
+      for (int i = 0; i < 4; i++) first_fields.push_back(group[2*i]);
+      expect_entries(first_fields, PROBE_ABSENT);
+    end
+  endtask
+
+  // Smallest delay after the last beat at which a sweep of lookups finds the whole group
+  task automatic measure_install(bit crowded, string name);
+    int low;
+    int high;
+    bit found;
+    bit broken;
+    low = 1;
+    high = 64;
+    while (low < high) begin
+      int middle;
+      middle = (low + high) / 2;
+      install_trial(crowded, middle, found, broken);
+      if (broken) begin
+        fail($sformatf("%s: measurement stopped, a trial group was not spilled or returned", name));
+        return;
+      end
+      note($sformatf("%s: lookups from %0d edges after the last beat %s the whole group", name,
+                     middle, choose(found, "find", "do not find")));
+      if (found) high = middle;
+      else low = middle + 1;
+    end
+    install_trial(crowded, low, found, broken);
+    if (!found) fail($sformatf("%s: group not installed %0d edges after its last beat", name, low));
+    figure(name, $sformatf("%0d", low));
+  endtask
+
+  // Eight lines returned back to back; the first line installs before the burst ends
+  task automatic test_burst();
+    bit [35:0] regions[8];
+    btb_entry groups[8][$];
+    btb_entry first_group[$];
+    btb_read reads[8];
+    int start;
+    longint first_hit;
+    note("eight back-to-back responses");
+    for (int i = 0; i < 8; i++) begin
+      regions[i] = next_directed_region();
+      spread_group(regions[i], i, groups[i]);
+      spill_group(regions[i], groups[i], 1'b1, "burst group");
+    end
+    first_group = groups[0];
+    llc.hold_responses = 1'b1;
+    llc.gap_percent = 0;
+    start = read_log.size();
+    for (int i = 0; i < 8; i++) begin
+      directed_read_region[line_address(regions[i])] = regions[i];
+      miss_queue.push_back({regions[i], 12'h000});
+      wait_edges(3);
+    end
+    for (int waited = 0; read_log.size() < start + 8 && waited < 400; waited++) wait_edges(1);
+    if (read_log.size() < start + 8) begin
+      fail("the eight misses did not issue eight group reads");
+      llc.hold_responses = 1'b0;
+      return;
+    end
+    for (int i = 0; i < 8; i++) reads[i] = read_log[start + i];
+
+    // Release the burst and look up the first line in rotation
+    begin
+      btb_probe probes[$];
+      while (cycle < reads[7].ready_edge + 2) wait_edges(1);
+      llc.hold_responses = 1'b0;
+      for (int round = 0; round < 4; round++) begin
+        foreach (first_group[i]) begin
+          btb_probe probe;
+          probe = make_probe(first_group[i].pc, PROBE_OBSERVE, first_group[i].pred_word());
+          probes.push_back(probe);
+          probe_queue.push_back(probe);
+        end
+      end
+      wait_probes(probes);
+      first_hit = -1;
+      foreach (probes[i]) begin
+        if (probes[i].taken && probes[i].found()) begin
+          first_hit = probes[i].lookup_cycle;
+          break;
+        end
+      end
+      if (reads[7].beat1_edge - reads[0].beat0_edge != 15)
+        fail($sformatf("the sixteen beats took %0d edges, not back to back",
+                       reads[7].beat1_edge - reads[0].beat0_edge + 1));
+      if (first_hit < 0) begin
+        fail("no entry of the first line was seen during the burst");
+      end else begin
+        note($sformatf("first entry of the first line seen by the lookup at %0d, %0d edges after its last beat; burst ended at %0d",
+                       first_hit, first_hit - reads[0].beat1_edge, reads[7].beat1_edge));
+        figure("burst_first_install_cycles", $sformatf("%0d", first_hit - reads[0].beat1_edge));
+        if (first_hit > reads[7].beat1_edge)
+          fail("no entry of the first line was installed before the burst ended");
+      end
+    end
+    llc.gap_percent = 10;
+    wait_edges(100);
+    for (int i = 0; i < 8; i++) expect_entries(groups[i], PROBE_PRESENT);
+  endtask
+
+  // The newest group of a region replaces its line (DR-10), after a victim (DR-4)
+  task automatic test_replaced_line();
+    bit [35:0] region_a;
+    bit [35:0] region_b;
+    bit [35:0] victim_region;
+    btb_entry group_a[$];
+    btb_entry group_b[$];
+    btb_entry contested[$];
+    btb_entry victim[$];
+    btb_probe probes[$];
+    btb_read read;
+    bit [31:0] baseline[64];
+    int start;
+    int position;
+    int missing;
+    note("replaced region line");
+    region_a = next_directed_region();
+    region_b = region_a ^ 36'h40;
+    spread_group(region_a, 3, group_a);
+    spread_group(region_b, 3, group_b);
+
+    // Two of region B's entries share the bank and set of region A's first entry
+    for (int i = 0; i < 2; i++) begin
+      group_b[i].pc[9:5] = group_a[0].pc[9:5];
+      group_b[i].pc[11:10] = 2'(i + 1);
+      group_b[i].target = group_b[i].pc + 48'h400;
+    end
+    for (int i = 2; i < SLOTS_PER_LINE; i++) begin
+      group_b[i].pc[9:5] = group_a[i - 1].pc[9:5];
+      group_b[i].target = group_b[i].pc - 48'h123;
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (group_b[i].bank() != group_a[0].bank() || group_b[i].set_index() != group_a[0].set_index())
+        fail("bench setup: the contested entries do not share one set");
+    end
+    spill_group(region_a, group_a, 1'b1, "region A");
+    fill_region(region_a, read);
+    wait_edges(60);
+    expect_entries(group_a, PROBE_PRESENT);
+    read_counters(baseline);
+    spill_group(region_b, group_b, 1'b1, "region B");
+    fill_region(region_b, read);
+    wait_edges(60);
+    expect_counter_delta(CNT_VICTIMS, baseline[CNT_VICTIMS], 1, "third entry in a full set");
+
+    // Exactly one of the three contested entries is gone
+    contested.push_back(group_a[0]);
+    contested.push_back(group_b[0]);
+    contested.push_back(group_b[1]);
+    probe_entries(contested, PROBE_OBSERVE, 0, probes);
+    wait_probes(probes);
+    missing = 0;
+    foreach (probes[i]) begin
+      if (!probes[i].found()) begin
+        missing++;
+        victim.delete();
+        victim.push_back(contested[i]);
+      end
+    end
+    if (missing != 1) begin
+      fail($sformatf("%0d of the three entries of one set are missing after the install, expected 1",
+                     missing));
+      return;
+    end
+    victim_region = victim[0].region();
+    note($sformatf("victim %s", victim[0].image()));
+
+    // Sixteen other regions reclaim the victim's one-entry group
+    start = write_addresses.size();
+    push_out_open_groups();
+    wait_write(victim_region, start, 600, position);
+    if (position < 0) return;
+    check_line_exact(write_lines[position], victim_region, victim, "newest group of the victim's region");
+
+    // The second miss installs exactly the newest group
+    read_counters(baseline);
+    fill_region(victim_region, read);
+    wait_edges(60);
+    expect_counter_delta(CNT_INSTALLS, baseline[CNT_INSTALLS], 1, "second miss of the region");
+    expect_counter_delta(CNT_LINES_REPLACED, baseline[CNT_LINES_REPLACED], 0, "second miss of the region");
+    expect_entries(victim, PROBE_PRESENT);
+  endtask
+
+  task automatic test_installs();
+    setup(34'h1_0f00_0a00, 32'h3);
+    llc.latency_min = 6;
+    llc.latency_max = 6;
+    llc.gap_percent = 0;
+    note("group spread over all banks");
+    measure_install(1'b0, "install_spread_cycles");
+    note("group crowded into bank 0");
+    measure_install(1'b1, "install_crowded_cycles");
+    llc.latency_min = 20;
+    llc.latency_max = 30;
+    test_burst();
+    test_replaced_line();
+    wait_quiet();
+    check_counters("after the install cases");
+    reg_expect(CNT_INSTALLS_DROPPED, 32'h0, "quiet installs");
+    reg_expect(CNT_VICTIMS, 32'd2, "installs with two full sets");
+    reg_expect(CNT_VICTIMS_DROPPED, 32'h0, "quiet installs");
+    reg_expect(CNT_ENTRIES_DROPPED, 32'h0, "quiet packing");
+    reg_expect(CNT_MISSES_DROPPED, 32'h0, "quiet misses");
+    reg_expect(CNT_LINES_REPLACED, 32'h0, "regions read before rewriting");
+  endtask
+
+  // Test: fetch loop on one bank during a group install (DR-3)
+
+  task automatic test_fetch_loop();
+    bit [35:0] looped;
+    bit [35:0] beside;
+    bit [35:0] later;
+    btb_entry looped_group[$];
+    btb_entry beside_group[$];
+    btb_entry later_group[$];
+    btb_entry blocked[$];
+    btb_entry free[$];
+    btb_read read;
+    bit [31:0] baseline[64];
+    int loop_bank;
+    setup(34'h0_3c3c_5a5a, 32'h3);
+    llc.latency_min = 10;
+    llc.latency_max = 20;
+    loop_bank = 3;
+    looped = next_directed_region();
+    beside = next_directed_region();
+    later = next_directed_region();
+
+    // Two entries of the looped group sit in the looped bank, none of the second group
+    spread_group(looped, 0, looped_group);
+    foreach (looped_group[i]) begin
+      if (looped_group[i].bank() == 3'(loop_bank)) blocked.push_back(looped_group[i]);
+      else free.push_back(looped_group[i]);
+    end
+    spread_group_avoiding(beside, loop_bank, beside_group);
+    spread_group(later, 5, later_group);
+    note($sformatf("looped group has %0d entries in bank %0d", blocked.size(), loop_bank));
+    spill_group(looped, looped_group, 1'b1, "looped group");
+    spill_group(beside, beside_group, 1'b1, "second group");
+    spill_group(later, later_group, 1'b1, "later group");
+    read_counters(baseline);
+
+    // Hold one fetch address in the looped bank
+    fetch_hold_address = {36'h9_8765_4321, 12'h000};
+    fetch_hold_address[7:5] = 3'(loop_bank);
+    fetch_hold = 1'b1;
+    note("fetch loop started");
+    fill_region(looped, read);
+    fill_region(beside, read);
+    wait_edges(4 * INSTALL_WAIT_LIMIT);
+    expect_counter_delta(CNT_INSTALLS, baseline[CNT_INSTALLS], SLOTS_PER_LINE - blocked.size() + SLOTS_PER_LINE,
+                         "installs during the fetch loop");
+    expect_counter_delta(CNT_INSTALLS_DROPPED, baseline[CNT_INSTALLS_DROPPED], blocked.size(),
+                         "entries held back by the fetch loop");
+    fetch_hold = 1'b0;
+    note("fetch loop stopped");
+    wait_edges(10);
+    expect_entries(free, PROBE_PRESENT);
+    expect_entries(blocked, PROBE_ABSENT);
+    expect_entries(beside_group, PROBE_PRESENT);
+
+    // Other regions fill normally afterwards
+    fill_region(later, read);
+    wait_edges(60);
+    expect_entries(later_group, PROBE_PRESENT);
+    wait_quiet();
+    check_counters("after the fetch loop");
+  endtask
+
+  // Test: core reset alone (DR-4, DR-5, DR-6)
+
+  task automatic test_core_reset();
+    bit [35:0] region;
+    btb_entry group[$];
+    btb_read read;
+    btb_reg_op op;
+    int captured;
+    setup(34'h0_7777_1111, 32'h3);
+    llc.latency_min = 20;
+    llc.latency_max = 40;
+
+    // Reset in mid-traffic, with a read waiting through the walk
+    for (int round = 0; round < 2; round++) begin
+      traffic_start(8);
+      wait_edges(round == 0 ? 700 : 400);
+      if (round == 1) begin
+        while (!llc.write_open) @(posedge core_clk);
+        note("core reset between the beats of a line write");
+      end
+      reset_stimulus = 1'b1;
+      icm_at_ready = 1'b1;
+      core_hold_request = 6;
+      while (core_rst_n) @(posedge core_clk);
+      while (!core_rst_n) @(posedge core_clk);
+      op = make_reg_op(1'b0, REG_CTRL, 32'h0);
+      reg_queue.push_back(op);
+      wait_ready();
+      while (!op.done) @(posedge core_clk);
+      if (op.ack_edge <= ready_edge) fail("a register access completed during the clear walk");
+      if (op.rdata != 32'h0) fail($sformatf("CTRL reads %08h after a core reset", op.rdata));
+      wait_edges(20);
+      traffic = 1'b0;
+      reset_stimulus = 1'b0;
+      wait_quiet();
+      check_reset_values("after a core reset in mid-traffic");
+      setup(34'h0_7777_1111 + 34'(round), 32'h3);
+    end
+
+    // Reset with two reads and a line write outstanding (DR-5)
+    note("core reset with two reads and a write outstanding");
+    begin
+      bit [35:0] regions[6];
+      btb_entry groups[6][$];
+      for (int i = 0; i < 2; i++) begin
+        regions[i] = next_directed_region();
+        spread_group(regions[i], i, groups[i]);
+        spill_group(regions[i], groups[i], 1'b1, "group before the reset");
+      end
+      wait_edges(20);
+      llc.hold_responses = 1'b1;
+      llc.hold_credits = 1'b1;
+      miss_queue.push_back({regions[0], 12'h0});
+      miss_queue.push_back({regions[1], 12'h0});
+      wait_edges(30);
+      if (llc.outstanding_reads() != 2) fail("two group reads were not outstanding");
+
+      // Closed groups use up the request credits and one more waits
+      for (int i = 2; i < 6; i++) begin
+        regions[i] = next_directed_region();
+        spread_group(regions[i], i, groups[i]);
+        offer_entries(groups[i]);
+      end
+      wait_edges(30);
+      note($sformatf("%0d request credits left, %0d reads outstanding", llc.credits_in_hand(),
+                     llc.outstanding_reads()));
+      if (llc.credits_in_hand() >= 2) fail("no line write was left waiting for request credits");
+      icm_at_ready = 1'b1;
+      reset_stimulus = 1'b1;
+      core_hold_request = 5;
+      while (core_rst_n) @(posedge core_clk);
+      llc.hold_responses = 1'b0;
+      llc.hold_credits = 1'b0;
+      while (!core_running) @(posedge core_clk);
+      reset_stimulus = 1'b0;
+    end
+    wait_edges(40);
+    setup(34'h0_7777_2222, 32'h3);
+    region = next_directed_region();
+    spread_group(region, 7, group);
+    spill_group(region, group, 1'b1, "group after the reset");
+    fill_region(region, read);
+    wait_edges(60);
+    expect_entries(group, PROBE_PRESENT);
+    wait_quiet();
+    check_counters("after the reset with requests outstanding");
+
+    // Reset a few edges after a register request rises (DR-6)
+    note("core reset around a register acknowledge");
+    reg_write(REG_CTRL, 32'h0);
+    wait_idle();
+    captured = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      bit [31:0] marker;
+      marker = 32'hc0de_0000 | 32'(offset);
+      reg_write(REG_BASE_LO, marker);
+      op = make_reg_op(1'b0, REG_BASE_LO, 32'h0);
+      reg_queue.push_back(op);
+      while (!op.started) @(posedge core_clk);
+      while (cycle < op.request_edge + offset) @(posedge core_clk);
+      core_hold_request = 4;
+      while (!op.done) @(posedge core_clk);
+      wait_ready();
+      if (op.abandoned) fail("register read abandoned by a core reset");
+      else if (op.rdata == marker) captured++;
+      else if (op.rdata != 32'h0)
+        fail($sformatf("read around a core reset returned %08h, neither the captured %08h nor zero",
+                       op.rdata, marker));
+    end
+    reg_expect(REG_BASE_LO, 32'h0, "after the resets around an acknowledge");
+    note($sformatf("%0d of 8 reads completed with the value captured before the reset", captured));
+    figure("reset_after_ack_captured", $sformatf("%0d", captured));
+    if (captured == 0 || captured == 8)
+      note("the reset offsets did not straddle the acknowledge");
+    wait_quiet();
+    check_counters("after the core reset cases");
+  endtask
+
+  // Test: register-port reset alone
+
+  task automatic test_cfg_reset();
+    btb_reg_op op;
+    setup(34'h1_2345_6789, 32'h3);
+    llc.latency_min = 20;
+    llc.latency_max = 40;
+    traffic_start(8);
+    wait_edges(300);
+    for (int round = 0; round < 6; round++) begin
+      bit [31:0] ctrl_new;
+
+      // Abandon an access in progress
+      ctrl_new = (round % 2 == 0) ? 32'h1 : 32'h3;
+      case (round % 3)
+        0: op = make_reg_op(1'b1, REG_CTRL, ctrl_new);
+        1: op = make_reg_op(1'b0, 6'(CNT_LOOKUPS + round), 32'h0);
+        default: op = make_reg_op(1'b0, REG_BASE_LO, 32'h0);
+      endcase
+      if (op.write) ctrl_write_pending = 1'b1;
+      reg_queue.push_back(op);
+      while (!op.started) @(posedge core_clk);
+      wait_edges(int'($urandom_range(60)));
+      note($sformatf("register-port reset during the %s of %s", choose(op.write, "write", "read"),
+                     register_name(op.address)));
+      cfg_hold_request = 4 + round;
+      while (cfg_rst_n) @(posedge core_clk);
+
+      // An access in the first register clock after the reset
+      op = make_reg_op(1'b0, REG_CTRL, 32'h0);
+      reg_queue.push_back(op);
+      while (!cfg_rst_n) @(posedge core_clk);
+      while (!op.done) @(posedge core_clk);
+      if (op.rdata != 32'h3 && !(ctrl_write_pending && op.rdata == ctrl_new))
+        fail($sformatf("CTRL reads %08h after a register-port reset", op.rdata));
+      reg_write(REG_CTRL, 32'h3);
+      reg_expect(REG_BASE_LO, base_model[31:0], "after a register-port reset");
+      reg_expect(REG_BASE_HI, {30'h0, base_model[33:32]}, "after a register-port reset");
+      wait_edges(100);
+    end
+
+    // Counters kept their values through every register-port reset
+    traffic = 1'b0;
+    wait_quiet();
+    check_counters("after the register-port resets");
+    reg_expect(REG_STATUS, 32'h3, "after the register-port resets");
+  endtask
+
+  // Test: requests that meet
+
+  task automatic test_collisions();
+    bit [35:0] region;
+    bit [35:0] alias_region;
+    btb_entry group[$];
+    btb_entry alias_group[$];
+    btb_entry expected[$];
+    btb_probe probes[$];
+    btb_read read;
+    bit [31:0] baseline[64];
+    bit [31:0] value;
+    setup(34'h0_00ab_cdef, 32'h3);
+    lane1_alone = 1'b1;
+    llc.latency_min = 8;
+    llc.latency_max = 16;
+
+    // Lookup and install to one set: once the new entry shows, it stays
+    note("lookups racing the install of their set");
+    region = next_directed_region();
+    spread_group(region, 1, group);
+    spill_group(region, group, 1'b1, "raced group");
+    begin
+      bit seen;
+      int first_seen;
+      miss_queue.push_back({region, 12'h0});
+      for (int i = 0; i < 40; i++) begin
+        btb_probe probe;
+        probe = make_probe(group[0].pc, PROBE_OBSERVE, group[0].pred_word());
+        probe.start_edge = 0;
+        probes.push_back(probe);
+        probe_queue.push_back(probe);
+        probe = make_probe({region, 12'hfe0}, PROBE_ANY, '0);
+        probe.address[7:5] = group[0].pc[7:5] + 3'd1;
+        probe_queue.push_back(probe);
+      end
+      wait_probes(probes);
+      seen = 1'b0;
+      first_seen = -1;
+      foreach (probes[i]) begin
+        if (probes[i].found()) begin
+          if (!seen) first_seen = i;
+          seen = 1'b1;
+        end else if (seen) begin
+          fail("a raced entry disappeared after a lookup had seen it");
+        end
+      end
+      if (!seen) fail("a raced entry never appeared");
+      else note($sformatf("raced entry first seen by lookup %0d of %0d", first_seen, probes.size()));
+      wait_edges(60);
+      expect_entries(group, PROBE_PRESENT);
+    end
+
+    // Two installs to one set and the same branch twice in one group
+    note("two installs to one set, and one branch twice in a group");
+    region = next_directed_region();
+    spread_group(region, 2, group);
+    group[1].pc[9:5] = group[0].pc[9:5];
+    group[1].pc[11:10] = group[0].pc[11:10] + 2'd1;
+    group[2] = random_entry(group[0].pc, 0);
+    group[2].confidence = ~group[0].confidence;
+    group[3] = random_entry(group[1].pc, 0);
+    group[3].branch_type = ~group[1].branch_type;
+    read_counters(baseline);
+    spill_group(region, group, 1'b1, "group with one set twice");
+    fill_region(region, read);
+    wait_edges(60);
+    expected = group;
+    expected.delete(0);
+    expected.delete(0);
+    expect_entries(expected, PROBE_PRESENT);
+    expected.delete();
+    expected.push_back(group[0]);
+    expected.push_back(group[1]);
+    expect_entries(expected, PROBE_ABSENT);
+    expect_counter_delta(CNT_VICTIMS, baseline[CNT_VICTIMS], 0, "installs of stored branches");
+    expect_counter_delta(CNT_INSTALLS, baseline[CNT_INSTALLS], SLOTS_PER_LINE, "installs of stored branches");
+
+    // Two regions on one LLC line, told apart by the check bits
+    note("two regions on one LLC line");
+    region = next_directed_region();
+    alias_region = region ^ 36'h0_0000_4000;
+    spread_group(region, 4, group);
+    spread_group(alias_region, 9, alias_group);
+    spill_group(region, group, 1'b1, "first aliasing region");
+    spill_group(alias_region, alias_group, 1'b1, "second aliasing region");
+    read_counters(baseline);
+    remember_miss(region);
+    fill_region(region, read);
+    wait_edges(60);
+    expect_counter_delta(CNT_LINES_REJECTED, baseline[CNT_LINES_REJECTED], 1, "line of the other region");
+    expect_counter_delta(CNT_INSTALLS, baseline[CNT_INSTALLS], 0, "line of the other region");
+    expect_entries(group, PROBE_NO_HIT);
+    fill_region(alias_region, read);
+    wait_edges(60);
+    expect_entries(alias_group, PROBE_PRESENT);
+
+    // Regions that also agree in the check bits install at this region's addresses
+    note("two regions that agree in the check bits");
+    region = next_directed_region();
+    alias_region = region ^ 36'h0_0020_0000;
+    spread_group(alias_region, 6, alias_group);
+    spill_group(alias_region, alias_group, 1'b1, "region behind the alias");
+    group.delete();
+    group.push_back(random_entry({region, 12'h3c0}, 0));
+    begin
+      int start;
+      int position;
+      start = write_addresses.size();
+      offer_entries(group);
+      push_out_open_groups();
+      wait_write(region, start, 600, position);
+      if (position >= 0) check_line_exact(write_lines[position], region, group, "one-entry region");
+    end
+    spread_group(alias_region, 7, alias_group);
+    spill_group(alias_region, alias_group, 1'b1, "region behind the alias again");
+    fill_region(region, read);
+    wait_edges(60);
+    expected.delete();
+    foreach (alias_group[i]) begin
+      btb_entry moved;
+      moved = make_entry({region, alias_group[i].pc[11:0]}, '0, alias_group[i].branch_type,
+                         alias_group[i].confidence);
+      moved.target = moved.pc + (alias_group[i].target - alias_group[i].pc);
+      expected.push_back(moved);
+    end
+    expect_entries(expected, PROBE_PRESENT);
+
+    // A line write and a group read of one line, in either order
+    note("line write and group read of one region");
+    region = next_directed_region();
+    spread_group(region, 8, group);
+    spill_group(region, group, 1'b1, "first group of the region");
+    spread_group(region, 9, alias_group);
+    foreach (alias_group[i]) evict_queue.push_back(make_eviction(alias_group[i], '0));
+    while (evict_queue.size() > 3) @(posedge core_clk);
+    miss_queue.push_back({region, 12'h0});
+    wait_quiet();
+
+    // Eviction and victim of one region meet in the packer
+    note("eviction and victim of one region");
+    region = next_directed_region();
+    spread_group(region, 10, group);
+    spill_group(region, group, 1'b1, "installed group");
+    fill_region(region, read);
+    spread_group(region ^ 36'h80, 10, alias_group);
+    spill_group(region ^ 36'h80, alias_group, 1'b1, "second group in the same sets");
+    fill_region(region ^ 36'h80, read);
+    spread_group(region ^ 36'h100, 10, alias_group);
+    spill_group(region ^ 36'h100, alias_group, 1'b1, "third group in the same sets");
+    wait_edges(20);
+    group.delete();
+    for (int i = 0; i < 8; i++) group.push_back(random_entry({region, 12'(i * 64 + 32)}, 0));
+    foreach (group[i]) evict_queue.push_back(make_eviction(group[i], '0));
+    miss_queue.push_back({region ^ 36'h100, 12'h0});
+    wait_quiet();
+    push_out_open_groups();
+    wait_quiet();
+
+    // Filter update and miss lookup of one region
+    note("miss while the region is learned");
+    region = next_directed_region();
+    spread_group(region, 11, group);
+    foreach (group[i]) evict_queue.push_back(make_eviction(group[i], '0));
+    for (int i = 0; i < 30; i++) begin
+      miss_queue.push_back({region, 12'(i)});
+      wait_edges(1);
+    end
+    wait_quiet();
+
+    // Register write against counter events
+    note("counter cleared while it counts");
+    begin
+      btb_reg_op op;
+      longint low;
+      longint high;
+      fetch_hold_address = {36'h5_5555_5555, 12'h0};
+      fetch_hold = 1'b1;
+      wait_edges(20);
+      tracked_exact[CNT_LOOKUPS] = 1'b0;
+      op = make_reg_op(1'b1, CNT_LOOKUPS, 32'hffff_ffff);
+      reg_queue.push_back(op);
+      while (!op.started) @(posedge core_clk);
+      low = tracked[CNT_LOOKUPS];
+      while (!op.done) @(posedge core_clk);
+      high = tracked[CNT_LOOKUPS];
+      wait_edges(5);
+      fetch_hold = 1'b0;
+      wait_edges(10);
+      reg_read(CNT_LOOKUPS, value);
+      if (longint'(value) > tracked[CNT_LOOKUPS] - low || longint'(value) < tracked[CNT_LOOKUPS] - high)
+        fail($sformatf("LOOKUPS reads %0d after a clear during lookups, expected %0d to %0d", value,
+                       tracked[CNT_LOOKUPS] - high, tracked[CNT_LOOKUPS] - low));
+      reg_write(CNT_LOOKUPS, 32'h0);
+      reg_expect(CNT_LOOKUPS, 32'h0, "counter cleared while quiet");
+    end
+
+    // BASE writes while busy are ignored
+    note("base writes while busy");
+    reg_write(REG_BASE_LO, 32'h1357_9bdf);
+    reg_expect(REG_BASE_LO, base_model[31:0], "base written while CTRL is set");
+    region = next_directed_region();
+    spread_group(region, 12, group);
+    spill_group(region, group, 1'b1, "group read held by the LLC");
+    llc.hold_responses = 1'b1;
+    miss_queue.push_back({region, 12'h0});
+    wait_edges(40);
+    reg_write(REG_CTRL, 32'h0);
+    if (llc.outstanding_reads() != 1) fail("the held group read is not outstanding");
+    reg_write(REG_BASE_HI, 32'h3);
+    reg_expect(REG_BASE_HI, {30'h0, base_model[33:32]}, "base written with a read outstanding");
+    reg_expect(REG_STATUS, 32'h1, "read outstanding");
+    llc.hold_responses = 1'b0;
+    wait_quiet();
+
+    // A performed base write clears the filter
+    begin
+      bit [35:0] learned;
+      btb_entry learned_group[$];
+      reg_write(REG_CTRL, 32'h3);
+      learned = next_directed_region();
+      spread_group(learned, 13, learned_group);
+      spill_group(learned, learned_group, 1'b1, "region learned before the base moved");
+      read_counters(baseline);
+      set_base(34'h0_00ab_ce00);
+      miss_queue.push_back({learned, 12'h0});
+      wait_edges(60);
+      expect_counter_delta(CNT_GROUP_READS, baseline[CNT_GROUP_READS], 0, "miss after the base moved");
+      expect_counter_delta(CNT_MISSES_DROPPED, baseline[CNT_MISSES_DROPPED], 0, "miss after the base moved");
+    end
+
+    // Reserved bits and disabled spilling discard entries
+    note("reserved eviction bits and disabled spilling");
+    read_counters(baseline);
+    region = next_directed_region();
+    spread_group(region, 14, group);
+    offer_entries(group, 12'h001);
+    reg_write(REG_CTRL, 32'h2);
+    spread_group(region, 15, alias_group);
+    offer_entries(alias_group);
+    reg_write(REG_CTRL, 32'h3);
+    wait_edges(40);
+    expect_counter_delta(CNT_EVICTS_DISCARDED, baseline[CNT_EVICTS_DISCARDED], 2 * SLOTS_PER_LINE,
+                         "reserved bits and disabled spilling");
+    expect_counter_delta(CNT_LINES_WRITTEN, baseline[CNT_LINES_WRITTEN], 0, "discarded entries");
+
+    // Misses are ignored while fills are disabled, and the region matches again later
+    note("disabled fills");
+    region = next_directed_region();
+    spread_group(region, 16, group);
+    spill_group(region, group, 1'b1, "group for a disabled fill");
+    reg_write(REG_CTRL, 32'h1);
+    read_counters(baseline);
+    miss_queue.push_back({region, 12'h0});
+    wait_edges(40);
+    expect_counter_delta(CNT_MISSES_DROPPED, baseline[CNT_MISSES_DROPPED], 0, "miss with fills disabled");
+    expect_counter_delta(CNT_GROUP_READS, baseline[CNT_GROUP_READS], 0, "miss with fills disabled");
+    reg_write(REG_CTRL, 32'h3);
+    fill_region(region, read);
+    wait_edges(60);
+    expect_entries(group, PROBE_PRESENT);
+
+    // Unmapped addresses read zero and ignore writes
+    reg_write(6'h04, 32'hffff_ffff);
+    reg_expect(6'h04, 32'h0, "unmapped address");
+    reg_write(6'h3f, 32'hffff_ffff);
+    reg_expect(6'h3f, 32'h0, "unmapped address");
+    wait_idle();
+    reg_write(REG_STATUS, 32'h0);
+    reg_expect(REG_STATUS, 32'h3, "status after a write");
+    reg_write(REG_CTRL, 32'hffff_ffff);
+    reg_expect(REG_CTRL, 32'h3, "unused control bits");
+    wait_quiet();
+    check_counters("after the collision cases");
+  endtask
+
+  // Test: limits (far targets, full CAM, full queues, full staging store, withheld credits)
+
+  task automatic test_limits();
+    bit [31:0] baseline[64];
+    bit [31:0] settled[64];
+    btb_read read;
+    setup(34'h3_ffff_c000, 32'h3);
+    lane1_alone = 1'b1;
+    llc.latency_min = 10;
+    llc.latency_max = 30;
+
+    // Far entries, at the end of a half and beyond the group
+    note("far targets");
+    begin
+      bit [35:0] regions[4];
+      btb_entry groups[4][$];
+      int offered;
+      int written;
+      int start;
+      start = write_addresses.size();
+      read_counters(baseline);
+      offered = 0;
+      for (int r = 0; r < 4; r++) begin
+        regions[r] = next_directed_region();
+        spread_group(regions[r], r, groups[r]);
+        for (int i = 0; i < SLOTS_PER_LINE; i++) begin
+          if ((r == 0 && i == 5) || (r == 1 && i >= 4 && i % 2 == 0) || (r == 2 && i == 11) ||
+              (r == 3 && i < 6)) begin
+            groups[r][i].target = groups[r][i].pc ^ 48'h8000_0000_0000;
+          end
+        end
+        if (r == 3) groups[r].push_back(random_entry({regions[r], 12'hfe0}, 100));
+        offer_entries(groups[r]);
+        offered += groups[r].size();
+      end
+      push_out_open_groups();
+      wait_quiet();
+      read_counters(settled);
+      written = 0;
+      for (int i = start; i < write_addresses.size(); i++) begin
+        for (int r = 0; r < 4; r++) begin
+          if (write_addresses[i] == line_address(regions[r])) written += line_entries(write_lines[i]);
+        end
+      end
+      note($sformatf("far groups: %0d entries offered, %0d written, %0d dropped", offered, written,
+                     settled[CNT_ENTRIES_DROPPED] - baseline[CNT_ENTRIES_DROPPED]));
+      if (written + int'(settled[CNT_ENTRIES_DROPPED] - baseline[CNT_ENTRIES_DROPPED]) != offered)
+        fail($sformatf("far groups: %0d written and %0d dropped of %0d offered", written,
+                       settled[CNT_ENTRIES_DROPPED] - baseline[CNT_ENTRIES_DROPPED], offered));
+      for (int r = 0; r < 4; r++) begin
+        fill_region(regions[r], read);
+        wait_edges(40);
+        expect_line_installed(regions[r]);
+      end
+    end
+
+    // Full queues with the LLC withholding request credits
+    note("request credits withheld under full traffic");
+    traffic_start(20);
+    wait_edges(200);
+    llc.hold_credits = 1'b1;
+    begin
+      longint low_before;
+      low_before = ready_low_cycles;
+      wait_edges(800);
+      note($sformatf("evict_ready low in %0d of 800 edges with credits withheld",
+                     ready_low_cycles - low_before));
+      if (ready_low_cycles == low_before) fail("evict_ready never fell with request credits withheld");
+    end
+    llc.hold_credits = 1'b0;
+    wait_edges(300);
+    traffic = 1'b0;
+    wait_quiet();
+    check_counters("after withheld credits");
+
+    // Full staging store: more matching misses than staging lines
+    note("full staging store");
+    begin
+      bit [35:0] regions[$];
+      btb_entry fillers[$];
+      int start;
+      int reads;
+      for (int i = 0; i < STAGING_LINES + 8; i++) begin
+        regions.push_back({4'h6, 18'(i * 977), 14'(i * 131 + 7)});
+        fillers.push_back(random_entry({regions[i], 12'h3e0}, 0));
+      end
+      for (int i = 0; i < CAM_REGIONS; i++) fillers.push_back(filler_entry());
+      foreach (fillers[i]) begin
+        btb_entry one[$];
+        one.push_back(fillers[i]);
+        offer_entries(one);
+        wait_edges(3);
+      end
+      wait_quiet();
+      read_counters(baseline);
+      llc.hold_responses = 1'b1;
+      start = read_log.size();
+      foreach (regions[i]) begin
+        miss_queue.push_back({regions[i], 12'h0});
+        wait_edges(6);
+      end
+      wait_edges(100);
+      reads = read_log.size() - start;
+      note($sformatf("%0d group reads outstanding from %0d matching misses", reads, regions.size()));
+      figure("staging_reads_outstanding", $sformatf("%0d", llc.outstanding_reads()));
+      if (llc.outstanding_reads() < STAGING_LINES)
+        note("fewer reads than staging lines; some regions were not held by the filter or were dropped above the outgoing threshold");
+      llc.hold_responses = 1'b0;
+      wait_quiet();
+      read_counters(settled);
+      if (settled[CNT_GROUP_READS] - baseline[CNT_GROUP_READS] + settled[CNT_MISSES_DROPPED] - baseline[CNT_MISSES_DROPPED] > regions.size())
+        fail("more reads and dropped misses than misses");
+      if (reads == STAGING_LINES && settled[CNT_MISSES_DROPPED] == baseline[CNT_MISSES_DROPPED])
+        fail("staging store full, yet no matching miss was dropped");
+      check_counters("after the full staging store");
+    end
+  endtask
+
+  // Test: random traffic with resets and configuration changes
+
+  task automatic test_random();
+    int rounds;
+    setup(34'(random48()), 32'h3);
+    rounds = 6;
+    for (int round = 0; round < rounds; round++) begin
+      int action;
+      traffic_regions = 2 + int'($urandom_range(30));
+      traffic_rotate = $urandom_range(3) == 0;
+      traffic_life = 100 + int'($urandom_range(600));
+      traffic_evict_percent = 40 + int'($urandom_range(60));
+      traffic_fetch_percent = 50 + int'($urandom_range(50));
+      traffic_far_percent = int'($urandom_range(40));
+      traffic_reserved_percent = int'($urandom_range(3));
+      traffic_single_percent = int'($urandom_range(30));
+      traffic_match_period = 5 + int'($urandom_range(30));
+      llc.latency_min = 4 + int'($urandom_range(40));
+      llc.latency_max = llc.latency_min + int'($urandom_range(60));
+      llc.gap_percent = int'($urandom_range(40));
+      llc.credit_delay_max = 1 + int'($urandom_range(20));
+      note($sformatf("round %0d: %0d regions, evictions %0d%%, lookups %0d%%, far %0d%%, LLC latency %0d to %0d",
+                     round, traffic_regions, traffic_evict_percent, traffic_fetch_percent,
+                     traffic_far_percent, llc.latency_min, llc.latency_max));
+      traffic_start(traffic_regions);
+      for (int step = 0; step < 8; step++) begin
+        wait_edges(40 + int'($urandom_range(60)));
+        if ($urandom_range(5) == 0) begin
+          llc.hold_credits = 1'b1;
+          wait_edges(int'($urandom_range(80)));
+          llc.hold_credits = 1'b0;
+        end
+        if ($urandom_range(5) == 0) begin
+          llc.hold_responses = 1'b1;
+          wait_edges(int'($urandom_range(80)));
+          llc.hold_responses = 1'b0;
+        end
+        if ($urandom_range(3) == 0) reg_read_background(6'(CNT_FIRST + $urandom_range(CNT_LAST - CNT_FIRST)));
+      end
+      action = (round + int'(seed)) % 4;
+      case (action)
+        0: begin
+          note("core reset in mid-traffic");
+          reset_stimulus = 1'b1;
+          core_reset(4 + int'($urandom_range(8)));
+          reset_stimulus = 1'b0;
+          traffic = 1'b0;
+          wait_quiet();
+          check_counters("after a random core reset");
+          setup(34'(random48()), 32'h3);
+        end
+        1: begin
+          note("register-port reset in mid-traffic");
+          reg_read_background(REG_BASE_LO);
+          wait_edges(int'($urandom_range(40)));
+          cfg_hold_request = 4 + int'($urandom_range(4));
+          while (cfg_rst_n) @(posedge core_clk);
+          while (!cfg_rst_n) @(posedge core_clk);
+          reg_expect(REG_CTRL, 32'h3, "after a random register-port reset");
+          traffic = 1'b0;
+          wait_quiet();
+          check_counters("after a random register-port reset");
+        end
+        2: begin
+          note("spilling and filling toggled, then the base moved");
+          reg_write(REG_CTRL, 32'h2);
+          wait_edges(100);
+          reg_write(REG_CTRL, 32'h1);
+          wait_edges(100);
+          traffic = 1'b0;
+          wait_quiet();
+          check_counters("after control changes");
+          setup(34'(random48()), 32'h3);
+        end
+        default: begin
+          traffic = 1'b0;
+          wait_quiet();
+          check_counters("after a random round");
+        end
+      endcase
+    end
+  endtask
+
+  // Test selection
+
+  initial begin
+    @(posedge core_clk);
+    power_on();
+    case (test_name)
+      "workload": test_workload(8, 1'b0, 500, 4000, "");
+      "regions32": test_regions32();
+      "installs": test_installs();
+      "fetchloop": test_fetch_loop();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "collisions": test_collisions();
+      "limits": test_limits();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    report_latency();
+    if (reg_accesses != 0)
+      note($sformatf("%0d register accesses, %0.1f register clocks each on average", reg_accesses,
+                     real'(reg_access_cycles) / real'(reg_accesses)));
+    finish_bench();
+  end
+
+  // Stop on simulated time too, in case the core clock stops
+  initial begin
+    #(200_000.0);
+    fail("watchdog: simulation time ran out");
+    finish_bench();
+  end
+
+endmodule
