@@ -14,3 +14,11 @@ include tools/equiv.mk
 
 # Four-state simulation of the testbench
 SIM = poppy sim --threads 4
+
+# Check that every tool of the build is installed
+.PHONY: check-tools
+check-tools:
+	@for tool in signoff verilator openroad gatesyn laypnr poppy eqcheck; do \
+	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	    echo "found $$tool"; \
+	done
