@@ -19,7 +19,7 @@ PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 export NUM_THREADS PLATFORM_DIR
 export SDC_FILE := constraints/ruff_btb_flow.sdc
 
-.PHONY: synth floorplan place ci-flow check-flow check-floorplan early FORCE
+.PHONY: synth synth-trial floorplan place ci ci-bench ci-flow check-flow check-floorplan equiv early picture lookup-slack FORCE
 
 synth: $(BUILD)/synth/ruff_btb.v
 floorplan: $(BUILD)/floorplan.odb
@@ -55,6 +55,17 @@ $(BUILD)/place.odb: $(BUILD)/place.inputs
 	DESIGN_INPUT=$(BUILD)/floorplan.odb STAGE_DIR=$(BUILD) \
 	    $(PNR) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
 
+$(BUILD)/place.def $(BUILD)/place.v: $(BUILD)/place.odb ;
+
+# Synthesize with parameters overridden, apart from the main build, such as SYNTH_PARAMETERS=INSTALL_WIDTH=2
+space := $(subst ,, )
+TRIAL_NAME = $(subst $(space),_,$(subst =,_,$(strip $(SYNTH_PARAMETERS))))
+synth-trial: $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+	@test -n "$(SYNTH_PARAMETERS)" || { echo "synth-trial needs SYNTH_PARAMETERS, such as INSTALL_WIDTH=2"; exit 1; }
+	@mkdir -p $(BUILD)/trial/$(TRIAL_NAME) $(BUILD)/logs
+	SYNTH_DIR=$(BUILD)/trial/$(TRIAL_NAME) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" RTL_FILES="$(RTL_FILES)" \
+	    $(SYNTH) 2>&1 | tee $(BUILD)/logs/synth_$(TRIAL_NAME).log
+
 # Hold the placed design to its constraints, supplies, floorplan and scan targets
 check-flow: $(BUILD)/place.odb
 	DESIGN_INPUT=$(BUILD)/place.odb STAGE_DIR=$(BUILD) $(PNR) scripts/check_flow.tcl 2>&1 | tee $(BUILD)/logs/check_flow.log
@@ -64,5 +75,55 @@ check-floorplan: $(BUILD)/place.odb
 
 ci-flow: check-flow check-floorplan
 
+# Prove the placed netlist, scan chains included, equal to the RTL with scan held off
+equiv: $(BUILD)/place.odb
+	$(run_equiv)
+
 early: $(BUILD)/place.odb
-	signoff run signoff/ruff_btb.toml --early $(BUILD)/place.def --out build/signoff/ruff_btb.early
+	@mkdir -p $(BUILD)/logs
+	signoff run signoff/ruff_btb.toml -j $(NUM_THREADS) --early $(BUILD)/place.def --out build/signoff/ruff_btb.early \
+	    2>&1 | tee $(BUILD)/logs/early.log
+
+# Report the setup slack at SS of each bank's lookup path; give SPEF for a routed database
+LOOKUP_DATABASE ?= $(BUILD)/place.odb
+lookup-slack: $(LOOKUP_DATABASE)
+	@mkdir -p $(BUILD)/logs
+	DESIGN_INPUT=$(LOOKUP_DATABASE) SDC_FILE=constraints/ruff_btb_func.sdc \
+	    $(PNR) scripts/lookup_slack.tcl 2>&1 | tee $(BUILD)/logs/lookup_slack.log
+
+# Draw the layout of each stage written as DEF
+$(BUILD)/%.png: $(BUILD)/%.def scripts/picture.tcl
+	@mkdir -p $(BUILD)/logs
+	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(VIEW) scripts/picture.tcl 2>&1 | tee $(BUILD)/logs/picture_$*.log
+
+picture: $(BUILD)/place.png $(if $(wildcard $(BUILD)/final.def),$(BUILD)/final.png)
+
+# Check the configuration and run the testbench under sign-off
+ci-bench:
+	signoff run signoff/ruff_btb.toml -j $(NUM_THREADS) --only lock,design,bench --out build/signoff/ci_bench
+
+# Run the landing checks in order, stopping at the first that fails
+CI_STEPS = ci-bench ci-flow equiv early check-floorplan
+ci:
+	@mkdir -p $(BUILD)/logs
+	@passed=0; failed=0; index=0; total=$(words $(CI_STEPS)); left="$(CI_STEPS)"; \
+	for step in $(CI_STEPS); do \
+	    index=$$((index + 1)); left=$${left#*$$step}; start=$$(date +%s); log=$(BUILD)/logs/ci_$${step#ci-}.log; \
+	    echo "CI $$index/$$total: $$step, log $$log"; \
+	    if $(MAKE) --no-print-directory $$step > $$log 2>&1; then \
+	        passed=$$((passed + 1)); \
+	        echo "CI $$index/$$total: $$step passed in $$(($$(date +%s) - start)) s"; \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "CI $$index/$$total: $$step failed in $$(($$(date +%s) - start)) s, end of its log:"; \
+	        tail -n 25 $$log | sed 's/^/    /'; \
+	        if [ -n "$$(echo $$left)" ]; then echo "CI: not run:$$left"; fi; \
+	        break; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Protocol models and the back end of the layout
+include model/model.mk
+include flow/back_end.mk

@@ -49,3 +49,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by location during layout"
+
+# scan ports, 40% of their chain clock's period outside
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+# shift mode keeps the functional budgets, and gives scan the register port's share
+[[timing.port]]
+name = ["fetch_*", "pred_*", "evict_*", "icm_*", "llc_req_*", "llc_rsp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["cfg_*", "scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
