@@ -100,7 +100,7 @@ picture: $(BUILD)/place.png $(if $(wildcard $(BUILD)/final.def),$(BUILD)/final.p
 
 # Check the configuration and run the testbench under sign-off
 ci-bench:
-	signoff run signoff/ruff_btb.toml -j $(NUM_THREADS) --only lock,design,bench --out build/signoff/ci_bench
+	signoff run signoff/ruff_btb.toml -j $(NUM_THREADS) --only lock,design,bench,mutants --out build/signoff/ci_bench
 
 # Run the landing checks in order, stopping at the first that fails
 CI_STEPS = ci-bench ci-flow equiv early check-floorplan
