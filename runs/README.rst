@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack figures are at
+the SS corner with 5% OCV and the clock uncertainty in. Until the clock tree is
+built they use ideal clocks, and every figure that passes through an SRAM rests
+on its typical-only view, so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `synth_install_width <synth_install_width.rst>`_
+     - ``12ba474`` and edits
+     - synthesis, widths 2 to 4
+     - -101 to -168 (before repair)
+     - -28,563 to -40,775
+     - not timed
+     - not routed
+     - not routed
+     - 8,612 to 8,873
+   * - `place_first <place_first.rst>`_
+     - ``1f560dc``
+     - placement
+     - +51.9
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 10,673
