@@ -1,12 +1,13 @@
 Ruff-BTB design review
 ======================
 
-The plan was reviewed before any design work, and the reviewers were given
-only the requirements and the plan. Each finding below is a concrete failing
-case, and the plan was corrected for all of them except DR-10 and SR-4, which
-are accepted for the reason given. Cases SR-1 to SR-4 come from a later
-reading of the plan against *Ruff-BTB interface* and were handled in the same
-way.
+The plan was reviewed before any design work, from the requirements and the
+plan alone. Each finding below is a concrete failing case, and the plan was
+corrected for all of them except DR-10 and SR-4, which are accepted for the
+reason given. Cases SR-1 to SR-4 come from a later reading of the plan against
+*Ruff-BTB interface* and were handled in the same way. Bench figures in the
+last column come from the bench runs under sign-off at commit ``1f560dc``, and
+the flow runs are those listed in *Runs*.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +30,8 @@ way.
        groups are dropped and counted and ``evict_ready`` stays high. The
        plan gives the budget against entries per group and defines the
        sustained workload.
-     - Bench runs ``workload`` (phase 2) and ``regions32``,
-       ``evictions_per_cycle`` at least 0.5 and ``ENTRIES_DROPPED`` read back
+     - Bench runs ``workload`` (0.952 evictions per cycle) and
+       ``regions32`` (1.0 per cycle, 2,702 entries dropped and read back)
    * - DR-2
      - An install reads and then writes its bank, which holds the port for
        two cycles. Width 6 then needs three cycles for a group instead of
@@ -38,9 +39,12 @@ way.
      - Medium
      - The bound is ceil(12 / ``INSTALL_WIDTH``) issue cycles with the best
        spread and the last write one cycle later, with at most four installs
-       per cycle. The trial synthesis covers widths 2 to 4.
-     - Bench run ``installs``, one group over all banks with issue cycles and
-       last write measured, and one group crowded into bank 0
+       per cycle. The trial synthesis covered widths 2 to 4, and width 2 was
+       chosen, so a group issues in 6 cycles and installs are capped at 2 per
+       cycle.
+     - Run ``synth_install_width``. Bench run ``installs``, a spread group
+       found whole 8 cycles after its last beat and a bank-0 group after
+       52
    * - DR-3
      - A loop inside one 32-byte block looks up the same bank in each cycle.
        The install there cannot start, its staging line is not freed, and
@@ -59,9 +63,10 @@ way.
      - ``btb_init`` clears all rows of the tag macros and the filter after
        each core reset while the ports are held. The project simulates with
        its plain-write models of the four macro types.
-     - Four-state reset simulation with a lookup and a miss in the first
-       cycle after the walk, gate-level run from all-ones macros, bench run
-       ``installs`` (overwrite of a valid way)
+     - Bench run ``core_reset`` in the four-state simulator, with a lookup
+       and a miss in the first cycle after the walk. Sign-off's netlist runs
+       of the bench from all-ones contents. Bench run ``installs``, a third
+       entry into a full set
    * - DR-5
      - A core reset alone arrives with two group reads and a line write
        outstanding. A credit returned during the reset is lost or counted
@@ -72,7 +77,8 @@ way.
        integration requirement in *Ruff-BTB interface*. The message model
        includes a reset with messages in flight.
      - Protocol model ``llc_messages`` (credits within their depth, each beat
-       reserved, across a reset), bench run ``core_reset``
+       reserved, across a reset). Bench runs ``core_reset`` and
+       ``model_cases`` (reset with a slow LLC side)
    * - DR-6
      - A counter read is acknowledged on the core side, and the core reset
        falls one cycle later. The acknowledge reaches ``cfg_ack`` while the
@@ -81,8 +87,8 @@ way.
      - The acknowledge and read-data holding registers have no reset and
        follow the request alone, so an acknowledged access completes with
        its data. No access starts during reset or the clear walk.
-     - Bench runs ``core_reset`` (reset one cycle after the acknowledge,
-       access in the first cycle after the walk) and ``cfg_reset``
+     - Bench runs ``core_reset`` (resets at eight offsets after a register
+       request, access in the first cycle after the walk) and ``cfg_reset``
    * - DR-7
      - Eight back-to-back responses write staging half 0 and half 1 in
        alternate cycles. The unpacker needs both halves in one cycle and
@@ -90,26 +96,28 @@ way.
      - Medium
      - Beat 0 is held in a 256-bit register and both halves are written with
        beat 1, which leaves alternate cycles to the unpacker.
-     - Bench run ``installs``, first install a few cycles after the first
-       line's second beat
+     - Bench run ``installs``, first entry of the first line found 11 cycles
+       after its last beat, before the burst ends
    * - DR-8
      - A cell estimate of 5,500 um2 leaves too little area for about 11,000
        scan flops and omits hold buffers and taps. With about 7,300 um2 the
        first outline of 364 x 166 um is at 51% instead of 48%.
      - Medium
      - Cells are planned at about 7,300 um2 and the outline at about
-       375 x 171 um, set at RTL freeze from the placed area.
-     - First synthesis area report by unit, placed utilization from the
-       project's script
+       375 x 171 um, set at RTL freeze from the placed area. The placed cells
+       came to 10,673 um2, which puts that core at 54%. At RTL freeze the
+       outline becomes about 397 x 181 um at 48%.
+     - Run ``synth_install_width`` (cells by unit), run ``place_first``
+       (placed cell area and utilization)
    * - DR-9
      - The bank columns and the south strip fill the whole height, and over
        the macros only M6 runs east to west. Per-bank install and victim
        ports need about 1,650 wires, 135% of M6 over the array.
      - Medium
-     - Four broadcast install lanes and four victim lanes (about 830 wires)
-       run in a 10 um channel between the array and the strip, with M6
-       above.
-     - First global route congestion map, M6 and the channel with zero
+     - Broadcast install lanes and four victim lanes (about 830 wires at
+       width 4, 620 at the chosen width of 2) run in a channel of about 10 um
+       between the array and the strip, with M6 above.
+     - First global route (congestion map), M6 and the channel with zero
        overflow
    * - DR-10
      - A region's twelve entries are read back, installed and later
@@ -129,10 +137,11 @@ way.
        or a closed line that drains after the block is disabled, is written
        at a mix of old and new base bits, outside the reserved area.
      - High
-     - ``BASE`` is written only while ``CTRL`` is zero and ``STATUS.idle``
-       is 1, and a write at any other time is ignored. Clearing ``spill_en``
-       discards open groups, and closed lines drain at the current base. A
-       performed base write clears the filter.
+     - ``BASE`` is written only while ``CTRL`` is zero and the block is idle
+       apart from a filter clear, and a write at any other time is ignored.
+       Clearing ``spill_en`` discards open groups, and closed lines drain at
+       the current base. A performed base write clears the filter, and one
+       that lands during that clear starts it again.
      - Bench run ``collisions``, a base write while busy is ignored, then
        disable, poll idle, move the base and fill at the new base
    * - SR-2
@@ -143,8 +152,9 @@ way.
      - One credit per beat in both directions, and a write starts only with
        two credits. The request count is 8 and the response count 4 at the
        end of core reset, with no initial credit pulses.
-     - Bench run ``credits``, where the LLC model stops with an error on any
-       beat sent without a credit
+     - Every bench run, which fails on a beat sent without a credit. Bench
+       runs ``limits`` (credits withheld under full traffic), ``core_reset``
+       (a line write waiting for credits at the reset) and ``model_cases``
    * - SR-3
      - Installs deferred by lookups let five banks displace entries in one
        cycle, and only four victim lanes exist.
@@ -152,8 +162,9 @@ way.
      - Each bank holds its victim register until a round-robin lane grant.
        A second victim that arrives before the grant is dropped and counted
        in ``VICTIMS_DROPPED``.
-     - Bench run ``installs``, all sets full and one bank deferred by a
-       lookup
+     - Bench runs ``workload``, ``regions32`` and ``random``, with every
+       counter checked against the pins. No run forces five victims in one
+       cycle.
    * - SR-4
      - Single victims of one region each close a one-entry group that
        replaces the region's full line, and the LLC copy shrinks.

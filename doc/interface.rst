@@ -43,8 +43,9 @@ Clocks and resets
        cycles.
 
 After ``core_rst_n`` rises, the block clears the tag macros and the filter
-macro in 256 cycles (the clear walk). The core side is ready when
-``STATUS.init_done`` reads 1. During reset and the clear walk every port on
+macro in 256 cycles (the clear walk). With the two synchronizer stages, every
+port on ``core_clk`` takes its first transfer 258 cycles after the rise, all
+ports in the same cycle. During reset and the clear walk every port on
 ``core_clk`` refuses transfers, as listed under `Resets`_.
 
 Formats

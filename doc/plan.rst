@@ -9,7 +9,7 @@ that the block displaces itself, are packed by 4 KB code region into 64-byte
 lines and written to the LLC. An instruction-cache miss in a region that was
 spilled reads its line back, and its entries are installed into the banks.
 
-The block is one flat level in ASAP7 with 21 SRAM macros and about 50,000
+The block is one flat level in ASAP7 with 21 SRAM macros and about 53,600
 cells, clocked by ``core_clk`` at 900 MHz. A 32-bit register port on
 ``cfg_clk`` holds the reserved-way base, the enables and the event counters.
 The pins, formats, registers, collision outcomes and reset behaviour are
@@ -39,8 +39,10 @@ Units
        lanes
      - none
    * - ``btb_pack``
-     - Eviction input registers and queue, victim queue, 16-entry region
-       CAM, slot encoder, line-store control, outgoing queue
+     - Eviction input registers, eviction and victim queues
+       (``btb_pack_queue``), 16-entry region CAM and slot encoder
+       (``btb_pack_cam``), one slot-write engine per line-store half
+       (``btb_pack_engine``), outgoing queue (``btb_pack_outgoing``)
      - two 64x256 (line store)
    * - ``btb_filter``
      - Spilled-region filter, miss lookup, group read requests, learning of
@@ -51,7 +53,9 @@ Units
        response beat registers
      - none
    * - ``btb_unpack``
-     - Staging store, header check, entry rebuild, install lanes
+     - Staging store and its region table, header check and entry rebuild
+       of each half (``btb_unpack_half``), install issue and lanes
+       (``btb_unpack_issue``)
      - two 64x256 (staging store)
    * - ``btb_regs``
      - Register port on ``cfg_clk``, handshake crossing, ``CTRL``, ``BASE``,
@@ -128,12 +132,18 @@ it, and ``btb_clock_gate`` appears inside each unit that has gated banks.
        btb_sram_256x64   tag
      btb_victim_lanes
      btb_pack
+       btb_pack_queue    eviction queue, victim queue
+       btb_pack_cam
+       btb_pack_engine   x2, one per half
        btb_sram_64x256   x2, line store
+       btb_pack_outgoing
      btb_filter
        btb_sram_256x32
      btb_llc
      btb_unpack
        btb_sram_64x256   x2, staging store
+       btb_unpack_half   x2
+       btb_unpack_issue
 
 Lookup
 ------
@@ -274,10 +284,13 @@ group. An entry whose region hits joins that group. An entry whose region
 misses takes a free CAM entry and a free line, or else reclaims the oldest open
 group, which closes. A group also closes when its twelve slots are full.
 
-A far target takes two adjacent slots of one half. A far entry that does not
-fit in the group's current half moves to the other half when that half is still
-empty. Otherwise the group closes and the far entry is dropped and counted in
-``ENTRIES_DROPPED``.
+A group fills the half that it starts in, slot by slot, and then the other
+half. Bit [8] of a half's header marks the half that the group filled first,
+and bits [7:3] mark the far pairs, as the Formats section of *Ruff-BTB
+interface* lays out. A far target takes two adjacent slots of one half. A far
+entry that does not fit in the group's current half moves to the other half
+when that half is still empty. Otherwise the group closes and the far entry is
+dropped and counted in ``ENTRIES_DROPPED``.
 
 Line store
 ~~~~~~~~~~
@@ -285,23 +298,28 @@ Line store
 Open and closed lines share a 64-line store of two macros, one for half 0 and
 one for half 1, with a free-line pool. Each macro row is one half-line. The
 macros have no write mask, and adding a slot means reading its row and writing
-the whole row back, two accesses of one macro. Four rules keep the cost down:
+the whole row back, two accesses of one macro. Each half has its own engine,
+which takes the slot writes in order from an eight-entry queue and keeps the
+row that it changed last in a register. Four rules keep the cost down:
 
 * A half's first slot needs no read, because a header count of zero marks
   the rest of the row as unused.
-* A register per macro keeps the last row written, and a slot for that row
-  needs no read.
-* A new line starts in the half whose macro is less busy, to spread the writes
-  over both macros.
+* The row register is written back only when a slot of another row comes
+  up, so consecutive slots of one row share one write. An outgoing line whose
+  row is still in the register is sent from it, and that row is not written
+  back.
+* A new line starts in the half that holds fewer open groups, to spread the
+  writes over both macros.
 * When a line goes out, only the halves that hold slots are read. An empty
   half goes out as 256 zero bits, header included.
 
-Closed lines wait in the outgoing queue for ``btb_llc``, and each leaves as one
-line write of two beats. With more than eight closed lines waiting, the packer
-drops a reclaimed one-entry group instead of queuing it. Its line is freed, the
-entry is counted in ``ENTRIES_DROPPED`` and ``evict_ready`` stays high. A
-one-entry group costs two request beats for one entry, the worst ratio, which
-makes it the first traffic to shed. Groups of two or more entries always queue.
+Closed lines wait in a 16-line outgoing queue for ``btb_llc``, and each leaves
+as one line write of two beats, once the slot writes of that line are done.
+With more than eight closed lines waiting, the packer drops a reclaimed
+one-entry group instead of queuing it. Its line is freed, the entry is counted
+in ``ENTRIES_DROPPED`` and ``evict_ready`` stays high. A one-entry group costs
+two request beats for one entry, the worst ratio, which makes it the first
+traffic to shed. Groups of two or more entries always queue.
 
 Each region maps to a single LLC line, ``{BASE[47:14], region[13:0]}``. A new
 group for the region overwrites whatever line is stored there, and older
@@ -319,8 +337,8 @@ cycle together), the request channel (one beat a cycle) and the filter macro
 Counted without the savings above, each entry costs a read and a write of its
 row, and each group two outgoing reads, which is 2 + 2/k line-store accesses
 per eviction. The rules take one read off each used half and read out only used
-halves, which removes the 2/k term. With the last-row register saving a little
-more, the cost is at most 2 accesses per eviction at any k. Each closed group
+halves, which removes the 2/k term. With the row register saving more, the
+cost is at most 2 accesses per eviction at any k. Each closed group
 is one line write of two beats, which gives 2/k request beats per eviction.
 Each written group makes the filter read its set, and write it when the region
 is absent, which is at most 2/k filter accesses per eviction.
@@ -379,93 +397,145 @@ channel within its beat at k = 1.
 Sustained workload
 ------------------
 
-The sustained throughput is defined on the following workload, which the
-``workload`` run of the bench drives. It has two phases of 20,000 measured
-cycles each, and each phase starts with 2,000 unmeasured cycles. After the
-clear walk and before the first phase, ``BASE`` is written and ``CTRL`` is set
-to 3.
+The sustained throughput is defined on the traffic of the bench run
+``workload``. The run ``regions32`` drives the same traffic over more regions
+than the CAM holds, which is the case of *Ruff-BTB design review*, DR-1. After
+the clear walk each run writes ``BASE`` and sets ``CTRL`` to 3. The traffic
+then runs for 800 cycles that are not measured, and then for a measured window
+of 4,000 cycles in ``workload`` and 3,000 cycles in ``regions32``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 38 38
+   :widths: 18 46 36
 
    * - Traffic
-     - Phase 1 (live regions)
-     - Phase 2 (rotating regions)
+     - ``workload``
+     - ``regions32``
    * - Lookups
-     - One in each cycle. Addresses walk 32-byte blocks of the live regions.
-       The bank changes each cycle, and all eight banks are used.
-     - As in phase 1, over the 32 regions
+     - One in each cycle, to bank ``cycle mod 8``, so that the banks take
+       turns. Four lookups in five use the ``pc`` of one of the last 64
+       entries of that bank that came back in a group read, with random
+       bits [4:0]. The others use a random address of a live region in that
+       bank.
+     - As in ``workload``
    * - Evictions
-     - Two offered in each cycle (``evict_valid`` = 3), each from one of 8
-       live regions at random. Every 500 cycles one region is retired and a
-       new one started. All targets near.
-     - Two offered in each cycle, the regions taken in turn from a rotation
-       of 32, more than the CAM holds. All targets near.
+     - Both lanes offered in each cycle, and an entry that is not taken is
+       offered again. Each entry belongs to one of 8 live regions, chosen at
+       random, at one of 48 offsets of that region. Every 500 cycles the
+       oldest live region is retired and a new one started.
+     - Both lanes offered in each cycle. Each entry belongs to the next of
+       32 live regions in turn, and one region is replaced every 100 cycles.
+   * - Targets
+     - One entry in ten has a far target. Three in a hundred sit at each end
+       of the near range, and the rest lie within 1 MB of the branch.
+     - As in ``workload``
    * - I-cache misses
-     - One every 10 cycles, alternating between a region that was spilled and
-       has not been read back since (matching), and a region that was never
-       spilled
-     - As in phase 1
+     - In each cycle that is a multiple of 20, a miss in the region whose
+       line was written last and that has not been missed since (matching).
+       In each cycle that leaves 3 after division by 7, a miss in a region
+       that was never spilled. When both fall in one cycle, only the matching
+       miss is sent. This gives 0.19 misses a cycle and 0.05 matching ones.
+     - As in ``workload``
    * - LLC model
-     - Each request credit returned 4 cycles after its beat. Request
-       credits held back for 100 cycles out of each 2,000 (credit stall).
-       Read data sent 40 cycles after the read beat, as response credits
-       allow.
-     - As in phase 1
+     - Each request credit is returned 1 to 4 cycles after its beat. Every
+       300 cycles the request credits are held back for 24 to 40 cycles
+       (credit stall), about 11% of the time. The first beat of a read
+       returns 36 to 44 cycles after the read, in read order and as the
+       response credits allow. After one beat in ten the next waits up to
+       three cycles more.
+     - As in ``workload``
    * - Register port
-     - One counter read every 200 ``core_clk`` cycles
-     - As in phase 1
+     - A read of a random event counter every 150 to 250 ``core_clk``
+       cycles
+     - As in ``workload``
 
-The targets are one lookup per cycle (``lookups_per_cycle`` = 1.0), at least
-0.5 evictions taken per cycle while two are offered (``evictions_per_cycle``),
-and a latency of at most five cycles (``lookup_latency_cycles``).
-``lookups_per_cycle`` is the number of predictions with ``pred_valid`` divided
-by the cycles measured, ``evictions_per_cycle`` the entries taken divided by
-the cycles measured, and each figure is reported as the worse of the two
-phases.
+``lookups_per_cycle`` is the number of predictions in the window divided by
+its cycles, and ``evictions_per_cycle`` the number of entries taken in the
+window divided by its cycles. ``lookup_latency_cycles`` is the largest latency
+of any lookup in the run. A run fails when ``lookups_per_cycle`` is below 1.0,
+``evictions_per_cycle`` below 0.5 or the latency above five cycles. When the
+window ends the traffic stops. Once the block is quiet, every counter is read
+and compared with what the bench saw at the pins, and ``regions32`` also
+reports ``ENTRIES_DROPPED``.
 
-In phase 1 the eight live regions fit in the CAM. Groups close full, and k is
-about 12. Victims of other regions share the spare CAM entries and can close a
-live group early, which lowers k somewhat. In phase 2 each entry's region
-misses the CAM and reclaims the oldest group, and k is about 1. At 0.5
-evictions per cycle the budgets are the following.
+In ``workload`` the eight live regions fit in the CAM and groups close full.
+Because one entry in ten takes two slots, k is about 11. Victims of other
+regions share the spare CAM entries and can close a live group early, which
+lowers k somewhat. In ``regions32`` each entry's region misses the CAM and
+reclaims the oldest group, and k is about 1. At the required 0.5 evictions per
+cycle the budgets are the following.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 39 39
 
    * - Resource
-     - Phase 1 (k about 12)
-     - Phase 2 (k about 1)
+     - ``workload`` (k about 11)
+     - ``regions32`` (k about 1)
    * - Line store, 2 a cycle
-     - 1.0 for evictions, at most 1.08 counted without the savings. The
+     - 1.0 for evictions, at most 1.09 counted without the savings. The
        other 1.0 carries up to 0.5 victims a cycle. Once the store is full,
        installs can displace up to 0.6 a cycle, and the excess is dropped
        and counted.
      - 1.0 for evictions (a write without read and one outgoing read each).
        A dropped group costs its write only.
    * - Request channel, 1 beat a cycle
-     - 0.08 for writes and 0.05 for reads, 0.13 in all
+     - 0.09 for writes and 0.05 for reads, 0.14 in all
      - 1.0 for writes and 0.05 for reads, above the channel. The credit stall
-       takes 5% more. About 0.45 lines a cycle are written, and at least 0.05
-       one-entry groups a cycle are dropped above the threshold.
+       takes about 11% more. About 0.42 lines a cycle are written, and at
+       least 0.08 one-entry groups a cycle are dropped above the threshold.
    * - Response channel, 1 beat a cycle
      - 0.1
      - 0.1
    * - Filter, 1 a cycle
-     - Learning 0.04 reads and up to 0.04 writes. Misses 0.1 reads and 0.05
-       forgets. At most 0.23 in all.
-     - Learning about 0.45 reads and about 0.05 writes (regions read back and
-       learned again). Misses 0.15. About 0.65 in all.
+     - Learning 0.05 reads and up to 0.05 writes. Misses 0.19 reads and
+       0.05 forgets. At most 0.34 in all.
+     - Learning about 0.42 reads and about 0.06 writes (regions read back
+       and learned again, and new regions). Misses 0.19 reads and 0.05
+       forgets. About 0.72 in all.
    * - Banks, 1 access a cycle each
      - Lookups 0.125 a bank. Installs up to 12 entries a read, 0.6 a cycle in
        all, 0.15 accesses a bank.
      - Lookups 0.125 a bank. About one install a read, 0.05 a cycle.
 
-No resource exceeds its limit in phase 1. In phase 2 the request channel is
-held at its limit by dropping one-entry groups, which keeps ``evict_ready``
-high. The bench reads the drop counters back at the end of each phase.
+No resource exceeds its limit in ``workload``. In ``regions32`` the request
+channel is held at its limit by dropping one-entry groups, which keeps
+``evict_ready`` high. The block takes more than 0.5 evictions per cycle when
+it can, up to the one entry a cycle that the packing pipeline moves for
+evictions and victims together. At that rate the line store, at most two
+accesses an entry, is still within its two accesses a cycle, and in
+``regions32`` the extra entries leave as dropped one-entry groups.
+
+The bench runs under sign-off at commit ``1f560dc`` gave the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 18 26
+
+   * - Figure
+     - Target
+     - Measured
+     - Bench run
+   * - ``lookups_per_cycle``
+     - 1.0
+     - 1.0
+     - ``workload``
+   * - ``evictions_per_cycle``
+     - at least 0.5
+     - 0.952
+     - ``workload``
+   * - ``lookup_latency_cycles``
+     - at most 5
+     - 5
+     - ``workload``
+   * - ``regions32_evictions_per_cycle``
+     - at least 0.5
+     - 1.0
+     - ``regions32``
+   * - ``regions32_entries_dropped`` (``ENTRIES_DROPPED``)
+     - reported only
+     - 2,702
+     - ``regions32``
 
 Fill path
 ---------
@@ -487,19 +557,20 @@ low bits of each evicted tag and shows that about ten bits lose little accuracy
 at a fraction of the storage. Here a false match costs a group read for a line
 that the header check then rejects, or that holds no slots.
 
-A matching miss issues a group read when ``CTRL.fill_en`` is set and a staging
-line is free. The filter then clears the tag in its row. It forgets the region
-when the read issues, and further misses in that region do not read the line
-again. A matching miss that cannot issue is counted in ``MISSES_DROPPED``.
-Misses wait in a two-entry queue, and a miss that finds it full is dropped and
-counted in ``MISSES_DROPPED`` too, without a lookup.
+While ``CTRL.fill_en`` is set, misses wait in a two-entry queue and then look
+up the filter. A matching miss issues a group read when a staging line is free,
+and the filter clears the tag in its row. The region is forgotten when the read
+issues, and further misses in that region do not read the line again. The
+I-cache misses section of *Ruff-BTB interface* gives the outcome of every
+miss, dropped and ignored ones included.
 
 The filter learns a region when a line write for it issues. It reads the set,
 and if the tag is absent it writes it into an empty way or the way that the
 pointer names, and advances the pointer. If the tag is present, the write is
 counted in ``LINES_REPLACED`` and the row is not written. Learn requests wait
-in a four-entry queue. The filter port serves the clear walk first, then miss
-lookups, then learning.
+in a four-entry queue, and a learn that finds the queue full is lost without a
+count. The filter port serves the clear walk first, then miss lookups, then
+learning.
 
 LLC unit
 ~~~~~~~~
@@ -509,8 +580,12 @@ counts credits per beat in both directions. The request count is 8 and the
 LLC's response count is 4 at the end of a core reset, and no credit pulse is
 sent at start-up. A line write starts only with two credits in hand and sends
 its two beats in consecutive cycles. A group read needs one credit and a free
-staging line. When a write and a read both wait they alternate, and a read
-waits for at most one line write. The pin-level rules are in the LLC request
+staging line. When a write and a read both wait they alternate, and the one
+whose turn it is keeps the turn until it holds the credits it needs, even when
+the other already has its own. A waiting read is therefore passed by at most
+one line write, and a waiting write by at most one read. The LLC's side of the
+port must leave reset before the clear walk ends, and a line write torn by a
+reset is never read (see `Resets`_). The pin-level rules are in the LLC request
 channel and LLC response channel sections of *Ruff-BTB interface*.
 
 Staging store
@@ -518,14 +593,15 @@ Staging store
 
 The staging store holds 64 lines in two macros (half 0 and half 1) and is used
 as a circular buffer. A line is reserved in read order when its read issues,
-and a beat always has a place and is not refused. A region FIFO of 64 entries
+and a beat always has a place and is not refused. A region table of 64 entries
 keeps each read's region for the header check. A 256-bit register keeps beat 0
 until beat 1 arrives, and the two halves are then written together. A line
 takes at least two beat cycles. Staging writes therefore occupy at most every
 other cycle, and the unpacker reads both halves of a line in the cycles
-between. A read holds its line for the 40-cycle response latency and its
-unpacking, and responses bring at most one line in two cycles. About 25 lines
-cover that, and 64 lines leave more than twice the margin.
+between. A read holds its line for the response latency, up to 44 cycles in
+the sustained workload, and for its unpacking, and responses bring at most one
+line in two cycles. About 27 lines cover that, and 64 lines leave more than
+twice the margin.
 
 Unpacker
 ~~~~~~~~
@@ -538,20 +614,24 @@ counted in ``LINES_REJECTED``. It then rebuilds each entry: ``pc`` is the
 region joined with the slot's offset, a near target is ``pc`` plus the
 sign-extended delta, and a far target joins the two slots of its pair.
 
-Entries issue in slot order on ``INSTALL_WIDTH`` registered lanes, broadcast to
-all banks, each lane to a different bank with ``install_ready`` high. Each bank
-takes the lane whose entry has its bank number in ``pc[7:5]``. For each bank
-only its earliest pending entry may issue, and the same branch twice in a line
-installs in slot order.
+The half whose header has bit [8] set goes first, and the entries issue in that
+order, each half in slot order. They leave on ``INSTALL_WIDTH`` registered
+lanes, broadcast to all banks, each lane to a different bank with
+``install_ready`` high. Each bank takes the lane whose entry has its bank
+number in ``pc[7:5]``. For each bank only its earliest pending entry may issue.
+When the same branch appears twice in a group, the later entry is therefore
+written last and its fields remain, as the Requests that meet section of
+*Ruff-BTB interface* states.
 
 Install bound
 ~~~~~~~~~~~~~
 
-Because each install needs two accesses of its bank, the eight banks can finish
-at most four installs per cycle at any width. With no lookup conflict and the
-best spread over the banks, a group of twelve entries issues in ceil(12 /
-``INSTALL_WIDTH``) cycles, and the last write lands one cycle after the last
-issue. Counting the cycle of the first bank read as cycle 1:
+``INSTALL_WIDTH`` is 2. Because each install needs two accesses of its bank,
+the eight banks could finish four installs per cycle, and the two lanes cap
+installs at 2 per cycle. With no lookup conflict and the best spread over the
+banks, a group of twelve entries issues in ceil(12 / ``INSTALL_WIDTH``) cycles,
+and the last write lands one cycle after the last issue. Counting the cycle of
+the first bank read as cycle 1:
 
 .. list-table::
    :header-rows: 1
@@ -578,10 +658,40 @@ issue. Counting the cycle of the first bank read as cycle 1:
 
 At width 6, six banks read in cycle 1 and write in cycle 2. Only the two other
 banks can read in cycle 2, and the group still needs three issue cycles. Widths
-5 and 6 cannot issue faster than width 4 for this reason, and the trial
-synthesis covers widths 2 to 4. ``INSTALL_WIDTH`` is planned at 4 and is set
-after that trial. When entries share a bank, that bank writes one of them every
-two cycles.
+5 and 6, which the accepted range of 2 to 6 allows, cannot issue faster than
+width 4 for this reason, so the trial synthesis covered widths 2 to 4 only.
+
+The width was first planned at 4. The trial synthesis (run
+``synth_install_width``) gave 52,278, 53,119 and 54,316 cells at widths 2, 3
+and 4, and width 2 was chosen because its count lies nearest the 50,000 cells
+first planned. A group spread over the banks then issues in ceil(12 / 2) = 6
+cycles, and its last write lands in cycle 7. That leaves the fill path well
+inside the one matching miss every 20 cycles of the sustained workload.
+
+When entries share a bank, the bank itself could write one of them every two
+cycles. The bench measures installs by sweeps of lookups after the line's last
+beat (bench run ``installs`` under sign-off at commit ``1f560dc``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Case
+     - Cycles after the last beat
+     - Figure
+   * - Twelve entries spread over the banks, all found
+     - 8
+     - ``install_spread_cycles``
+   * - Twelve entries in bank 0, all found
+     - 52
+     - ``install_crowded_cycles``
+   * - Eight lines returned back to back, first entry of the first line
+       found
+     - 11
+     - ``burst_first_install_cycles``
+
+The crowded group takes about four cycles per entry, twice what the bank's
+port needs, and none of its entries reaches the 32-cycle bound.
 
 Ordering rules
 --------------
@@ -606,10 +716,12 @@ Register port rules
 The reserved-way base is 34 bits and takes two register writes. A line issued
 between them would go to a mix of old and new base bits, outside the reserved
 area. ``BASE_LO`` and ``BASE_HI`` are therefore written only while ``CTRL`` is
-zero and ``STATUS.idle`` is 1, and a write at any other time is ignored. A
-performed base write clears the filter with a 256-cycle walk of the filter
-macro, because its regions were learned at the old base. The block is not idle
-during that walk.
+zero and the block is idle apart from a filter clear, and a write at any other
+time is ignored. A performed base write clears the filter with a 256-cycle walk
+of the filter macro, because its regions were learned at the old base.
+``STATUS.idle`` stays low during that walk. A base write that lands during the
+walk is still performed and starts the walk again from row 0, so both base
+registers can be written after a single poll of ``STATUS.idle``.
 
 Clearing ``spill_en`` discards the open groups and the entries queued for
 packing, and entries taken afterwards are discarded and counted. Lines that
@@ -629,8 +741,17 @@ row r of all eight tag macros and of the filter macro in cycle r, 256 cycles in
 all. During the walk the ports take no transfers, the install lanes are idle
 and register accesses wait. The data macros are not cleared, because a data way
 counts only when its tag way is valid. Line-store and staging rows are written
-before they are read, and are not cleared either. The LLC's side of the port
-must be reset with the block, as the interface requires.
+before they are read, and are not cleared either. From the rise of
+``core_rst_n`` to the first transfer the bench counts 258 cycles, two in the
+synchronizer and 256 in the walk (``clear_walk_edges``, bench run
+``workload``).
+
+Because no register access starts during the walk, ``STATUS.init_done`` reads
+1 in every access that completes. The LLC's side of the port is reset with the
+block and must leave reset before the walk ends. The LLC may perform or drop a
+line write that a reset tore, and the torn line is never read because the walk
+empties the filter. These integration requirements stand in the Requirements
+on the LLC section of *Ruff-BTB interface*.
 
 A register-port reset alone clears only the ``cfg_clk`` side of the handshake.
 Configuration and counters keep their values, and a write already performed on
@@ -681,8 +802,9 @@ Each register bank with a load enable is clocked through a ``btb_clock_gate``,
 whose test enable is ``scan_en``. The gated banks are therefore clocked while
 they shift in mode ``shift``. All flops are ASAP7 scan flops (SDFH), which have
 only an inverted output, and each chain inverts. Chains 0 to 7 are on
-``core_clk`` and chain 8 is on ``cfg_clk``, and no chain crosses a domain. With
-about 11,000 flops the core chains hold about 1,400 each. The flops are swapped
+``core_clk`` and chain 8 is on ``cfg_clk``, and no chain crosses a domain. The
+netlist of run ``place_first`` has 16,762 flops, so the core chains hold about
+2,085 each and the ``cfg_clk`` chain 77. The flops are swapped
 for scan flops after the floorplan, and the chain order follows the cell
 locations of the first global placement. No chain ends on the first stage of a
 synchronizer, to keep a flop that can go metastable in functional mode from
@@ -728,12 +850,14 @@ check at the ports has only the 10 ps uncertainty as margin.
 The lookup's two long legs each get a full cycle. The address leg runs from the
 fetch register to the farthest macro address pins. The data macros' address
 pins lie near the top of the macros, about 166 um above the south edge, and the
-outer bank channels are about 88 um east or west of the array centre. With the
+outer bank channels are about 86 um east or west of the array centre. With the
 wiring inside the channel, the leg is about 250 um. It must fit the
 clock-to-output, the buffered wire, the bank decode and the port select in
 1,111 - 35 - 50 = 1,026 ps, the 50 ps being the macro's setup. The return leg
 runs from the bank's return register down its channel to the OR in the strip,
-over a similar but shorter distance.
+over a similar but shorter distance. In run ``place_first``, with ideal clocks,
+the lookup path of every bank has 242 ps or more to spare. The least is at
+banks 6 and 7, the eastern end of the array, on the address leg.
 
 The read stage holds the macro read, 218 x 1.1 = 240 ps with the derate, and
 the compare of 30 tag bits, two offset bits and the valid bit, then the masking
@@ -761,9 +885,9 @@ The timing exceptions are few, and each has its reason:
   is not checked between the two clocks, because they have no phase
   relation.
 
-Other budgets are the cell count (planned 50,000, with a ceiling of 100,000 in
-the limits) and the threshold-voltage mix (SLVT at most 28% of cells, LVT
-without limit).
+Other budgets are the cell count (about 53,600 planned, with a ceiling of
+100,000 in the limits) and the threshold-voltage mix (SLVT at most 28% of
+cells, LVT without limit).
 
 Floorplan
 ---------
@@ -771,156 +895,179 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline follows from the macro area, the cell estimate and the utilization
-of the requirements.
+The outline follows from the macro area, the cell area and the utilization of
+the requirements. The plan column is the first cut, from the cell estimate. The
+column of run ``place_first`` uses the placed netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 40 24
+   :widths: 22 39 39
 
    * - Item
-     - Derivation
-     - Area (um2)
+     - Plan (um2)
+     - Run ``place_first`` (um2)
    * - 8 data macros
-     - 8 x 16.72 x 84
-     - 11,235.84
+     - 8 x 16.72 x 84 = 11,235.84
+     - as planned
    * - 8 tag macros
-     - 8 x 16.72 x 42
-     - 5,617.92
+     - 8 x 16.72 x 42 = 5,617.92
+     - as planned
    * - 4 line-store and staging macros
-     - 4 x 33.25 x 46.8
-     - 6,224.40
+     - 4 x 33.25 x 46.8 = 6,224.40
+     - as planned
    * - Filter macro
-     - 8.36 x 42
-     - 351.12
+     - 8.36 x 42 = 351.12
+     - as planned
    * - Macros
-     - sum
      - 23,429.28
-   * - Cells, estimate
-     - about 50,000 cells with about 11,000 scan flops, hold buffers and taps
-     - 7,300
+     - 23,429.28
+   * - Cells
+     - 7,300, estimated for about 50,000 cells with about 11,000 scan flops,
+       hold buffers and taps
+     - 10,673 placed, from 53,565 synthesized cells with 16,762 flops
    * - Placed area
-     - macros and cells
-     - 30,729
+     - 23,429 + 7,300 = 30,729
+     - 34,600 with taps, 54.0% of the 64,087 um2 core
    * - Core at 48% utilization
-     - 30,729 / 0.48
-     - 64,019
-   * - Core at 2.2 to 1
-     - sqrt(64,019 x 2.2) = 375.3 um wide, 64,019 / 375.3 = 170.6 um high
-     - 375 x 171 = 64,125
+     - 30,729 / 0.48 = 64,019
+     - 34,600 / 0.48 = 72,100
+   * - Core shape
+     - At 2.2 to 1, sqrt(64,019 x 2.2) = 375.3 um wide and
+       64,019 / 375.3 = 170.6 um high, so 375 x 171 um
+     - At the present 2.19 to 1, sqrt(72,100 x 2.19) = 397.4 um wide and
+       72,100 / 397.4 = 181.4 um high, so about 397 x 181 um
    * - Check
-     - 30,729 / 64,125
-     - 47.9%
+     - 30,729 / (375 x 171) = 47.9%
+     - 34,600 / (397 x 181) = 48.2%
 
-Utilization is the placed cells and macros over the core area. The block is
-wire-bound at its crossbars, which is why 48% is planned. At RTL freeze the
-outline is set from the placed area, hold buffers and taps counted, and it does
-not change after that.
+Utilization is the placed cells, taps and macros over the core area. The block
+is wire-bound at its crossbars, which is why 48% is planned. The cells came out
+3,400 um2 above the estimate, because the packer's slot-write engine queues and
+the staging store's region table hold about 5,700 flops more than planned. The
+core therefore stays at 375 x 171 um and about 54% until RTL freeze. The
+outline is then fixed from the placed area at 48%, hold buffers and taps
+counted, which at the present size gives about 397 x 181 um, and it does not
+change after that.
 
 Placement
 ~~~~~~~~~
 
-The core is 375 um wide and 171 um high, with the long edge south. Its height
-is the bank column (126 um), a 10 um routing channel and a 35 um strip behind
-the south edge, 126 + 10 + 35 = 171 um.
+The core is sized in whole sites and rows, 375.0 um wide and 170.9 um high,
+with the long edge south. Its height is the bank column (126.1 um), a routing
+channel of 9.8 um and a 35 um strip behind the south edge. Positions below are
+measured from the core's south-west corner. The die adds 1.08 um on the west
+and east and 1.89 um on the south and north.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 20 44 36
 
    * - Region
      - Contents
-     - Position (about)
+     - Position
    * - Bank array
-     - Eight columns of 16.72 x 126 um, the data macro above the tag macro.
-       Each pair is mirrored (MY on the west, R0 on the east), and the pins
-       of both columns open onto a 20 um channel where the bank logic is
-       placed. Pairs stand back to back about 5 um apart.
-     - West 229 um, from y = 45 um to the north edge. 4 x (2 x 16.72 + 20)
-       plus three gaps is 228.8 um.
+     - Eight columns of 16.72 x 126.1 um, the data macro over the tag
+       macro. Each pair is mirrored (MY on the west, R0 on the east), and the
+       pins of both columns open onto a 24 um channel that holds the pair's
+       bank logic. Neighbouring pairs stand back to back.
+     - x = 0 to 229.8 um, since 4 x (2 x 16.72 + 24) = 229.76. From
+       y = 44.8 um to the north edge.
    * - Line-store pair
-     - Two 64x256 macros mirrored about a 30 um channel that holds the line
-       store control
-     - About 20 um east of the array, above the strip, y = 45 to 92 um
+     - Two 64x256 macros (MY, R0) mirrored about a 30 um channel that holds
+       the line-store control
+     - x = 249.8 to 346.3 um, 20 um east of the array. y = 44.8 to
+       91.6 um.
    * - Staging pair
-     - Two 64x256 macros mirrored about a 30 um channel that holds the
-       unpacker
-     - Above the line store, y = 124 to 171 um
+     - Two 64x256 macros (MY, R0) mirrored about a 30 um channel that holds
+       the unpacker
+     - Above the line store, against the north edge, y = 124.1 to 170.9 um
    * - Filter
-     - One 256x32 macro in MY, pins facing the line store and the filter
-       logic between them
-     - On the east edge beside the line store, y = 45 to 87 um, at least
-       14 um from it
+     - One 256x32 macro in R0, its pins facing the line store, with the
+       filter logic in the 20.4 um between them
+     - On the east edge, x = 366.6 to 375.0 um, y = 44.8 to 86.8 um
    * - Routing channel
-     - 10 um kept nearly free of cells by a partial placement blockage,
-       carrying the install and victim lanes east to west
-     - Between the bank array and the strip, y = 35 to 45 um
+     - 9.8 um under a soft placement blockage, carrying the install and
+       victim lanes east to west
+     - Between the bank array and the strip, y = 35.0 to 44.8 um
    * - South strip
-     - Port registers. Lookup return OR and prediction registers under the
-       centre of the array, LLC beat registers in the east.
+     - Port registers. The lookup return OR and the prediction registers
+       under the two middle bank channels, the LLC beat registers in the
+       east.
      - y = 0 to 35 um, full width
 
 The macros' pins are on M4 along one vertical edge (the west edge in R0).
 Macros are placed in R0 or MY only, with the pin edge facing their logic. A
 macro is placed against the core edge or 14 um or more away from it, because
-rows narrower than 14 um receive no tap cells. For the same reason the 5 um
-gaps between bank pairs are blocked for cells, and the channels are 20 um and
-30 um wide. Rows are cut 2 um around each macro. The floorplan script places
+rows narrower than 14 um receive no tap cells. For the same reason the bank
+pairs abut, and the first cut's 5 um gaps between them went into the channels,
+which grew from 20 um to 24 um in about the same array width. Rows are cut
+2 um around each macro. Each data macro stands two M4 tracks (0.096 um) above
+its tag macro, because abutted, the data macro's lowest pin lies too close to
+the tag macro's M4 obstruction to be routed. The floorplan script places
 macros by querying their cell names and derives the positions from the macro
-sizes.
+sizes. It also keeps the bank logic of each pair inside its channel and the
+lookup return and prediction registers inside the strip, so that their wires
+do not cross the macros on M6.
 
-The install lanes (``INSTALL_WIDTH`` x 101 bits) and victim lanes (4 x 101
-bits), with the ready and grant signals, come to about 830 wires that cross the
-array from east to west. Per-bank ports would need about twice as many
-(*Ruff-BTB design review*, DR-9). The macros block M1 to M4, which leaves M6 as
-the east-west signal layer over the array. The 126 um of array height gives
-about 1,970 M6 tracks at 64 nm, shared with the power straps and the bank
-wiring, and the 10 um channel adds about 200 tracks on M4 and 150 on M6. The
-first global route's congestion map checks the share that the straps leave. The
-lookup returns run north to south in the bank channels on the vertical layers.
+The install lanes (``INSTALL_WIDTH`` x 101 bits, 202 at width 2) and the victim
+lanes (4 x 101 bits), with the ready and grant signals, come to about 620 wires
+that cross the array from east to west, against about 830 at the first planned
+width of 4. Per-bank ports would need about 1,650 (*Ruff-BTB design review*,
+DR-9). The macros block M1 to M4, which leaves M6 as the east-west signal layer
+over the array. The 126 um of array height gives about 1,970 M6 tracks at 64
+nm, shared with the power straps and the bank wiring, and the 9.8 um channel
+adds about 200 tracks on M4 and 150 on M6. The first global route's congestion
+map checks the share that the straps leave. A trial global route of an earlier
+netlist overflowed on M6 between banks 4 and 5, as the record of run
+``place_first`` notes. The lookup returns run north to south in the bank
+channels on the vertical layers.
 
 Pins
 ~~~~
 
 The wide interfaces sit on the south edge, west to east in this order. Each bus
-runs in bit order, bit 0 at its west end.
+runs in bit order, bit 0 at its west end. The pins are on M5 at a pitch of
+0.24 um, five M5 tracks, with 2 um between groups. A pin that would fall on an
+M5 power strap moves past it, because the strap would stop its wire at the
+core edge. Fetch, the clock and reset, and prediction are centred together
+under the bank array (x = 114.9 um).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 40 15 45
 
    * - Group, west to east
      - Pins
-     - Place
+     - Position (x, um from the core's west edge)
    * - ``icm_*``
      - 49
-     - West of fetch
+     - 74.8 to 87.4
    * - ``fetch_*``
      - 49
-     - Under the array centre
+     - 89.4 to 101.7
    * - ``core_clk``, ``core_rst_n``
      - 2
-     - At the array centre, about x = 115 um
+     - 103.7 and 104.0
    * - ``pred_*``
      - 131
-     - Under the array centre
+     - 106.0 to 139.3
    * - ``evict_*``
      - 227
-     - East of the centre
+     - 141.3 to 199.1
    * - ``llc_req_*``
      - 307
-     - East
+     - 201.2 to 279.7
    * - ``llc_rsp_*``
      - 258
-     - East end
+     - 281.7 to 347.7
    * - South edge
      - 1,023
-     - 375 um, one pin per 0.37 um on average
+     - 74.8 to 347.7 (76 to 349 on the die)
 
-The 923 pins east of the clock share about 260 um, one pin per 0.28 um, which
-is about six tracks of a vertical layer at 48 nm. The register port (75 pins
-with ``cfg_clk`` and ``cfg_rst_n``) and the scan pins (``scan_en``, nine inputs
-and nine outputs) are on the west edge.
+The register port (75 pins with ``cfg_clk`` and ``cfg_rst_n``) and the scan
+pins (``scan_en``, nine inputs and nine outputs) are on the west edge, 94 pins
+on M4 at the same pitch from about y = 4 to 26 um, inside the strip and below
+the bank array.
 
 Power grid and IR drop
 ----------------------
@@ -984,52 +1131,63 @@ end.
    * - Run
      - What it covers
    * - ``workload``
-     - The two phases of `Sustained workload`_. Reports
-       ``lookups_per_cycle``, ``evictions_per_cycle`` and
-       ``lookup_latency_cycles``, and writes the activity for power.
+     - The traffic of `Sustained workload`_, measured over 4,000 cycles.
+       Reports ``lookups_per_cycle``, ``evictions_per_cycle`` and
+       ``lookup_latency_cycles``. Sign-off takes the activity for power from
+       this run.
    * - ``regions32``
-     - Phase 2 alone for a longer run, with ``ENTRIES_DROPPED``,
-       ``LINES_WRITTEN`` and ``LINES_REPLACED`` read back and checked.
+     - The same traffic over 32 rotating regions, measured over 3,000
+       cycles, with ``ENTRIES_DROPPED`` read back and reported.
    * - ``installs``
-     - One group spread over all banks (issue cycles and last write
-       measured), a group crowded into bank 0, overwrite of a valid way, eight
-       back-to-back responses, all sets full with a bank deferred by a lookup,
-       and a region's entries displaced one at a time and read back.
+     - A group spread over all banks and a group crowded into bank 0, each
+       timed by sweeps of lookups after its last beat. Eight back-to-back
+       responses. A third entry into a full set, whose victim closes a
+       one-entry group that replaces its region's line, and a second miss
+       in that region that installs this group alone.
    * - ``fetchloop``
-     - One fetch address held in each cycle during a group install, then
-       other regions filling normally.
+     - One fetch address held in each cycle while two groups install, the
+       entries of the looped bank dropped at the bound, then another region
+       filling normally.
    * - ``core_reset``
-     - Core reset in mid-traffic with reads and a write outstanding, core
-       reset one cycle after a register acknowledge, and a transfer on each
+     - Core reset in mid-traffic and between the beats of a line write,
+       with a register read waiting through the walk. Core reset with two
+       group reads outstanding and a line write waiting for credits. Core
+       resets at eight offsets after a register request. A transfer on each
        port in the first cycle after the clear walk.
    * - ``cfg_reset``
-     - Register-port reset during an access, and an access in the first
-       ``cfg_clk`` cycle after it ends.
+     - Register-port reset during reads and writes, an access in the first
+       ``cfg_clk`` cycle after it ends, and the counters kept through it.
    * - ``collisions``
-     - Each case of the Requests that meet section of the interface, a base
-       write while busy, and a base move through disable and idle.
-   * - ``far_targets``
-     - Far targets at the edges of the near range, far entries that move to
-       the other half or are dropped, and their rebuild.
-   * - ``credits``
-     - Credit counts at the end of reset, a write waiting for two credits,
-       alternation of reads and writes. The LLC model stops with an error on
-       any beat sent without a credit.
+     - Each case of the Requests that meet section of the interface, base
+       writes while busy, a performed base write that clears the filter,
+       reserved eviction bits, disabled spilling and filling, and unmapped
+       addresses.
+   * - ``limits``
+     - Far targets at the end of a half and beyond the group, request
+       credits withheld under full traffic until ``evict_ready`` falls, and
+       more matching misses than staging lines.
    * - ``random``
-     - Constrained-random traffic on all ports for several seeds.
+     - Constrained-random traffic with core and register-port resets and
+       configuration changes, seeds 1 and 2.
+   * - ``model_cases``
+     - The six cases of the Bench cases from earlier drafts section of
+       *Protocol models*.
 
-The message and pipeline rules are model-checked first, as *Protocol models*
-describes, and each counterexample there becomes a bench case. ``make model``
-runs those models outside CI.
+Every run checks the credits at the pins and fails on a beat sent without a
+credit, on a line write started with fewer than two, and on a lookup whose
+latency is above five cycles. The message and pipeline rules are model-checked
+first, as *Protocol models* describes, and each counterexample there becomes a
+case of ``model_cases``. ``make model`` runs those models outside CI.
 
+Each bench run also runs in the four-state simulator. There the bench fails
+when ``pred_valid``, ``evict_ready``, ``llc_req_valid``, ``llc_rsp_credit`` or
+``cfg_ack`` is unknown after reset, and ``core_reset`` sends a lookup and a
+miss in the first cycle after the clear walk. Sign-off runs the bench on the
+netlists as well, from random and all-ones contents of flops and memories.
 Beside the bench, the project's own scripts cover the following:
 
 * Scan shift simulation through each chain in mode ``shift``, allowing for
   the inversion of each chain.
-* A short four-state simulation from reset, in which no control output is
-  unknown after the clear walk, and a lookup and a miss in the first cycle
-  after it return known values. A gate-level run
-  starting from all-ones macro contents checks the same.
 * Utilization, the threshold-voltage mix, the lookup slack of each bank and
   the pin order, measured on the placed and routed design.
 

@@ -126,6 +126,7 @@ Decision
 
 ``INSTALL_WIDTH`` is set to 2, the width whose count lies nearest the plan's
 50,000 cells. No width reaches the plan, so the specification now plans
-52,300 cells. At width 2 a group of twelve entries issues in six cycles with
+about 53,600 cells, the count of the netlist that was placed next
+(run place_first). At width 2 a group of twelve entries issues in six cycles with
 the best bank spread, against three at width 4, which still leaves the fill
 path well inside one matching miss every 20 cycles of the sustained workload.
