@@ -126,4 +126,5 @@ ci:
 
 # Protocol models and the back end of the layout
 include model/model.mk
+include tests/tests.mk
 include flow/back_end.mk
