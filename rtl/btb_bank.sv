@@ -148,8 +148,11 @@ module btb_bank #(
   assign drop = slot_valid[0] & (slot_age[0] == AGE_LIMIT) & ~install_write;
   assign pop = install_write | drop;
 
-  // Count entries held and promised before the pop, which arrives late
-  assign promised = 3'(slot_valid[0]) + 3'(slot_valid[1]) + 3'(take) + 3'(install_ready);
+  // Count the entries held after this edge
+  // Ready needs room for one entry only, because the unpacker never sends to
+  // one bank in two consecutive cycles: the entry that a ready flag allows
+  // arrives while the flag's own cycle brought none.
+  assign promised = 3'(slot_valid[0]) + 3'(slot_valid[1]) + 3'(take) - 3'(pop);
 
   // Track the buffer and the read-modify-write
   always_ff @(posedge clk) begin
@@ -163,7 +166,7 @@ module btb_bank #(
       slot_valid[1] <= (slot_valid[1] & ~pop) | (take & slot_valid[0] & (~pop | slot_valid[1]));
       read_pending <= install_read;
       rows_valid <= (rows_valid | read_pending) & ~pop;
-      install_ready <= ~init_busy & ((promised <= 3'd1) | ((promised == 3'd2) & pop));
+      install_ready <= ~init_busy & (promised <= 3'd1);
     end
   end
 
