@@ -255,8 +255,9 @@ I-cache misses
      - Its address
 
 Misses have no ready and are always taken. While ``CTRL.fill_en`` is set,
-each miss waits in a queue of two and then looks up the spill filter with its
-region. It issues a group read when the filter holds the region and a staging
+each miss is registered, waits in a queue of two and then looks up the spill
+filter with its region. Of four misses in consecutive cycles, the fourth can
+find the queue full. It issues a group read when the filter holds the region and a staging
 line is free. A matching miss that cannot issue is dropped and counted in
 ``MISSES_DROPPED``, and so is a miss that finds the queue full, without a
 lookup. A miss that does not match is ignored, and so is every miss while

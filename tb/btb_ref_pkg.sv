@@ -269,6 +269,27 @@ package btb_ref_pkg;
     return 1'b1;
   endfunction
 
+  // Header check of the unpacker: count and far marks of every used half
+  function automatic bit line_header_sound(bit [511:0] line);
+    for (int h = 0; h < 2; h++) begin
+      int count;
+      bit [FAR_MARKS-1:0] far;
+      count = line[256*h+:3];
+      far = line[256*h+3+:FAR_MARKS];
+      if (count == 0) continue;
+      if (count > SLOTS_PER_HALF) return 1'b0;
+      for (int i = 0; i < FAR_MARKS; i++) begin
+        if (far[i] && i + 1 >= count) return 1'b0;
+        if (far[i] && i > 0 && far[i-1]) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit line_accepted(bit [511:0] line, bit [35:0] region);
+    return line_matches_region(line, region) && line_header_sound(line);
+  endfunction
+
   // Half that was filled first, and so is unpacked first
   function automatic int first_half(bit [511:0] line);
     return line[256+FIRST_BIT] ? 1 : 0;
@@ -453,6 +474,7 @@ package btb_ref_pkg;
     int credit_delay_max = 4;
     bit hold_responses = 1'b0;
     bit hold_credits = 1'b0;
+    int release_credits = 0;
 
     function new();
       reset();
@@ -467,6 +489,7 @@ package btb_ref_pkg;
       reads.delete();
       response_credits = RESPONSE_CREDITS;
       gap_until = 0;
+      release_credits = 0;
     endfunction
 
     function longint credits_in_hand();
@@ -502,10 +525,15 @@ package btb_ref_pkg;
       return reads.size();
     endfunction
 
-    // Credit pulse for this edge
+    // Credit pulse for this edge; while credits are held, only released ones go
     function bit credit_pulse(longint cycle);
-      if (hold_credits || credit_due.size() == 0) return 1'b0;
-      if (credit_due[0] > cycle) return 1'b0;
+      if (credit_due.size() == 0) return 1'b0;
+      if (hold_credits) begin
+        if (release_credits == 0) return 1'b0;
+        release_credits--;
+      end else if (credit_due[0] > cycle) begin
+        return 1'b0;
+      end
       void'(credit_due.pop_front());
       credits_returned++;
       return 1'b1;

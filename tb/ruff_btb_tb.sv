@@ -135,10 +135,29 @@ module ruff_btb_tb;
   bit [47:0] fetch_hold_address = '0;
   bit lane1_alone = 1'b0;
 
+  // Fetch window opened by the second beat of one line
+  bit fetch_window_armed = 1'b0;
+  bit [47:0] fetch_window_line = '0;
+  bit [47:0] fetch_window_address = '0;
+  int fetch_window_delay = 0;
+  int fetch_window_length = 0;
+  int fetch_window_period = 1;
+  longint fetch_window_from = -1;
+  longint fetch_window_until = -1;
+  btb_probe fetch_window_probe;
+
+  // LLC side held in reset after core_rst_n rises, and outputs that must stay low
+  bit llc_slow_reset = 1'b0;
+  longint llc_release_edge = 0;
+  bit llc_quiet_expected = 1'b0;
+
   // Logs for directed cases
   bit [47:0] write_addresses[$];
   bit [511:0] write_lines[$];
   btb_read read_log[$];
+  longint request_edges[$];
+  bit request_writes[$];
+  bit [47:0] request_addresses[$];
   bit rsp_beat_last = 1'b0;
   int outstanding_max = 0;
 
@@ -186,6 +205,10 @@ module ruff_btb_tb;
   bit [31:0] cfg_ack_data = '0;
   longint reg_accesses = 0;
   longint reg_access_cycles = 0;
+
+  // The top's default install width, which the bench cannot override
+  localparam int INSTALL_WIDTH_DEFAULT = 2;
+  localparam int INSTALL_ISSUE_CYCLES = (SLOTS_PER_LINE + INSTALL_WIDTH_DEFAULT - 1) / INSTALL_WIDTH_DEFAULT;
 
   localparam int CFG_IDLE = 0;
   localparam int CFG_WAIT_ACK = 1;
@@ -294,7 +317,14 @@ module ruff_btb_tb;
     drive_fetch();
     drive_evictions();
     drive_misses();
+    check_scan();
     if (window_open) window_edges++;
+  endfunction
+
+  // The chains are not stitched in the RTL, so scan_out stays zero
+  function automatic void check_scan();
+    if (cycle > 2 && scan_out !== '0) fail($sformatf("scan_out is %b, expected zero", scan_out));
+    scan_in = 9'($urandom);
   endfunction
 
   // Apply and release the core reset
@@ -318,6 +348,7 @@ module ruff_btb_tb;
     end else if (!core_rst_n && cycle >= core_fall_edge + core_hold) begin
       core_rst_n = 1'b1;
       core_rise_edge = cycle;
+      if (llc_slow_reset) llc_release_edge = cycle + CLEAR_WALK_CYCLES;
     end
   endfunction
 
@@ -342,6 +373,9 @@ module ruff_btb_tb;
         icm_at_ready = 1'b0;
       end
     end
+    if (llc_quiet_expected && acting && (llc_req_valid !== 1'b0 || llc_rsp_credit !== 1'b0))
+      fail($sformatf("llc_req_valid %b and llc_rsp_credit %b before STATUS reads the walk done",
+                     llc_req_valid, llc_rsp_credit));
     if (!core_running && acting) begin
       if (pred_valid !== 1'b0) fail("pred_valid is not low during reset or the clear walk");
       if (evict_ready !== 1'b0) fail("evict_ready is not low during reset or the clear walk");
@@ -461,6 +495,8 @@ module ruff_btb_tb;
 
   function automatic void monitor_llc_requests();
     bit [47:0] address;
+    if (cycle < llc_release_edge && llc_req_valid !== 1'b0)
+      fail("an LLC request beat reached the LLC side while it was still in reset");
     if (!core_running) return;
     if (llc_req_valid !== 1'b1) begin
       if (llc.write_open) begin
@@ -474,6 +510,9 @@ module ruff_btb_tb;
       return;
     end
     address = llc_req_addr;
+    request_edges.push_back(cycle);
+    request_writes.push_back(llc_req_write);
+    request_addresses.push_back(address);
 
     // Spend one request credit
     if (llc.beats_taken + 1 > REQUEST_CREDITS + llc.credits_returned)
@@ -610,7 +649,7 @@ module ruff_btb_tb;
   // Return request credits
   function automatic void drive_llc_credit();
     llc_req_credit = 1'b0;
-    if (core_running) llc_req_credit = llc.credit_pulse(cycle);
+    if (core_running && cycle >= llc_release_edge) llc_req_credit = llc.credit_pulse(cycle);
   endfunction
 
   // LLC response channel
@@ -621,12 +660,17 @@ module ruff_btb_tb;
     bit beat;
     beat = 1'b0;
     data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
-    if (core_running) begin
+    if (core_running && cycle >= llc_release_edge) begin
       if (cycle > ready_edge && llc_rsp_credit !== rsp_beat_last)
         fail($sformatf("llc_rsp_credit is %b, but a beat was %0staken at the previous edge",
                        llc_rsp_credit, choose(rsp_beat_last, "", "not ")));
       beat = llc.response_beat(cycle, data, read);
       if (beat && read.beats_sent == 1) on_line_returned(read);
+      if (beat && read.beats_sent == 2 && fetch_window_armed && read.address == fetch_window_line) begin
+        fetch_window_armed = 1'b0;
+        fetch_window_from = cycle + fetch_window_delay;
+        fetch_window_until = fetch_window_from + fetch_window_length;
+      end
       if (llc_rsp_credit === 1'b1) llc.response_credits++;
       if (llc.response_credits > RESPONSE_CREDITS)
         fail("the block returned more response credits than beats it took");
@@ -653,7 +697,7 @@ module ruff_btb_tb;
     count = line_entries(read.line);
     foreach (candidates[i]) begin
       btb_entry entries[$];
-      if (!line_matches_region(read.line, candidates[i])) begin
+      if (!line_accepted(read.line, candidates[i])) begin
         rejected++;
         continue;
       end
@@ -682,6 +726,13 @@ module ruff_btb_tb;
     if (fetch_hold) begin
       valid = 1'b1;
       address = fetch_hold_address;
+    end else if (cycle >= fetch_window_from && cycle < fetch_window_until) begin
+      valid = (cycle - fetch_window_from) % fetch_window_period == 0;
+      address = fetch_window_address;
+      if (cycle == fetch_window_from) begin
+        probe = fetch_window_probe;
+        fetch_window_probe = null;
+      end
     end else if (probe_queue.size() != 0 && probe_queue[0].start_edge <= cycle) begin
       probe = probe_queue.pop_front();
       valid = 1'b1;
@@ -1716,6 +1767,7 @@ module ruff_btb_tb;
   endtask
 
   task automatic test_installs();
+    edge_limit = 40000;
     setup(34'h1_0f00_0a00, 32'h3);
     llc.latency_min = 6;
     llc.latency_max = 6;
@@ -1736,6 +1788,9 @@ module ruff_btb_tb;
     reg_expect(CNT_ENTRIES_DROPPED, 32'h0, "quiet packing");
     reg_expect(CNT_MISSES_DROPPED, 32'h0, "quiet misses");
     reg_expect(CNT_LINES_REPLACED, 32'h0, "regions read before rewriting");
+    test_install_timing();
+    wait_quiet();
+    check_counters("after the install timing");
   endtask
 
   // Test: fetch loop on one bank during a group install (DR-3)
@@ -2361,6 +2416,823 @@ module ruff_btb_tb;
     end
   endtask
 
+  // Fetch windows and request beats for the timed cases
+
+  // Open a fetch window a number of edges after the second beat of a region's line
+  function automatic void arm_fetch_window(bit [35:0] region, bit [47:0] address, int delay,
+                                           int length, int period, btb_probe probe);
+    fetch_window_line = line_address(region);
+    fetch_window_address = address;
+    fetch_window_delay = delay;
+    fetch_window_length = length;
+    fetch_window_period = period;
+    fetch_window_probe = probe;
+    fetch_window_from = -1;
+    fetch_window_until = -1;
+    fetch_window_armed = 1'b1;
+  endfunction
+
+  task automatic wait_fetch_window();
+    int waited;
+    waited = 0;
+    while ((fetch_window_armed || cycle < fetch_window_until) && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (fetch_window_armed) begin
+      fail("the fetch window never opened, its line was not returned");
+      fetch_window_armed = 1'b0;
+      fetch_window_probe = null;
+    end
+  endtask
+
+  function automatic string request_kinds(int start);
+    string text;
+    text = "";
+    for (int i = start; i < request_writes.size(); i++) text = {text, request_writes[i] ? "W" : "R"};
+    return text;
+  endfunction
+
+  // Release credits one at a time and return the beats that follow within settle edges
+  task automatic return_credits(int count, int settle, output int beats, output int start);
+    start = request_edges.size();
+    llc.release_credits += count;
+    wait_edges(settle);
+    beats = request_edges.size() - start;
+  endtask
+
+  // Twelve near branches, slot i in bank i mod 8 and its own set
+  function automatic void ordered_group(bit [35:0] region, output btb_entry group[$]);
+    group.delete();
+    for (int i = 0; i < SLOTS_PER_LINE; i++) begin
+      bit [11:0] offset;
+      offset = {2'($urandom), 2'(i / 8), 3'(i % 8), 5'($urandom)};
+      group.push_back(random_entry({region, offset}, 0));
+    end
+  endfunction
+
+  // Twelve near branches in bank 0, slot 0 alone in its set and the rest over three other
+  // sets, which keeps slots 0 and 11 stored
+  function automatic void bank0_group(bit [35:0] region, output btb_entry group[$]);
+    group.delete();
+    group.push_back(random_entry({region, 2'b00, 2'b00, 3'b000, 5'($urandom)}, 0));
+    for (int i = 1; i < SLOTS_PER_LINE; i++)
+      group.push_back(random_entry({region, 2'((i - 1) / 3), 2'(1 + (i - 1) % 3), 3'b000, 5'($urandom)}, 0));
+  endfunction
+
+  // Twelve near branches of one spread group with slot 0 moved to bank 0, set {region, pc[9:8]}
+  function automatic void group_with_bank0_head(bit [35:0] region, bit [1:0] row, bit [4:0] low,
+                                                output btb_entry group[$]);
+    spread_group_avoiding(region, 0, group);
+    group[0] = random_entry({region, 2'b01, row, 3'b000, low}, 0);
+  endfunction
+
+  // Install timing at the default width
+
+  // One trial: a single lookup of one slot's entry, delay edges after the line's second beat
+  task automatic sight_trial(bit crowded, int slot, int delay, output bit found, output bit broken);
+    bit [35:0] region;
+    btb_entry group[$];
+    btb_probe probe;
+    btb_read read;
+    region = next_directed_region();
+    if (crowded) bank0_group(region, group);
+    else ordered_group(region, group);
+    spill_group(region, group, 1'b1, "timed group");
+    probe = make_probe(group[slot].pc, PROBE_OBSERVE, group[slot].pred_word());
+    arm_fetch_window(region, group[slot].pc, delay, 1, 1, probe);
+    fill_region(region, read);
+    broken = read == null || read.beats_sent < 2;
+    found = 1'b0;
+    if (broken) begin
+      fetch_window_armed = 1'b0;
+      fetch_window_probe = null;
+      return;
+    end
+    wait_fetch_window();
+    while (!probe.done) @(posedge core_clk);
+    found = probe.taken && probe.found();
+    wait_edges(crowded ? 40 : 20);
+  endtask
+
+  // Smallest delay after the second beat at which one lookup finds a slot's entry
+  task automatic first_sight(bit crowded, int slot, output int edges);
+    int low;
+    int high;
+    bit found;
+    bit broken;
+    low = 0;
+    high = 96;
+    while (low < high) begin
+      int middle;
+      middle = (low + high) / 2;
+      sight_trial(crowded, slot, middle, found, broken);
+      if (broken) begin
+        fail("install timing: a trial group was not spilled or returned");
+        edges = -1;
+        return;
+      end
+      if (found) high = middle;
+      else low = middle + 1;
+    end
+    sight_trial(crowded, slot, low, found, broken);
+    if (!found) fail($sformatf("install timing: slot %0d not written %0d edges after the second beat", slot, low));
+    note($sformatf("install timing: slot %0d of the %0s group is seen from %0d edges after the second beat",
+                   slot, choose(crowded, "crowded", "spread"), low));
+    edges = low;
+  endtask
+
+  // A spread group issues in ceil(12 / width) cycles and its last write lands one cycle
+  // later. A group crowded into bank 0 is written at one entry every two cycles.
+  task automatic test_install_timing();
+    int first;
+    int last;
+    int last_write;
+    note($sformatf("install timing at INSTALL_WIDTH %0d: %0d issue cycles, last write in cycle %0d",
+                   INSTALL_WIDTH_DEFAULT, INSTALL_ISSUE_CYCLES, INSTALL_ISSUE_CYCLES + 1));
+    first_sight(1'b0, 0, first);
+    first_sight(1'b0, SLOTS_PER_LINE - 1, last);
+    last_write = last - first + 2;
+    figure("install_last_write_cycle", $sformatf("%0d", last_write));
+    if (last_write != INSTALL_ISSUE_CYCLES + 1)
+      fail($sformatf("spread group: last write in cycle %0d, expected cycle %0d at INSTALL_WIDTH %0d",
+                     last_write, INSTALL_ISSUE_CYCLES + 1, INSTALL_WIDTH_DEFAULT));
+    first_sight(1'b1, 0, first);
+    first_sight(1'b1, SLOTS_PER_LINE - 1, last);
+    last_write = last - first + 2;
+    figure("install_crowded_last_write_cycle", $sformatf("%0d", last_write));
+    if (last_write != 2 * SLOTS_PER_LINE)
+      fail($sformatf("crowded group: last write in cycle %0d, expected cycle %0d for one write every two cycles",
+                     last_write, 2 * SLOTS_PER_LINE));
+  endtask
+
+  // Test: bench cases from the protocol models' draft counterexamples
+
+  // Reset with a slow LLC side, which nothing reaches before the walk ends
+  task automatic case_slow_llc_reset();
+    bit [35:0] regions[3];
+    btb_entry groups[3][$];
+    bit [35:0] region;
+    btb_entry group[$];
+    btb_reg_op ctrl_op;
+    btb_reg_op status_op;
+    btb_read read;
+    int start;
+    int position;
+    note("model case: core reset while the LLC side stays in reset for the walk");
+
+    // Leave two reads and a line write outstanding at the LLC
+    for (int i = 0; i < 2; i++) begin
+      regions[i] = next_directed_region();
+      spread_group(regions[i], i, groups[i]);
+      spill_group(regions[i], groups[i], 1'b1, "group read across the reset");
+    end
+    llc.hold_responses = 1'b1;
+    llc.hold_credits = 1'b1;
+    miss_queue.push_back({regions[0], 12'h0});
+    wait_edges(4);
+    miss_queue.push_back({regions[1], 12'h0});
+    regions[2] = next_directed_region();
+    spread_group(regions[2], 2, groups[2]);
+    spill_group(regions[2], groups[2], 1'b1, "line write across the reset");
+    wait_edges(20);
+    if (llc.outstanding_reads() != 2) fail($sformatf("%0d group reads outstanding before the reset, expected 2",
+                                                     llc.outstanding_reads()));
+
+    // Hold the core reset for four cycles and the LLC side for 256 cycles after the rise
+    llc_slow_reset = 1'b1;
+    core_hold_request = 4;
+    while (core_rst_n) @(posedge core_clk);
+    llc_quiet_expected = 1'b1;
+    llc.hold_responses = 1'b0;
+    ctrl_op = make_reg_op(1'b1, REG_CTRL, 32'h3);
+    status_op = make_reg_op(1'b0, REG_STATUS, 32'h0);
+    reg_queue.push_back(ctrl_op);
+    reg_queue.push_back(status_op);
+    while (!status_op.done) @(posedge core_clk);
+    llc_quiet_expected = 1'b0;
+    llc_slow_reset = 1'b0;
+    ctrl_model = 32'h3;
+    if (ctrl_op.ack_edge <= ready_edge) fail("the CTRL write was performed during the clear walk");
+    if (status_op.rdata != 32'h3) fail($sformatf("STATUS reads %08h after the walk, expected 3", status_op.rdata));
+    note($sformatf("walk done, LLC side left reset at edge %0d, CTRL written at %0d", llc_release_edge,
+                   ctrl_op.ack_edge));
+
+    // Spend the credits of the reset on a line write and a read
+    start = request_edges.size();
+    region = next_directed_region();
+    spread_group(region, 3, group);
+    spill_group(region, group, 1'b1, "first group after the reset");
+    fill_region(region, read);
+    if (request_edges.size() - start != 3 || request_kinds(start) != "WWR")
+      fail($sformatf("after the reset the LLC took %s, expected a line write and a read", request_kinds(start)));
+    if (llc.credits_returned != 0) fail("a request credit was returned before the first requests");
+    llc.hold_credits = 1'b0;
+    if (read != null && read.line != write_lines[write_lines.size() - 1])
+      fail("the read after the reset did not return the line written after it");
+    wait_edges(40);
+    expect_entries(group, PROBE_PRESENT);
+  endtask
+
+  // Line with an empty half, where only halves with slots are checked
+  task automatic case_empty_half();
+    string names[7];
+    names[0] = "slots in half 1 only";
+    names[1] = "slots in half 0 only";
+    names[2] = "wrong check bits in the half with slots";
+    names[3] = "count of seven";
+    names[4] = "far mark outside the count";
+    names[5] = "overlapping far marks";
+    names[6] = "far pair in half 1 only";
+    for (int variant = 0; variant < 7; variant++) begin
+      bit [35:0] region;
+      btb_entry group[$];
+      btb_entry entries[$];
+      bit [511:0] line;
+      bit [31:0] installs;
+      bit [31:0] rejected;
+      btb_read read;
+      bit accept;
+      note($sformatf("model case: returned line with %s", names[variant]));
+      region = next_directed_region();
+      spread_group(region, variant, group);
+      spill_group(region, group, 1'b1, "group whose line the LLC replaces");
+
+      // Build the returned line from a few near entries of the region
+      for (int i = 0; i < (variant == 3 ? 6 : variant == 5 ? 4 : 2); i++)
+        entries.push_back(random_entry({region, 2'(i), 2'(i + variant), 3'(i + 1), 5'($urandom)}, 0));
+      if (variant == 6) entries[0].target = entries[0].pc ^ 48'h4000_0000_0000;
+      line = pack_line(entries, region);
+      case (variant)
+        0, 2, 6: line = {line[255:0], 256'h0};
+        3: line[2:0] = 3'd7;
+        4: line[4] = 1'b1;
+        5: line[4:3] = 2'b11;
+        default: ;
+      endcase
+      if (variant == 2) line[256+9+:7] = ~region[20:14];
+      accept = variant == 0 || variant == 1 || variant == 6;
+      if (accept != line_accepted(line, region)) fail("bench setup: the returned line is not built as intended");
+      llc.memory[line_address(region)] = line;
+
+      reg_read(CNT_INSTALLS, installs);
+      reg_read(CNT_LINES_REJECTED, rejected);
+      fill_region(region, read);
+      wait_edges(40);
+      if (accept) begin
+        expect_counter_delta(CNT_INSTALLS, installs, entries.size(), names[variant]);
+        expect_counter_delta(CNT_LINES_REJECTED, rejected, 0, names[variant]);
+        expect_entries(entries, PROBE_PRESENT);
+      end else begin
+        expect_counter_delta(CNT_INSTALLS, installs, 0, names[variant]);
+        expect_counter_delta(CNT_LINES_REJECTED, rejected, 1, names[variant]);
+        expect_entries(entries, PROBE_NO_HIT);
+      end
+    end
+  endtask
+
+  // Write and reads short of credits, where the turn stays until its owner has its credits
+  task automatic case_credit_turn();
+    bit [35:0] regions[5];
+    btb_entry groups[5][$];
+    int beats;
+    int start;
+    note("model case: a waiting write and two reads, credits returned one at a time");
+    wait_quiet();
+    if (llc.credits_in_hand() != REQUEST_CREDITS)
+      fail($sformatf("bench setup: %0d request credits in hand, expected all %0d", llc.credits_in_hand(),
+                     REQUEST_CREDITS));
+    llc.hold_credits = 1'b1;
+
+    // Spend every credit on four line writes
+    for (int i = 0; i < 4; i++) begin
+      regions[i] = next_directed_region();
+      spread_group(regions[i], i, groups[i]);
+      spill_group(regions[i], groups[i], 1'b1, "group that spends the credits");
+    end
+
+    // Queue two reads and a fifth write
+    start = request_edges.size();
+    for (int i = 0; i < 2; i++) begin
+      directed_read_region[line_address(regions[i])] = regions[i];
+      miss_queue.push_back({regions[i], 12'h0});
+      wait_edges(4);
+    end
+    regions[4] = next_directed_region();
+    spread_group(regions[4], 4, groups[4]);
+    offer_entries(groups[4]);
+    wait_edges(40);
+    if (request_edges.size() != start) fail("a request went without a credit in hand");
+
+    // Return one credit for one read
+    return_credits(1, 10, beats, start);
+    if (request_kinds(start) != "R")
+      fail($sformatf("first returned credit carried %0s, expected one group read", request_kinds(start)));
+
+    // Return a second credit, which the write holds while it waits for another
+    return_credits(1, 10, beats, start);
+    if (beats != 0) fail($sformatf("second credit carried %0s while the write had one credit", request_kinds(start)));
+
+    // Return a third credit for both write beats in consecutive cycles
+    return_credits(1, 10, beats, start);
+    if (request_kinds(start) != "WW" || request_addresses[start] != line_address(regions[4]) ||
+        request_edges[start + 1] != request_edges[start] + 1)
+      fail($sformatf("third credit carried %0s, expected the waiting write's two beats back to back",
+                     request_kinds(start)));
+
+    // Return a fourth credit for the second read
+    return_credits(1, 10, beats, start);
+    if (request_kinds(start) != "R")
+      fail($sformatf("fourth credit carried %0s, expected the second group read", request_kinds(start)));
+    llc.hold_credits = 1'b0;
+    wait_quiet();
+    for (int i = 0; i < 2; i++) expect_entries(groups[i], PROBE_PRESENT);
+  endtask
+
+  // Crowded bank without lookups, then with a lookup to bank 0 every other cycle
+  task automatic case_crowded_bank();
+    for (int round = 0; round < 2; round++) begin
+      bit [35:0] region;
+      btb_entry group[$];
+      btb_entry kept[$];
+      btb_entry displaced[$];
+      bit [31:0] baseline[64];
+      btb_read read;
+      note($sformatf("model case: twelve entries in bank 0, %0s", choose(round == 0, "no lookups",
+                     "lookups to bank 0 every other cycle")));
+      region = next_directed_region();
+
+      // Place three branches in each of four sets, displacing the first of each
+      for (int i = 0; i < SLOTS_PER_LINE; i++)
+        group.push_back(random_entry({region, 2'(i / 4), 2'(i % 4), 3'b000, 5'($urandom)}, 0));
+      foreach (group[i]) begin
+        if (i < 4) displaced.push_back(group[i]);
+        else kept.push_back(group[i]);
+      end
+      spill_group(region, group, 1'b1, "crowded group");
+      reg_read(CNT_INSTALLS, baseline[CNT_INSTALLS]);
+      reg_read(CNT_INSTALLS_DROPPED, baseline[CNT_INSTALLS_DROPPED]);
+      reg_read(CNT_VICTIMS, baseline[CNT_VICTIMS]);
+      if (round == 1) arm_fetch_window(region, {36'h2_4680_1357, 12'h400}, 0, 120, 2, null);
+      fill_region(region, read);
+      if (round == 1) wait_fetch_window();
+      wait_edges(60);
+      expect_counter_delta(CNT_INSTALLS, baseline[CNT_INSTALLS], SLOTS_PER_LINE, "crowded bank");
+      expect_counter_delta(CNT_INSTALLS_DROPPED, baseline[CNT_INSTALLS_DROPPED], 0, "crowded bank");
+      expect_counter_delta(CNT_VICTIMS, baseline[CNT_VICTIMS], 4, "crowded bank");
+      expect_entries(kept, PROBE_PRESENT);
+      expect_entries(displaced, PROBE_ABSENT);
+    end
+  endtask
+
+  // Lookups held from a stepped edge after an install's read, so the entry installs or drops
+  task automatic case_lookup_after_read(output int first_installed);
+    bit [31:0] dropped;
+    bit [31:0] dropped_now;
+    int installed_runs;
+    note("model case: lookups to bank 0 held for 40 cycles from a stepped edge");
+    first_installed = -1;
+    installed_runs = 0;
+    reg_read(CNT_INSTALLS_DROPPED, dropped);
+    for (int delay = 0; delay < 24 && installed_runs < 3; delay++) begin
+      bit [35:0] region;
+      btb_entry group[$];
+      btb_entry head[$];
+      btb_entry later[$];
+      btb_probe probes[$];
+      btb_read read;
+      bit installed;
+      region = next_directed_region();
+      group_with_bank0_head(region, 2'(delay), 5'h04, group);
+      head.push_back(group[0]);
+      spill_group(region, group, 1'b1, "group with one bank 0 entry");
+      arm_fetch_window(region, {36'h3_1415_9265, 12'h000}, delay, 40, 1, null);
+      fill_region(region, read);
+      wait_fetch_window();
+      wait_edges(10);
+      probe_entries(head, PROBE_OBSERVE, 0, probes);
+      wait_probes(probes);
+      installed = count_found(probes) == 1;
+      reg_read(CNT_INSTALLS_DROPPED, dropped_now);
+      if (dropped_now - dropped != 32'(!installed))
+        fail($sformatf("lookups from %0d edges after the second beat: entry %0s, INSTALLS_DROPPED rose by %0d",
+                       delay, choose(installed, "installed", "absent"), dropped_now - dropped));
+      dropped = dropped_now;
+      note($sformatf("lookups from %0d edges after the second beat: entry %0s", delay,
+                     choose(installed, "installed", "dropped")));
+      if (installed) begin
+        installed_runs++;
+        if (first_installed < 0) first_installed = delay;
+      end else if (first_installed >= 0) begin
+        fail($sformatf("entry dropped with lookups from %0d edges, though installed with lookups from %0d",
+                       delay, first_installed));
+      end
+
+      // Check that a second group installs normally
+      region = next_directed_region();
+      spread_group(region, delay, later);
+      spill_group(region, later, 1'b1, "group after the held lookups");
+      fill_region(region, read);
+      wait_edges(40);
+      expect_entries(later, PROBE_PRESENT);
+    end
+    if (first_installed <= 0)
+      fail($sformatf("the stepped lookups did not straddle the install (first installed at %0d)", first_installed));
+  endtask
+
+  // Lookup to another set of bank 0 between an install's read and its write
+  task automatic case_other_set_between(int last_delay);
+    note("model case: one lookup to another set of bank 0 stepped across an install");
+    for (int delay = 0; delay <= last_delay; delay++) begin
+      bit [35:0] region;
+      btb_entry first[$];
+      btb_entry second[$];
+      btb_entry kept[$];
+      btb_probe probe;
+      btb_probe probes[$];
+      btb_read read;
+
+      // Fill set S with one entry and set T with two in one fetch block
+      region = next_directed_region();
+      group_with_bank0_head(region, 2'd0, 5'h04, first);
+      first[1] = random_entry({region, 2'b10, 2'b01, 3'b000, 5'h08}, 0);
+      first[2] = random_entry({region, 2'b10, 2'b01, 3'b000, 5'h18}, 0);
+      spill_group(region, first, 1'b1, "group for sets S and T");
+      fill_region(region, read);
+      wait_edges(40);
+
+      // Install a second entry in S while one lookup of T lands at the stepped edge
+      group_with_bank0_head(region, 2'd0, 5'h14, second);
+      spill_group(region, second, 1'b1, "group with a second entry for S");
+      probe = make_probe({region, 2'b10, 2'b01, 3'b000, 5'h00}, PROBE_PRESENT, first[1].pred_word());
+      arm_fetch_window(region, probe.address, delay, 1, 1, probe);
+      fill_region(region, read);
+      wait_fetch_window();
+      while (!probe.done) @(posedge core_clk);
+      if (probe.hit != 2'b11) fail($sformatf("lookup of set T between an install's accesses hit %b", probe.hit));
+      wait_edges(30);
+
+      // Check that S holds both entries and T is unchanged
+      kept.push_back(first[0]);
+      kept.push_back(second[0]);
+      kept.push_back(first[1]);
+      kept.push_back(first[2]);
+      expect_entries(kept, PROBE_PRESENT);
+      probe = make_probe(first[0].pc, PROBE_ANY, '0);
+      probes.push_back(probe);
+      probe_queue.push_back(probe);
+      probe = make_probe(first[1].pc, PROBE_ANY, '0);
+      probes.push_back(probe);
+      probe_queue.push_back(probe);
+      wait_probes(probes);
+      if (probes[0].hit != 2'b11 || probes[1].hit != 2'b11)
+        fail($sformatf("lookup %0d edges after the second beat: set S hits %b and set T hits %b, expected both ways",
+                       delay, probes[0].hit, probes[1].hit));
+    end
+  endtask
+
+  task automatic test_model_cases();
+    int first_installed;
+    edge_limit = 90000;
+    setup(34'h0_5a5a_0f0f, 32'h3);
+    llc.latency_min = 8;
+    llc.latency_max = 8;
+    llc.gap_percent = 0;
+    case_slow_llc_reset();
+    setup(34'h0_5a5a_0f0f, 32'h3);
+    case_empty_half();
+    case_credit_turn();
+    case_crowded_bank();
+    case_lookup_after_read(first_installed);
+    case_other_set_between(first_installed + 1);
+    wait_quiet();
+    check_counters("after the model cases");
+  endtask
+
+  // Test: request credits, turns and the fill-side queues
+
+  // Regions whose filter set is region[7:0] = set, told apart by index
+  function automatic bit [35:0] set_region(bit [7:0] set, int index);
+    return {8'h2c, 10'(index * 37 + 5), 4'(index), 6'(index + 16), set};
+  endfunction
+
+  // Spill one full group of a region, so that the filter learns it
+  task automatic learn_region(bit [35:0] region, int salt);
+    btb_entry group[$];
+    spread_group(region, salt, group);
+    spill_group(region, group, 1'b0, "group for the filter");
+  endtask
+
+  // Raise one miss per region, a few edges apart, and return the regions that were read
+  task automatic miss_regions_spaced(bit [35:0] regions[$], int spacing, output bit read_back[$]);
+    int start;
+    start = read_log.size();
+    foreach (regions[i]) begin
+      directed_read_region[line_address(regions[i])] = regions[i];
+      miss_queue.push_back({regions[i], 12'h0});
+      wait_edges(spacing);
+    end
+    wait_edges(30);
+    read_back.delete();
+    foreach (regions[i]) begin
+      read_back.push_back(1'b0);
+      for (int j = start; j < read_log.size(); j++)
+        if (read_log[j].address == line_address(regions[i])) read_back[i] = 1'b1;
+    end
+    foreach (regions[i])
+      if (!read_back[i] && directed_read_region.exists(line_address(regions[i])))
+        directed_read_region.delete(line_address(regions[i]));
+  endtask
+
+  // Eight credits from the end of reset, and a write that waits for two
+  task automatic case_reset_credits();
+    btb_entry group[$];
+    bit [35:0] region;
+    int beats;
+    int start;
+    note("credits: eight beats from the end of reset without a returned credit");
+    if (llc.beats_taken != 0) fail("bench setup: requests went before the credit case");
+    llc.hold_credits = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      region = next_directed_region();
+      spread_group(region, i, group);
+      spill_group(region, group, 1'b1, "group on the first eight credits");
+    end
+    start = request_edges.size();
+    region = next_directed_region();
+    spread_group(region, 4, group);
+    offer_entries(group);
+    wait_edges(40);
+    if (request_edges.size() != start) fail("a ninth beat went without a returned credit");
+
+    note("credits: a line write waits for its second credit");
+    return_credits(1, 20, beats, start);
+    if (beats != 0) fail($sformatf("a line write started with one credit (%0s)", request_kinds(start)));
+    return_credits(1, 10, beats, start);
+    if (request_kinds(start) != "WW" || request_edges[start + 1] != request_edges[start] + 1)
+      fail($sformatf("two credits in hand carried %0s, expected both beats of the waiting write", request_kinds(start)));
+    llc.hold_credits = 1'b0;
+    wait_quiet();
+  endtask
+
+  // Writes and reads that both wait take turns
+  task automatic case_alternation();
+    bit [35:0] read_regions[$];
+    btb_entry read_groups[2][$];
+    btb_entry group[$];
+    bit read_back[$];
+    int beats;
+    int start;
+    string kinds;
+    string expected;
+    note("credits: two waiting writes and two waiting reads take turns");
+    for (int i = 0; i < 2; i++) begin
+      read_regions.push_back(next_directed_region());
+      spread_group(read_regions[i], i, read_groups[i]);
+      spill_group(read_regions[i], read_groups[i], 1'b1, "group read while a write waits");
+    end
+    wait_quiet();
+
+    // Spend every credit, then queue two reads and two writes
+    llc.hold_credits = 1'b1;
+    for (int i = 0; i < 4; i++) learn_region(next_directed_region(), i);
+    start = request_edges.size();
+    foreach (read_regions[i]) begin
+      directed_read_region[line_address(read_regions[i])] = read_regions[i];
+      miss_queue.push_back({read_regions[i], 12'h0});
+      wait_edges(4);
+    end
+    for (int i = 0; i < 2; i++) begin
+      spread_group(next_directed_region(), i, group);
+      offer_entries(group);
+    end
+    wait_edges(40);
+    if (request_edges.size() != start) fail("a request went without a credit in hand");
+
+    // Return all credits at once and check that the kinds alternate
+    return_credits(8, 40, beats, start);
+    kinds = request_kinds(start);
+    expected = kinds.substr(0, 0) == "R" ? "RWWRWW" : "WWRWWR";
+    note($sformatf("credits: requests after the release %0s", kinds));
+    if (kinds != expected)
+      fail($sformatf("two writes and two reads waiting went as %0s, expected %0s", kinds, expected));
+    llc.hold_credits = 1'b0;
+    wait_quiet();
+    for (int i = 0; i < 2; i++) expect_entries(read_groups[i], PROBE_PRESENT);
+  endtask
+
+  // Two misses wait while one is looked up; a fourth in a row finds the queue full
+  task automatic case_miss_queue();
+    bit [35:0] regions[$];
+    bit [35:0] burst[$];
+    bit read_back[$];
+    bit [31:0] dropped;
+    string pattern;
+    note("misses: two, three and four matching misses in consecutive cycles");
+    for (int i = 0; i < 10; i++) begin
+      regions.push_back(next_directed_region());
+      learn_region(regions[i], i);
+    end
+    wait_quiet();
+    reg_read(CNT_MISSES_DROPPED, dropped);
+    for (int size = 2, next = 0; size <= 4; next += size, size++) begin
+      burst.delete();
+      for (int i = 0; i < size; i++) burst.push_back(regions[next + i]);
+      miss_regions_spaced(burst, 1, read_back);
+      pattern = "";
+      foreach (read_back[i]) pattern = {pattern, read_back[i] ? "1" : "0"};
+      note($sformatf("misses: %0d in a row read %0s", size, pattern));
+      if (pattern != (size == 4 ? "1110" : size == 3 ? "111" : "11"))
+        fail($sformatf("%0d matching misses in a row read %0s (1 for a group read)", size, pattern));
+      wait_quiet();
+      expect_counter_delta(CNT_MISSES_DROPPED, dropped, size == 4 ? 1 : 0,
+                           $sformatf("%0d misses in a row", size));
+    end
+
+    // Check that the dropped miss left its region in the filter
+    burst.delete();
+    burst.push_back(regions[8]);
+    miss_regions_spaced(burst, 1, read_back);
+    if (!read_back[0]) fail("the region of the dropped miss no longer matches");
+    wait_quiet();
+  endtask
+
+  // Learns wait in a queue of four while misses hold the filter port
+  task automatic case_learn_queue();
+    bit [35:0] regions[$];
+    btb_entry group[$];
+    bit read_back[$];
+    bit [31:0] dropped;
+    bit [31:0] replaced;
+    int start;
+    int beats;
+    int writes;
+    note("learns: six line writes while misses hold the filter");
+    wait_quiet();
+
+    // Close six groups while credits are withheld
+    llc.hold_credits = 1'b1;
+    for (int i = 0; i < 4; i++) learn_region(next_directed_region(), i);
+    for (int i = 0; i < 6; i++) begin
+      regions.push_back(next_directed_region());
+      spread_group(regions[i], i, group);
+      offer_entries(group);
+    end
+    wait_edges(40);
+
+    // Keep the filter busy with a miss in every cycle while the writes go
+    for (int i = 0; i < 80; i++) miss_queue.push_back({4'hd, 24'($urandom), 8'h5a, 12'h0});
+    wait_edges(10);
+    return_credits(12, 40, beats, start);
+    writes = 0;
+    for (int i = start; i < request_edges.size(); i++) writes += request_writes[i];
+    if (writes != 12) fail($sformatf("%0d write beats after twelve credits, expected 12", writes));
+    while (miss_queue.size() != 0) @(posedge core_clk);
+    llc.hold_credits = 1'b0;
+    wait_quiet();
+
+    // Check that the first four learns were kept and the last two lost without a count
+    reg_read(CNT_MISSES_DROPPED, dropped);
+    reg_read(CNT_LINES_REPLACED, replaced);
+    miss_regions_spaced(regions, 6, read_back);
+    wait_quiet();
+    foreach (regions[i]) begin
+      if (read_back[i] != (i < 4))
+        fail($sformatf("region of line write %0d %0s, expected %0s", i + 1,
+                       choose(read_back[i], "matched", "did not match"),
+                       choose(i < 4, "a match from a queued learn", "no match after a lost learn")));
+    end
+    expect_counter_delta(CNT_MISSES_DROPPED, dropped, 0, "misses after lost learns");
+    expect_counter_delta(CNT_LINES_REPLACED, replaced, 0, "misses after lost learns");
+  endtask
+
+  // Every line of the store in use while credits are withheld, then each line written once
+  task automatic case_full_line_store();
+    localparam int GROUPS = 72;
+    bit [35:0] regions[GROUPS];
+    btb_entry groups[GROUPS][$];
+    longint low_before;
+    int start;
+    int waited;
+    note($sformatf("line store: %0d open groups and %0d full groups while request credits are withheld",
+                   CAM_REGIONS, GROUPS));
+    wait_quiet();
+    llc.hold_credits = 1'b1;
+    start = write_addresses.size();
+    low_before = ready_low_cycles;
+
+    // Open a one-entry group in every CAM entry, then queue full groups behind them
+    for (int i = 0; i < CAM_REGIONS; i++) evict_queue.push_back(make_eviction(filler_entry(), '0));
+    for (int i = 0; i < GROUPS; i++) begin
+      regions[i] = {4'h5, 18'(i * 2741 + 9), 14'(i * 229 + 3)};
+      spread_group(regions[i], i, groups[i]);
+      foreach (groups[i][j]) evict_queue.push_back(make_eviction(groups[i][j], '0));
+    end
+    wait_edges(1500);
+    note($sformatf("line store: %0d line writes, %0d entries still offered, evict_ready low in %0d edges",
+                   write_addresses.size() - start, evict_queue.size(), ready_low_cycles - low_before));
+    if (ready_low_cycles == low_before) fail("evict_ready never fell with every line waiting for credits");
+
+    // Release the credits and check that every group left as its own line
+    llc.hold_credits = 1'b0;
+    waited = 0;
+    while ((evict_queue.size() != 0 || write_addresses.size() - start < GROUPS + 1) && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    for (int i = 0; i < GROUPS; i++) begin
+      int found;
+      found = 0;
+      for (int w = start; w < write_addresses.size(); w++) begin
+        if (write_addresses[w] != line_address(regions[i])) continue;
+        found++;
+        check_line_exact(write_lines[w], regions[i], groups[i], $sformatf("group %0d of a full line store", i));
+      end
+      if (found != 1) fail($sformatf("group %0d of a full line store was written %0d times", i, found));
+    end
+    wait_quiet();
+  endtask
+
+  // Three regions per filter set, the newest kept, and a fold of zero stored as one
+  task automatic case_filter_sets();
+    bit [35:0] regions[$];
+    bit read_back[$];
+    int matched;
+    note("filter: three regions in each of two sets that differ in one index bit");
+    for (int i = 0; i < 3; i++) regions.push_back(set_region(8'h3a, i));
+    for (int i = 0; i < 3; i++) regions.push_back(set_region(8'h3a ^ 8'h10, i + 3));
+    foreach (regions[i]) learn_region(regions[i], i);
+    wait_quiet();
+    miss_regions_spaced(regions, 6, read_back);
+    foreach (read_back[i])
+      if (!read_back[i]) fail($sformatf("region %0d of six in two filter sets did not match", i));
+    wait_quiet();
+
+    note("filter: six regions in turn into one set");
+    regions.delete();
+    for (int i = 0; i < 6; i++) regions.push_back(set_region(8'hc5, i + 8));
+    foreach (regions[i]) begin
+      learn_region(regions[i], i);
+      wait_edges(10);
+    end
+    wait_quiet();
+    miss_regions_spaced(regions, 6, read_back);
+    matched = 0;
+    foreach (read_back[i]) matched += read_back[i];
+    if (matched != 3 || !read_back[5])
+      fail($sformatf("six regions in one set: %0d matched, newest %0s, expected 3 with the newest",
+                     matched, choose(read_back[5], "matched", "lost")));
+    wait_quiet();
+  endtask
+
+  // A fold of zero is stored as one, so a region that folds to one matches it
+  task automatic case_filter_fold();
+    bit [35:0] one[$];
+    bit read_back[$];
+    bit [35:0] zero_fold;
+    bit [35:0] one_fold;
+    note("filter: a region whose tag folds to zero");
+    zero_fold = {8'h00, 10'h155, 10'h155, 8'h71};
+    one_fold = {8'h00, 10'h155, 10'h154, 8'h71};
+    learn_region(zero_fold, 1);
+    wait_quiet();
+    one.push_back(one_fold);
+    miss_regions_spaced(one, 1, read_back);
+    if (!read_back[0]) fail("a region whose tag folds to one did not match the stored fold of zero");
+    wait_quiet();
+    one[0] = zero_fold;
+    miss_regions_spaced(one, 1, read_back);
+    if (read_back[0]) fail("the tag that a false match read was not forgotten");
+    wait_quiet();
+    learn_region(zero_fold, 2);
+    wait_quiet();
+    miss_regions_spaced(one, 1, read_back);
+    if (!read_back[0]) fail("a region whose tag folds to zero did not match");
+    wait_quiet();
+  endtask
+
+  task automatic test_credits();
+    edge_limit = 60000;
+    setup(34'h1_c0de_2bad, 32'h3);
+    llc.latency_min = 8;
+    llc.latency_max = 12;
+    llc.gap_percent = 0;
+    case_reset_credits();
+    case_alternation();
+    case_miss_queue();
+    case_learn_queue();
+    case_full_line_store();
+    case_filter_sets();
+    wait_quiet();
+    check_counters("after the credit and queue cases");
+
+    // Check the counters first, because a false match returns a line that was never
+    // written and ends the exact install count
+    case_filter_fold();
+    wait_quiet();
+    check_counters("after the false filter match");
+  endtask
+
   // Test: random traffic with resets and configuration changes
 
   task automatic test_random();
@@ -2458,6 +3330,8 @@ module ruff_btb_tb;
       "cfg_reset": test_cfg_reset();
       "collisions": test_collisions();
       "limits": test_limits();
+      "model_cases": test_model_cases();
+      "credits": test_credits();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -22,6 +22,8 @@ CASES=(
   "+test=cfg_reset"
   "+test=collisions"
   "+test=limits"
+  "+test=model_cases"
+  "+test=credits"
   "+test=random +seed=1"
   "+test=random +seed=2"
 )
