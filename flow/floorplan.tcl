@@ -44,5 +44,44 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 source [file join [file dirname [info script]] power.tcl]
 source [file join [file dirname [info script]] pins.tcl]
 
+# Fence a unit's cells into a box for global placement, by instance name
+proc fence {name box patterns} {
+    global block dbu
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr count
+                break
+            }
+        }
+    }
+    puts [format "Fence %s: %d cells in %.2f %.2f %.2f %.2f" $name $count {*}$box]
+}
+
+# Keep each bank pair's logic in the channel that its macros' pins face. Left free, the placer draws
+# the return registers and part of the lookup OR towards the centre of the array, and their wires
+# then cross the macros on M6, the one horizontal layer there.
+for {set pair 0} {$pair < 4} {incr pair} {
+    set west [expr {$core_llx + $pair * $pair_width + $column_width}]
+    fence bank_channel_$pair [list $west $column_south [expr {$west + $bank_channel}] $core_ury] \
+        [list u_bank_[expr {2 * $pair}].* u_bank_[expr {2 * $pair + 1}].*]
+}
+
+# Keep the lookup return and prediction registers in the strip, under the two middle bank channels, so
+# that the returns of banks 2 to 5 come straight down into it
+set lookup_west [expr {$core_llx + $pair_width + $column_width}]
+set lookup_east [expr {$lookup_west + $pair_width + $bank_channel}]
+fence lookup_strip [list $lookup_west $core_lly $lookup_east [expr {$core_lly + $strip_height}]] u_lookup.*
+
 write_db $::env(STAGE_DIR)/floorplan.odb
 write_def $::env(STAGE_DIR)/floorplan.def

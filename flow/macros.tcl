@@ -38,7 +38,10 @@ lassign [macro_size fakeram_256x64] tag_width tag_height
 set bank_channel 24.0
 set pair_width [expr {2 * $column_width + $bank_channel}]
 set data_south [expr {$core_ury - $data_height}]
-set column_south [expr {$data_south - $tag_height}]
+# Stand each data macro two M4 tracks above its tag macro. Abutted, the data macro's lowest pin lies
+# closer to the tag macro's M4 obstruction than the spacing to wide metal allows, and cannot be routed.
+set stack_gap [expr {2 * [[$tech findLayer M4] getPitch] / double($dbu)}]
+set column_south [expr {$data_south - $stack_gap - $tag_height}]
 foreach data [find_macros fakeram_256x128 *bank*] tag [find_macros fakeram_256x64 *bank*] {
     regexp {bank[^0-9]*([0-9]+)} $data -> bank
     regexp {bank[^0-9]*([0-9]+)} $tag -> tag_bank
@@ -71,4 +74,4 @@ set filter_gap [expr {$filter_west - ($store_west + 2 * $store_width + $store_ch
 if {$filter_gap < 14.0} {
     error "the filter stands [format %.2f $filter_gap] um from the line store, too close for tapped rows"
 }
-place [find_macros fakeram7_256x32 *u_filter*] $filter_west $column_south MY
+place [find_macros fakeram7_256x32 *u_filter*] $filter_west $column_south R0

@@ -12,6 +12,14 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 buffer_ports
 global_placement -incremental -timing_driven -routability_driven -density $density
 
+# Lift the fences of the floorplan, since repair and clock buffers join no fence and would be kept out
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # Repair slew, load and setup at the slow corner, derates and uncertainty included
 estimate_parasitics -placement
 repair_design
