@@ -1,4 +1,4 @@
-include = "signoff/ruff_btb.limits.toml"
+include = ["signoff/ruff_btb.limits.toml", "signoff/ruff_btb.power.toml"]
 design = "design.json"
 
 [files]
