@@ -19,7 +19,7 @@ PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 export NUM_THREADS PLATFORM_DIR
 export SDC_FILE := constraints/ruff_btb_flow.sdc
 
-.PHONY: synth synth-trial floorplan place ci ci-bench ci-flow check-flow check-floorplan equiv early picture lookup-slack FORCE
+.PHONY: synth synth-trial floorplan place ci ci-bench ci-tests own-checks signoff ci-flow check-flow check-floorplan equiv early picture lookup-slack FORCE
 
 synth: $(BUILD)/synth/ruff_btb.v
 floorplan: $(BUILD)/floorplan.odb
@@ -100,10 +100,15 @@ picture: $(BUILD)/place.png $(if $(wildcard $(BUILD)/final.def),$(BUILD)/final.p
 
 # Check the configuration and run the testbench under sign-off
 ci-bench:
-	signoff run signoff/ruff_btb.toml -j $(NUM_THREADS) --only lock,design,bench,mutants --out build/signoff/ci_bench
+	signoff run signoff/ruff_btb.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 
 # Run the landing checks in order, stopping at the first that fails
-CI_STEPS = ci-bench ci-flow equiv early check-floorplan
+# Scan shift and reset from X on the placed netlist, the last that CI builds
+ci-tests: $(BUILD)/place.odb
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/place.v SCAN_DATABASE=$(BUILD)/place.odb
+	$(MAKE) --no-print-directory reset-x RESET_NETLIST=$(BUILD)/place.v
+
+CI_STEPS = ci-bench ci-flow equiv early check-floorplan ci-tests
 ci:
 	@mkdir -p $(BUILD)/logs
 	@passed=0; failed=0; index=0; total=$(words $(CI_STEPS)); left="$(CI_STEPS)"; \
@@ -128,3 +133,15 @@ ci:
 include model/model.mk
 include tests/tests.mk
 include flow/back_end.mk
+
+# Own checks on the routed design: floorplan and scan targets, lookup slack of each bank, chains and reset
+own-checks: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/logs
+	DEF=$(BUILD)/final.def $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan_final.log
+	$(MAKE) --no-print-directory lookup-slack LOOKUP_DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef
+	$(MAKE) --no-print-directory scan-shift reset-x
+
+# Whole sign-off: layout to GDS, the sign-off command, then the own checks
+signoff: $(BUILD)/final.gds
+	signoff run signoff/ruff_btb.toml -j $(NUM_THREADS) --out build/signoff/ruff_btb
+	$(MAKE) --no-print-directory own-checks

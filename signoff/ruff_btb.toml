@@ -69,3 +69,41 @@ name = ["cfg_*", "scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# register-port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.core_ack"]
+reason = "four-phase request into core_clk and acknowledge back into cfg_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_address", "u_regs.request_write", "u_regs.request_data"]
+reason = "held by the cfg_clk side from the request's rise until the acknowledge falls, and read only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_hold"]
+to = ["u_regs.cfg_rdata"]
+reason = "held by the core side while the acknowledge is high, and captured on the synchronized acknowledge"
+
+# asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.meta"]
+modes = ["func"]
+reason = "asynchronous at the pin; the synchronizer's output resets the core synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.meta"]
+modes = ["func"]
+reason = "asynchronous at the pin; the synchronizer's output resets the register port's side synchronously"
+
+# inputs that the function leaves unread
+[[allow]]
+what = "unread_input"
+names = ["fetch_addr[0]", "fetch_addr[1]", "fetch_addr[2]", "fetch_addr[3]", "fetch_addr[4]", "icm_addr[0]", "icm_addr[1]", "icm_addr[2]", "icm_addr[3]", "icm_addr[4]", "icm_addr[5]", "icm_addr[6]", "icm_addr[7]", "icm_addr[8]", "icm_addr[9]", "icm_addr[10]", "icm_addr[11]"]
+reason = "a lookup reads both ways of a 32-byte fetch block, so fetch_addr[4:0] selects nothing; a miss matters only by its 4 KB region, so icm_addr[11:0] is not used"
