@@ -58,7 +58,9 @@ set array_east [expr {$core_llx + 4 * $pair_width}]
 # Line store and staging store: mirrored pairs east of the array, staging above
 lassign [macro_size fakeram7_64x256] store_width store_height
 set store_gap 20.0
-set store_channel 30.0
+# Give the line store and staging pairs 34 um channels: each faces 1,042 macro pins, and at 30 um the
+# line store channel was the tightest place of the global route.
+set store_channel 34.0
 set store_west [expr {$array_east + $store_gap}]
 foreach name [find_macros fakeram7_64x256 *u_pack*] x [list $store_west [expr {$store_west + $store_width + $store_channel}]] orientation {MY R0} {
     place $name $x $column_south $orientation
