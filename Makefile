@@ -133,6 +133,7 @@ ci:
 include model/model.mk
 include tests/tests.mk
 include flow/back_end.mk
+include flow/views.mk
 
 # Own checks on the routed design: floorplan and scan targets, lookup slack of each bank, chains and reset
 own-checks: $(BUILD)/final.odb
