@@ -317,13 +317,14 @@ module ruff_btb_tb;
     drive_fetch();
     drive_evictions();
     drive_misses();
-    check_scan();
+    drive_scan();
     if (window_open) window_edges++;
   endfunction
 
-  // The chains are not stitched in the RTL, so scan_out stays zero
-  function automatic void check_scan();
-    if (cycle > 2 && scan_out !== '0) fail($sformatf("scan_out is %b, expected zero", scan_out));
+  // Drive random scan inputs, which functional mode must ignore
+  // scan_out is left unjudged: it is zero in the RTL but carries the
+  // stitched chains in a netlist, and this bench runs on both.
+  function automatic void drive_scan();
     scan_in = 9'($urandom);
   endfunction
 
