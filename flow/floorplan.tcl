@@ -10,8 +10,8 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
 # Size the core in whole sites and rows
-set core_width [expr {round(375.0 / $site_width) * $site_width}]
-set core_height [expr {round(171.0 / $row_height) * $row_height}]
+set core_width [expr {round(403.0 / $site_width) * $site_width}]
+set core_height [expr {round(183.0 / $row_height) * $row_height}]
 
 # Find the south margin, in whole rows, that puts the bank columns' pins on M4 tracks
 set column_height [expr {([[[ord::get_db] findMaster fakeram_256x128] getHeight] + [[[ord::get_db] findMaster fakeram_256x64] getHeight]) / double($dbu)}]
