@@ -927,36 +927,47 @@ column of run ``place_first`` uses the placed netlist.
      - 10,673 placed, from 53,565 synthesized cells with 16,762 flops
    * - Placed area
      - 23,429 + 7,300 = 30,729
-     - 34,600 with taps, 54.0% of the 64,087 um2 core
+     - 34,600 with taps, 54.0% of the 64,087 um2 core. After the clock
+       tree, hold repair and routing (run ``route_first``), 35,436, or 55.3%.
    * - Core at 48% utilization
      - 30,729 / 0.48 = 64,019
-     - 34,600 / 0.48 = 72,100
+     - 35,436 / 0.48 = 73,825
    * - Core shape
      - At 2.2 to 1, sqrt(64,019 x 2.2) = 375.3 um wide and
        64,019 / 375.3 = 170.6 um high, so 375 x 171 um
-     - At the present 2.19 to 1, sqrt(72,100 x 2.19) = 397.4 um wide and
-       72,100 / 397.4 = 181.4 um high, so about 397 x 181 um
+     - At 2.2 to 1, sqrt(73,825 x 2.2) = 403.0 um wide and
+       73,825 / 403.0 = 183.2 um high, so 403 x 183 um
    * - Check
      - 30,729 / (375 x 171) = 47.9%
-     - 34,600 / (397 x 181) = 48.2%
+     - 35,583 / (403.0 x 183.1) = 48.2% (run ``route_freeze``)
 
 Utilization is the placed cells, taps and macros over the core area. The block
 is wire-bound at its crossbars, which is why 48% is planned. The cells came out
-3,400 um2 above the estimate, because the packer's slot-write engine queues and
-the staging store's region table hold about 5,700 flops more than planned. The
-core therefore stays at 375 x 171 um and about 54% until RTL freeze. The
-outline is then fixed from the placed area at 48%, hold buffers and taps
-counted, which at the present size gives about 397 x 181 um, and it does not
-change after that.
+about 4,500 um2 above the estimate, because the packer's slot-write engine
+queues and the staging store's region table hold about 5,700 flops more than
+planned, and because hold repair adds about 10,000 buffers at the macro
+inputs. At RTL freeze the outline was therefore fixed from the routed area of
+run ``route_first`` at 48%. The core is 403.0 x 183.1 um and the die
+405.2 x 188.5 um (76,357 um2). The outline and the pin order do not change
+after RTL freeze.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``aa33060``, the last RTL change, which keeps a
+bank's install ready flag high while it has room for one entry. The outline
+above was fixed at the same time. From then on an RTL change needs a reason
+from a sign-off report, a review finding or a failing test, and the outline
+and pin order do not change.
 
 Placement
 ~~~~~~~~~
 
-The core is sized in whole sites and rows, 375.0 um wide and 170.9 um high,
+The core is sized in whole sites and rows, 403.0 um wide and 183.1 um high,
 with the long edge south. Its height is the bank column (126.1 um), a routing
-channel of 9.8 um and a 35 um strip behind the south edge. Positions below are
+channel of 22.0 um and a 35 um strip behind the south edge. Positions below are
 measured from the core's south-west corner. The die adds 1.08 um on the west
-and east and 1.89 um on the south and north.
+and east and 2.70 um on the south and north.
 
 .. list-table::
    :header-rows: 1
@@ -971,24 +982,24 @@ and east and 1.89 um on the south and north.
        pins of both columns open onto a 24 um channel that holds the pair's
        bank logic. Neighbouring pairs stand back to back.
      - x = 0 to 229.8 um, since 4 x (2 x 16.72 + 24) = 229.76. From
-       y = 44.8 um to the north edge.
+       y = 57.0 um to the north edge.
    * - Line-store pair
-     - Two 64x256 macros (MY, R0) mirrored about a 30 um channel that holds
+     - Two 64x256 macros (MY, R0) mirrored about a 34 um channel that holds
        the line-store control
-     - x = 249.8 to 346.3 um, 20 um east of the array. y = 44.8 to
-       91.6 um.
+     - x = 249.8 to 350.3 um, 20 um east of the array. y = 57.0 to
+       103.8 um.
    * - Staging pair
-     - Two 64x256 macros (MY, R0) mirrored about a 30 um channel that holds
+     - Two 64x256 macros (MY, R0) mirrored about a 34 um channel that holds
        the unpacker
-     - Above the line store, against the north edge, y = 124.1 to 170.9 um
+     - Above the line store, against the north edge, y = 136.3 to 183.1 um
    * - Filter
      - One 256x32 macro in R0, its pins facing the line store, with the
-       filter logic in the 20.4 um between them
-     - On the east edge, x = 366.6 to 375.0 um, y = 44.8 to 86.8 um
+       filter logic between them
+     - On the east edge, x = 394.6 to 403.0 um, y = 57.0 to 99.0 um
    * - Routing channel
-     - 9.8 um under a soft placement blockage, carrying the install and
+     - 22.0 um under a soft placement blockage, carrying the install and
        victim lanes east to west
-     - Between the bank array and the strip, y = 35.0 to 44.8 um
+     - Between the bank array and the strip, y = 35.0 to 57.0 um
    * - South strip
      - Port registers. The lookup return OR and the prediction registers
        under the two middle bank channels, the LLC beat registers in the
@@ -1015,8 +1026,8 @@ that cross the array from east to west, against about 830 at the first planned
 width of 4. Per-bank ports would need about 1,650 (*Ruff-BTB design review*,
 DR-9). The macros block M1 to M4, which leaves M6 as the east-west signal layer
 over the array. The 126 um of array height gives about 1,970 M6 tracks at 64
-nm, shared with the power straps and the bank wiring, and the 9.8 um channel
-adds about 200 tracks on M4 and 150 on M6. The first global route's congestion
+nm, shared with the power straps and the bank wiring, and the 22 um channel
+adds about 450 tracks on M4 and 340 on M6. The first global route's congestion
 map checks the share that the straps leave. A trial global route of an earlier
 netlist overflowed on M6 between banks 4 and 5, as the record of run
 ``place_first`` notes. The lookup returns run north to south in the bank
