@@ -1087,8 +1087,16 @@ The grid has M1 and M2 rails along the cell rows, M5 and M6 straps, and an M8
 and M9 mesh. The M5 straps run over the macros and connect to the macros' M4
 supply pins, and M7 straps at the mesh pitch carry the vias from M6 up to the
 mesh. M8 and M9 are reserved for power, and signals use M1 to M7. The block's
-supply pins are the M9 straps of the mesh, and the parent grid feeds the block
-from above at those pins.
+supply pins are the M9 straps of the mesh.
+
+The parent core feeds the block through its bump array, which lies over the
+block and lands a bump of each rail every 43.2 um in both directions: over
+every second M9 strap of that rail, where every second M8 strap of the rail
+crosses it. Sign-off is given one feed point at each of those positions
+(``signoff/ruff_btb.power.toml``, generated from the routed DEF by
+``scripts/power_sources.py``) instead of the whole length of every strap, which
+would hide most of the drop in the mesh. The frozen outline gets 50 feed points
+on VDD and 36 on VSS, because the rails' straps start at different offsets.
 
 .. list-table::
    :header-rows: 1
