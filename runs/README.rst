@@ -36,3 +36,21 @@ on its typical-only view, so it is an estimate.
      - not routed
      - not routed
      - 10,673
+   * - `route_first <route_first.rst>`_
+     - ``7aa0d8e``
+     - routed, GDS, sign-off stopped after 27 minutes
+     - +42 (sign-off, SS)
+     - 0
+     - +8.1 (FF)
+     - 2 edges
+     - 0
+     - 11,765
+   * - `route_freeze <route_freeze.rst>`_
+     - ``57052d4``
+     - routed, GDS, whole sign-off
+     - +28.3 (sign-off, SS)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 11,890

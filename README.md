@@ -6,42 +6,46 @@ address in every cycle, five cycles later. Entries evicted from the
 first-level buffer, and its own victims, are packed by 4 KB code region into
 64-byte lines and written to reserved ways of the last-level cache. An
 instruction-cache miss in a spilled region reads its line back and installs
-the entries again. The block is one flat level of about 53,600 cells and 21
+the entries again. The block is one flat level of about 52,300 cells and 21
 SRAM macros, clocked at 900 MHz (1.111 ns) by `core_clk`, with a register port
 on `cfg_clk`.
 
-![Placed layout](doc/images/ruff_btb_place.png)
+![Routed layout](doc/images/ruff_btb_final.png)
 
-The picture is the placed design of run `place_first` (commit `1f560dc`):
-the eight bank columns along the north edge with their shared channels, the
-line-store and staging pairs and the filter in the east, and the port strip
-along the south edge, where every wide interface has its pins.
+The picture is the routed design of run `route_freeze`: the eight bank columns
+along the north edge with their shared channels, the line-store and staging
+pairs and the filter in the east, the routing channel under the array, and the
+port strip along the south edge, where every wide interface has its pins.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow through
-placement are complete at full size. The clock tree, routing, GDS and a whole
-sign-off run are the next work, and every open item is listed in
-`signoff/pending`.
+The design is **not signed off** yet. The whole sign-off run on the frozen
+outline (run `route_freeze`) passed 28 checks, every check that applies but
+one: `record`, because `runs/signoff.csv` held no recorded figures. The RTL
+is frozen at commit `aa33060`, and the outline of 403.0 x 183.1 um and the pin
+order are fixed. Open items stand in `signoff/pending`.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock at SS (setup WNS) | 1.111 ns, WNS >= 0 | +51.9 ps, ideal clocks, placed | `place_first`, `1f560dc` |
-| Lookup latency | at most 5 cycles | 5 (`lookup_latency_cycles`) | bench `workload`, `1f560dc` |
-| Lookups per cycle | 1.0 | 1.0 | bench `workload`, `1f560dc` |
-| Evictions per cycle | at least 0.5 | 0.952 | bench `workload`, `1f560dc` |
-| Lookup slack, every bank | >= 0 | 242 to 325 ps, placed | `place_first`, `1f560dc` |
-| Cells | plan 50,000, ceiling 100,000 | 53,565 synthesized | `place_first`, `1f560dc` |
-| Utilization | 48% at RTL freeze | 54.0% (open) | `place_first`, `1f560dc` |
-| Outline | about 2.2:1, long edge south | 375.0 x 170.9 um (2.19:1) | `place_first`, `1f560dc` |
-| SLVT share | at most 28% of cells | 3.9% | `place_first`, `1f560dc` |
-| Static IR drop | at most 3% per rail | not yet measured | |
-| Routing layers | signals M1 to M7 | not yet routed | |
-| DRC, LVS | clean | not yet run | |
+| Setup at SS, func | 1.111 ns, slack >= 0 | +28.3 ps | `route_freeze` |
+| Hold, worst corner | slack >= 0 | +7.6 ps at FF | `route_freeze` |
+| Lookup latency | at most 5 cycles | 5 (`lookup_latency_cycles`) | bench `workload` in `route_freeze` |
+| Lookups per cycle | 1.0 | 1.0 | bench `workload` in `route_freeze` |
+| Evictions per cycle | at least 0.5 | 0.968 | bench `workload` in `route_freeze` |
+| Lookup slack, every bank, SS | >= 0 | 203 to 315 ps | `route_freeze`, `make own-checks` |
+| Cells | plan 53,600, ceiling 100,000 | 52,268 synthesized | `route_freeze` |
+| Utilization | 48% at RTL freeze | 48.2% | `route_freeze` |
+| Outline | about 2.2:1, long edge south | core 403.0 x 183.1 um (2.20:1), die 405.2 x 188.5 um | `route_freeze` |
+| SLVT share | at most 28% of cells | 6.1% | `route_freeze` |
+| Static IR drop | at most 3% per rail | 1.60% VDD, 2.07% VSS | `route_freeze` |
+| Routing layers | signals M1 to M7 | M7 and below | `route_freeze` |
+| DRC, LVS | clean | 0 markers judged, LVS clean | `route_freeze` |
 
-Slack figures through the SRAMs rest on their typical-only views with a 10%
-derate, so they are estimates. Ruff-BTB is one flat level, so there is no
-flat-timing step across a hierarchy.
+The runs are at commit `57052d4` and are recorded in [runs/](runs/README.rst).
+Slack, power and IR figures through the SRAMs rest on their typical-only
+views with a 10% derate and the macro powers of the limits, so they are
+estimates. Ruff-BTB is one flat level, so there is no flat-timing step across
+a hierarchy.
 
 ## Using the repository
 
@@ -53,9 +57,11 @@ be a link to a larger disk.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench and mutants under `signoff`, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed DEF and the floorplan check |
+| `make ci` | The test command: the bench, coverage and mutants under `signoff`, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed DEF, the floorplan check, and the scan shift and reset tests on the placed netlist |
 | `bash tb/run_bench.sh` | Every bench run in Verilator and in the four-state simulator |
-| `make place` | Synthesis, floorplan, scan and placement |
+| `make place`, `make final gds` | Synthesis, floorplan, scan and placement; then clock tree, routing, fill and GDS |
+| `make signoff` | The layout to GDS, the whole sign-off run and the own checks |
+| `make views` | Hand-off views: LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC, GDS and the pin order |
 | `make model` | The two protocol models |
 | `make picture`, `make lookup-slack` | The layout picture and the lookup slack of each bank |
 
@@ -65,4 +71,5 @@ be a link to a larger disk.
 - [doc/interface.rst](doc/interface.rst): pins, formats, registers and the outcome of every collision and reset
 - [doc/design_review.rst](doc/design_review.rst): review findings and the test or run for each
 - [doc/model.rst](doc/model.rst): the protocol models
+- [doc/integration.rst](doc/integration.rst): the hand-off views and how to integrate the block
 - [runs/README.rst](runs/README.rst): the runs and their records
