@@ -115,10 +115,12 @@ the flow runs are those listed in *Runs*.
        ports need about 1,650 wires, 135% of M6 over the array.
      - Medium
      - Broadcast install lanes and four victim lanes (about 830 wires at
-       width 4, 620 at the chosen width of 2) run in a channel of about 10 um
-       between the array and the strip, with M6 above.
-     - First global route (congestion map), M6 and the channel with zero
-       overflow
+       width 4, 620 at the chosen width of 2) run in a channel between the
+       array and the strip, 22 um at the frozen outline, with M6 above. The
+       placement fences each bank pair's logic into its channel, so that the
+       return wires do not cross the macros on M6.
+     - Global route of run ``route_freeze``, zero overflow (congestion map
+       in ``doc/images/ruff_btb_congestion.png``)
    * - DR-10
      - A region's twelve entries are read back, installed and later
        displaced one at a time. Each displaced entry closes a one-entry group
@@ -164,7 +166,9 @@ the flow runs are those listed in *Runs*.
        in ``VICTIMS_DROPPED``.
      - Bench runs ``workload``, ``regions32`` and ``random``, with every
        counter checked against the pins. No run forces five victims in one
-       cycle.
+       cycle: at ``INSTALL_WIDTH`` = 2 at most four banks write in one cycle,
+       so the case cannot arise, and the two mutants that only it would
+       show survive.
    * - SR-4
      - Single victims of one region each close a one-entry group that
        replaces the region's full line, and the LLC copy shrinks.
