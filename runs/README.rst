@@ -54,3 +54,12 @@ on its typical-only view, so it is an estimate.
      - 0
      - 0
      - 11,890
+   * - `route_record <route_freeze.rst>`_
+     - ``5cc32a5``
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +28.3 (sign-off, SS)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 11,890

@@ -71,3 +71,15 @@ drives past about 35 of the 64 lines. The flow's own final report shows 18
 setup misses of up to 17 ps from ``scan_en`` to the register port's
 registers. They exist only in the flow's constraints, where ``scan_en`` is
 left free for hold repair; both sign-off modes hold it constant.
+
+Recorded run
+------------
+
+The same layout was signed off again with ``--record`` (run ``route_record``,
+commit ``5cc32a5``, 50 minutes with ``-j 12``), which wrote the run's figures
+to ``runs/signoff.csv`` for later runs to be held to::
+
+    SIGNOFF PASS ruff_btb: 28 passed; not applicable: frozen, antenna, rebuilt,
+      levels, faults, record
+
+Its figures equal those above.

@@ -19,15 +19,18 @@ port strip along the south edge, where every wide interface has its pins.
 
 ## Status
 
-The design is **not signed off** yet. The whole sign-off run on the frozen
-outline (run `route_freeze`) passed 28 checks, every check that applies but
-one: `record`, because `runs/signoff.csv` held no recorded figures. The RTL
-is frozen at commit `aa33060`, and the outline of 403.0 x 183.1 um and the pin
-order are fixed. Open items stand in `signoff/pending`.
+The design is **signed off**: the whole sign-off run `route_record` gave
+SIGNOFF PASS, 28 checks passed and the rest not applicable (`frozen`,
+`antenna`, `rebuilt`, `levels`, `faults`, and `record`, whose figures that run
+wrote to `runs/signoff.csv`), and the project's own checks pass. The run
+before it, `route_freeze`, passed the same 28 checks and failed only `record`,
+for want of recorded figures. The RTL is frozen at commit `aa33060`, and the
+outline of 403.0 x 183.1 um and the pin order are fixed. The one open item,
+the capacity cost of review case SR-4, stands in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func | 1.111 ns, slack >= 0 | +28.3 ps | `route_freeze` |
+| Setup at SS, func | 1.111 ns, slack >= 0 | +28.3 ps | `route_freeze`, `route_record` |
 | Hold, worst corner | slack >= 0 | +7.6 ps at FF | `route_freeze` |
 | Lookup latency | at most 5 cycles | 5 (`lookup_latency_cycles`) | bench `workload` in `route_freeze` |
 | Lookups per cycle | 1.0 | 1.0 | bench `workload` in `route_freeze` |
