@@ -83,3 +83,9 @@ min = 0.5
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 5
+
+# outline fixed at RTL freeze: die 405.16 x 188.46 um, core 403.0 x 183.06 um at 48% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 76356.0
+max = 76358.0
