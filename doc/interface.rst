@@ -132,7 +132,8 @@ half 1 is beat 1. Each half holds a 16-bit header in bits ``[15:0]`` and six
        line.
    * - ``[15:9]``
      - check
-     - ``region[20:14]`` of the line's region
+     - Half 0 holds bits ``[6:0]`` and half 1 bits ``[13:7]`` of the
+       line's check value, ``region[27:14] ^ {6'b0, region[35:28]}``
 
 .. list-table:: Slot
    :header-rows: 1
@@ -158,7 +159,9 @@ A target is near when ``target - pc`` lies in -2\ :sup:`23` to
 2\ :sup:`23`-1. A far entry takes two adjacent slots of one half. Its first
 slot carries offset, type and confidence with ``target[23:0]`` in the delta
 field, and its second slot carries ``target[47:24]`` in bits ``[23:0]`` and
-zero above. An empty half (count 0) is all zeros, header included.
+zero above. An empty half has count 0, no far or first bit, its check bits,
+and zero slots. Both halves of every line carry their check bits, so a line
+passes the check only when all 14 bits agree.
 
 Fetch and prediction
 --------------------
@@ -264,10 +267,10 @@ lookup. A miss that does not match is ignored, and so is every miss while
 ``CTRL.fill_en`` is low. The filter forgets a region when its group read
 issues, so a run of misses in one region reads its line once.
 
-When a line write issues, the filter learns its region. Learns wait in a
-queue of four, and a learn that finds the queue full is lost without a
-count. The region's next miss then does not match, which costs a fill but
-never correctness.
+When a group closes, the filter learns its region, and a region that the
+filter already held makes the line a merge (see `Line merges`_). A miss in
+the region that is looked up after the learn matches, even before the line
+is written, and its group read then returns the line's older contents.
 
 LLC request channel
 -------------------
@@ -284,7 +287,7 @@ LLC request channel
      - One request beat this cycle
    * - ``llc_req_write``
      - out
-     - The beat belongs to a line write (else a group read)
+     - The beat belongs to a line write (else a group read or a merge read)
    * - ``llc_req_addr[47:0]``
      - out
      - 64-byte line number
@@ -300,11 +303,11 @@ Each beat costs one credit. The block's credit count is 8 when the core
 reset ends, and each cycle with ``llc_req_credit`` high adds one. The LLC must
 never return more credits than beats it has taken. A line write is two beats
 in consecutive cycles with the same address, and starts only with two
-credits in hand. A group read is one beat. The line number of a region is
+credits in hand. A group read and a merge read are one beat each. The line number of a region is
 ``{BASE[47:14], region[13:0]}``, so every write and read stays inside the
 16,384-line reserved area that ``BASE`` names.
 
-When a line write and a group read both wait, they alternate, so a waiting
+When a line write and a read both wait, they alternate, so a waiting
 read gets at least every other request. The one whose turn it is keeps the
 turn until it has the credits it needs, so a waiting write is passed by at
 most one read.
@@ -329,7 +332,7 @@ LLC response channel
      - out
      - One response-beat credit returned to the LLC
 
-Every group read is answered by exactly two beats, half 0 first, in the order
+Every group read and merge read is answered by exactly two beats, half 0 first, in the order
 of the reads. The beats of one read need not be in consecutive cycles. The
 LLC's response credit count is 4 when the core reset ends, it spends one per
 beat, and it may send only with a credit in hand. The block returns a credit
@@ -352,6 +355,22 @@ The block relies on the following, which integration must provide:
 * A line write whose first beat was taken before a reset may be performed or
   dropped. The torn line is never read, because the reset also empties the
   filter.
+
+Line merges
+~~~~~~~~~~~
+
+A group that does not fill all twelve slots, for a region that the filter
+holds, is merged with the region's line before it is written. The block reads
+the line with a merge read, keeps the group's slots, and appends the old
+line's entries in its slot order until the line is full. An old entry with a
+``pc`` that the group holds is not appended. A group slot that came from an
+eviction keeps its fields, and a group slot that came from a victim takes the
+old entry's fields when both have the same size. An old line that fails the
+header check is discarded and the group is written alone. Merge reads are
+issued in close order, at most six at a time, and a merge read waits until
+every earlier closed group of the same line number has been written. Lines
+are written in close order. *Ruff-BTB plan*, Line merge, gives the
+rules step by step.
 
 Register port
 -------------
@@ -423,8 +442,9 @@ is in reset or in the clear walk. It waits and completes afterwards.
 
 Other addresses read as zero and ignore writes. Unused bits read as zero.
 
-The block is idle (``STATUS.idle``) when no closed line waits for the LLC, no
-line write is in progress, no group read is outstanding, no staging line is in
+The block is idle (``STATUS.idle``) when no closed line waits for the LLC or
+for merge data, no line write is in progress, no group read or merge read is
+outstanding, no staging line is in
 use and the filter is not being cleared. A write to ``BASE_LO`` or
 ``BASE_HI`` is performed only while ``CTRL`` is zero and the block is idle
 apart from a filter clear, and is otherwise ignored, so no line is ever
@@ -436,9 +456,11 @@ again until idle is 1 and set ``CTRL``. ``STATUS.init_done`` always reads 1,
 because no access starts during the clear walk.
 
 Clearing ``spill_en`` discards the open groups and the entries queued for
-packing. Lines that were already closed are still written to the LLC at the
-current base. Clearing ``fill_en`` stops new group reads. Outstanding reads
-complete and are installed.
+packing. Lines that were already closed are still merged and written to the
+LLC at the current base, and their merge reads are still issued. Clearing
+``fill_en`` stops new group reads. Outstanding group reads complete and are
+installed, and merges go on, because they belong to the spill path. While a
+merge is outstanding the block is busy, so a ``BASE`` write is ignored.
 
 .. list-table:: Event counters
    :header-rows: 1
@@ -473,8 +495,8 @@ complete and are installed.
      - Packed entries dropped: one-entry groups above the outgoing threshold,
        and far entries that no longer fit their group
    * - 0x18
-     - ``LINES_REPLACED``
-     - Line writes for a region that the filter already held
+     - ``LINES_MERGED``
+     - Merge reads issued
    * - 0x19
      - ``GROUP_READS``
      - Group reads issued
@@ -484,7 +506,8 @@ complete and are installed.
        that could not issue a read
    * - 0x1B
      - ``LINES_REJECTED``
-     - Returned lines whose header does not match the read's region
+     - Returned lines, of group reads and merge reads, whose header does not
+       match the read's region
    * - 0x1C
      - ``INSTALLS``
      - Entries written into the target store
@@ -546,13 +569,33 @@ Requests that meet
        A read that overtakes a write of the same region installs the older
        line.
    * - Two regions on one LLC line (same ``region[13:0]``)
-     - The newer line write replaces the older line. A group read for the
-       other region returns a line whose check bits differ in most cases.
-       It is rejected and counted in ``LINES_REJECTED``. Regions that also
-       agree in ``region[20:14]`` are not told apart, and the other region's
-       entries are installed at this region's addresses. They are real
-       branches of the program at wrong addresses, so they mispredict until
-       replaced, and never break the block.
+     - The newer line write replaces the older line, or merges with it when
+       the filter holds its region. A group read or merge read for the other
+       region returns a line whose check value differs unless the two regions
+       agree in ``region[27:14] ^ {6'b0, region[35:28]}``. It is rejected and
+       counted in ``LINES_REJECTED``, and a merge then writes the group
+       alone. Every pair of regions that differ in ``region[35:14]`` by one
+       bit, or only in ``region[27:14]``, or only in ``region[35:28]``, is
+       told apart. Pairs whose differences cancel in the fold (for example
+       ``region[14]`` and ``region[28]`` both different) are not, and the
+       other region's entries are then installed at this region's addresses,
+       or merged into its line. They are real branches at wrong addresses, so
+       they mispredict until replaced, and never break the block.
+   * - Two groups of one line closed before the first is written
+     - Both are written in close order. The second one's merge read waits
+       until the first write has issued, so it reads and keeps the first
+       group's entries.
+   * - Merge read, group read and line write of one line in flight
+     - The LLC performs them in issue order. A group read issued before the
+       merged write installs the older line and forgets the region, and the
+       merged write then stores the line again and the filter learns the
+       region again.
+   * - Eviction and old line entry with one ``pc``
+     - The eviction's slot is kept and the old entry is left out.
+   * - Victim and old line entry with one ``pc``
+     - The old entry's fields replace the victim's slot when both are near or
+       both far, else the victim's slot is kept. The old entry is not
+       appended.
    * - Eviction and victim of one region
      - Both join the region's open group in the order that the packer takes
        them (eviction lane 0, lane 1, then victims).
@@ -567,7 +610,7 @@ Requests that meet
    * - Register write and counter event in one cycle
      - The write wins and the counter reads zero afterwards. A read
        returns the value before the events of its cycle.
-   * - ``BASE`` write while busy
+   * - ``BASE`` write while busy, a merge outstanding included
      - Ignored, as described under `Register port`_.
 
 Resets
@@ -576,7 +619,7 @@ Resets
 A core reset alone (``core_rst_n`` low, ``cfg_rst_n`` high) resets every
 ``core_clk`` register except the holding registers of the register handshake.
 ``CTRL``, ``BASE`` and the counters return to zero. Open groups, queued lines,
-outstanding reads, staging lines and install buffers are discarded, and the
+lines waiting for merge data, outstanding group and merge reads, staging lines and install buffers are discarded, and the
 clear walk then invalidates the whole target store and empties the filter.
 The data macros and the line-store and staging macros keep stale contents,
 which are never read before they are written again. A register access that

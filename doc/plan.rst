@@ -315,17 +315,76 @@ row that it changed last in a register. Four rules keep the cost down:
 
 Closed lines wait in a 16-line outgoing queue for ``btb_llc``, and each leaves
 as one line write of two beats, once the slot writes of that line are done.
-With more than eight closed lines waiting, the packer drops a reclaimed
+With more than six closed lines waiting, none of them for merge data (see
+`Line merge`_), the packer drops a reclaimed
 one-entry group instead of queuing it. Its line is freed, the entry is counted
 in ``ENTRIES_DROPPED`` and ``evict_ready`` stays high. A one-entry group costs
 two request beats for one entry, the worst ratio, which makes it the first
 traffic to shed. Groups of two or more entries always queue.
 
-Each region maps to a single LLC line, ``{BASE[47:14], region[13:0]}``. A new
-group for the region overwrites whatever line is stored there, and older
-entries of the region that are no longer in the banks are lost. This costs
-prediction capacity and is not a fault. The filter counts such writes in
-``LINES_REPLACED`` (see `Filter`_).
+Each region maps to a single LLC line, ``{BASE[47:14], region[13:0]}``. A
+closed group is merged with the line that the LLC holds for its region before
+it is written, so that entries of the region that left the banks one at a time
+add up in one line instead of replacing it (*Ruff-BTB design review*, SR-4).
+
+Line merge
+~~~~~~~~~~
+
+Each closed line asks the filter about its region in close order, before it
+can be written. This probe replaces the learn of earlier revisions and costs
+the same filter accesses: the filter reads the set, and writes the tag when it
+is absent. A line whose group uses all twelve slots is written without a read,
+whatever the filter holds. Any other line is merged when the probe found the
+region, and written as it is when it did not.
+
+A merge issues a merge read, one request beat for the region's line number.
+The merge read reserves a staging line as a group read does, and its two
+response beats arrive in read order with the group reads. It installs nothing
+and does not change the filter. The unpacker checks both half headers against
+the group's region as it does for a group read and hands the line to the
+packer instead of issuing it. The packer's merge unit reads the group's line
+from the line store and builds the merged line in a register:
+
+#. The group's slots keep their places.
+#. The old line's entries are taken in its slot order: the half with header
+   bit [8] first, each half in slot order. An old entry whose ``pc`` the group
+   holds from an eviction is left out. An old entry whose ``pc`` the group
+   holds only from victims is left out as well, and each of those victim
+   slots that has the old entry's size (near or far) takes the old entry's
+   fields, so a victim yields to the line.
+#. Every other old entry is appended after the group's last slot with the
+   group's own rule: the current half first, then the other half if it is
+   still empty. A near entry that finds no room ends the merge. A far entry
+   that finds no room is left out, and the next entry is tried.
+#. An old line that fails the header check is discarded and counted in
+   ``LINES_REJECTED``, and the group is written as it is.
+
+Slot order therefore runs from newest to oldest across writes, with the
+entries of one group counting as equally new, and a merge keeps the newest
+entries when the region holds more than twelve. A merge leaves nothing out
+of the count in ``ENTRIES_DROPPED``, because the line in the LLC is the only
+copy that it overwrites, and each merge read is counted in ``LINES_MERGED``.
+
+Lines are written in close order. A merge read is issued in close order as
+well, for at most six lines at a time (the merge limit), and only when no
+earlier line of the same line number (``region[13:0]``) is still unwritten.
+The LLC performs requests to one line in issue order, so the second of two
+groups of one line reads the line that the first has written (*Ruff-BTB
+design review*, MR-2). A group read of the line can fall between a merge read
+and the merged write. It then installs the old line, forgets the region, and
+the merged write puts the line and its region back.
+
+With more than six closed lines waiting that are not waiting for merge data,
+the packer drops a reclaimed one-entry group instead of queuing it, as in the
+Line store section. Lines waiting for merge data count only against the merge
+limit, so the latency of the LLC does not shed groups while the request
+channel is idle (MR-4).
+
+A group read consumes its line. The filter forgets the region, so the first
+group of the region after a fill is written without a merge, and later groups
+merge into it. Entries that a fill failed to install (an install dropped
+after 32 cycles, for example) existed only in the consumed line and are lost.
+This is a counted capacity cost (``INSTALLS_DROPPED``), not a fault (MR-1).
 
 Spill budget
 ~~~~~~~~~~~~
@@ -564,18 +623,19 @@ issues, and further misses in that region do not read the line again. The
 I-cache misses section of *Ruff-BTB interface* gives the outcome of every
 miss, dropped and ignored ones included.
 
-The filter learns a region when a line write for it issues. It reads the set,
-and if the tag is absent it writes it into an empty way or the way that the
-pointer names, and advances the pointer. If the tag is present, the write is
-counted in ``LINES_REPLACED`` and the row is not written. Learn requests wait
-in a four-entry queue, and a learn that finds the queue full is lost without a
-count. The filter port serves the clear walk first, then miss lookups, then
-learning.
+The filter learns a region when a closed line probes it (see `Line merge`_).
+It reads the set, and if the tag is absent it writes it into an empty way or
+the way that the pointer names, and advances the pointer. If the tag is
+present, the row is not written and the line is merged. Probes wait in a
+four-entry queue and are answered in order, and a full queue holds the next
+closed line back. The filter port serves the clear walk first, then miss
+lookups, then probes.
 
 LLC unit
 ~~~~~~~~
 
-``btb_llc`` shares the request channel between line writes and group reads and
+``btb_llc`` shares the request channel between line writes and reads (group
+reads and merge reads, which alternate when both wait) and
 counts credits per beat in both directions. The request count is 8 and the
 LLC's response count is 4 at the end of a core reset, and no credit pulse is
 sent at start-up. A line write starts only with two credits in hand and sends
@@ -607,8 +667,9 @@ Unpacker
 ~~~~~~~~
 
 The unpacker takes staged lines in order. It first checks the header of each
-half. The check bits must equal ``region[20:14]`` of the read (an all-zero
-empty half passes), the count must be 6 or less, and each far mark must name a
+half. The check bits must equal the read's check value (see the Formats
+section of *Ruff-BTB interface*), in an empty half too, the count must be 6 or
+less, and each far mark must name a
 slot pair inside the count without overlap. A line that fails is dropped and
 counted in ``LINES_REJECTED``. It then rebuilds each entry: ``pc`` is the
 region joined with the slot's offset, a near target is ``pc`` plus the
