@@ -129,7 +129,7 @@ half 1 is beat 1. Each half holds a 16-bit header in bits ``[15:0]`` and six
    * - ``[8]``
      - first
      - This half was filled first. Set in exactly one non-empty half of a
-       line.
+       line, and a line that breaks this is rejected.
    * - ``[15:9]``
      - check
      - Half 0 holds bits ``[6:0]`` and half 1 bits ``[13:7]`` of the
@@ -267,10 +267,12 @@ lookup. A miss that does not match is ignored, and so is every miss while
 ``CTRL.fill_en`` is low. The filter forgets a region when its group read
 issues, so a run of misses in one region reads its line once.
 
-When a group closes, the filter learns its region, and a region that the
-filter already held makes the line a merge (see `Line merges`_). A miss in
-the region that is looked up after the learn matches, even before the line
-is written, and its group read then returns the line's older contents.
+When a line write issues, the filter learns its region. Learns wait in a
+queue of four, and a learn that finds the queue full is lost without a
+count. The region's next miss then does not match, which costs a fill but
+never correctness. A group that closes with free slots first probes the
+filter, and a region that the filter holds makes the line a merge (see
+`Line merges`_).
 
 LLC request channel
 -------------------
@@ -307,7 +309,9 @@ credits in hand. A group read and a merge read are one beat each. The line numbe
 ``{BASE[47:14], region[13:0]}``, so every write and read stays inside the
 16,384-line reserved area that ``BASE`` names.
 
-When a line write and a read both wait, they alternate, so a waiting
+Group reads go ahead of merge reads, and the order of two such reads at the
+pins is otherwise free. When a line write and a read both wait, they
+alternate, so a waiting
 read gets at least every other request. The one whose turn it is keeps the
 turn until it has the credits it needs, so a waiting write is passed by at
 most one read.
@@ -354,7 +358,9 @@ The block relies on the following, which integration must provide:
   walk ends.
 * A line write whose first beat was taken before a reset may be performed or
   dropped. The torn line is never read, because the reset also empties the
-  filter.
+  filter, and a region is learned again only when a new line write for it
+  issues.
+* The LLC never holds back request credits to wait for response credits.
 
 Line merges
 ~~~~~~~~~~~
@@ -367,7 +373,7 @@ line's entries in its slot order until the line is full. An old entry with a
 eviction keeps its fields, and a group slot that came from a victim takes the
 old entry's fields when both have the same size. An old line that fails the
 header check is discarded and the group is written alone. Merge reads are
-issued in close order, at most six at a time, and a merge read waits until
+issued in close order, at most twelve at a time, and a merge read waits until
 every earlier closed group of the same line number has been written. Lines
 are written in close order. *Ruff-BTB plan*, Line merge, gives the
 rules step by step.
@@ -459,7 +465,8 @@ Clearing ``spill_en`` discards the open groups and the entries queued for
 packing. Lines that were already closed are still merged and written to the
 LLC at the current base, and their merge reads are still issued. Clearing
 ``fill_en`` stops new group reads. Outstanding group reads complete and are
-installed, and merges go on, because they belong to the spill path. While a
+installed. Outstanding merge reads complete and are merged, not installed,
+and merges go on, because they belong to the spill path. While a
 merge is outstanding the block is busy, so a ``BASE`` write is ignored.
 
 .. list-table:: Event counters

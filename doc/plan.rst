@@ -42,11 +42,12 @@ Units
      - Eviction input registers, eviction and victim queues
        (``btb_pack_queue``), 16-entry region CAM and slot encoder
        (``btb_pack_cam``), one slot-write engine per line-store half
-       (``btb_pack_engine``), outgoing queue (``btb_pack_outgoing``)
+       (``btb_pack_engine``), outgoing queue (``btb_pack_outgoing``),
+       merge unit (``btb_pack_merge``)
      - two 64x256 (line store)
    * - ``btb_filter``
-     - Spilled-region filter, miss lookup, group read requests, learning of
-       written regions
+     - Spilled-region filter, miss lookup, group read requests, probes of
+       closed lines, learning of written regions
      - one 256x32
    * - ``btb_llc``
      - Request arbitration, request and response credits, request and
@@ -311,16 +312,24 @@ row that it changed last in a register. Four rules keep the cost down:
 * A new line starts in the half that holds fewer open groups, to spread the
   writes over both macros.
 * When a line goes out, only the halves that hold slots are read. An empty
-  half goes out as 256 zero bits, header included.
+  half goes out as a header with count 0 and the line's check bits, and zero
+  slots.
 
-Closed lines wait in a 16-line outgoing queue for ``btb_llc``, and each leaves
+Closed lines wait in a 24-line outgoing queue for ``btb_llc``, and each leaves
 as one line write of two beats, once the slot writes of that line are done.
-With more than six closed lines waiting, none of them for merge data (see
-`Line merge`_), the packer drops a reclaimed
-one-entry group instead of queuing it. Its line is freed, the entry is counted
-in ``ENTRIES_DROPPED`` and ``evict_ready`` stays high. A one-entry group costs
-two request beats for one entry, the worst ratio, which makes it the first
-traffic to shed. Groups of two or more entries always queue.
+A closed line is in one of these states: waiting for its probe, waiting for
+the merge limit, merge read outstanding, merging, or ready to write. With
+more than six queued lines in any state other than merge read outstanding,
+the packer drops a reclaimed one-entry group instead of queuing it. The drop
+is decided when the group closes, before any probe, so a dropped group never
+probes or teaches the filter. Its line is freed, the entry is counted in
+``ENTRIES_DROPPED`` and ``evict_ready`` stays high. A one-entry group costs two
+or three request beats for one entry, the worst ratio, which makes it the
+first traffic to shed. Groups of two or more entries always queue. At most
+twelve lines have a merge read outstanding, at most seven other lines wait
+before drops start, and groups of two or more take the last five places, so
+the queue holds 24 lines. With the 16 open groups, at most 40 of the 64 lines
+of the store are in use.
 
 Each region maps to a single LLC line, ``{BASE[47:14], region[13:0]}``. A
 closed group is merged with the line that the LLC holds for its region before
@@ -331,19 +340,24 @@ Line merge
 ~~~~~~~~~~
 
 Each closed line asks the filter about its region in close order, before it
-can be written. This probe replaces the learn of earlier revisions and costs
-the same filter accesses: the filter reads the set, and writes the tag when it
-is absent. A line whose group uses all twelve slots is written without a read,
-whatever the filter holds. Any other line is merged when the probe found the
-region, and written as it is when it did not.
+can be written. The probe reads the set and changes nothing. A line whose
+group uses all twelve slots is written without a read and without a probe.
+Any other line is merged when the probe found the region, and written as it
+is when it did not. The filter still learns a region when its line write
+issues, as before the merge, so a region that a group read forgot between the
+probe and the write is learned again by the merged write.
 
 A merge issues a merge read, one request beat for the region's line number.
 The merge read reserves a staging line as a group read does, and its two
 response beats arrive in read order with the group reads. It installs nothing
-and does not change the filter. The unpacker checks both half headers against
-the group's region as it does for a group read and hands the line to the
-packer instead of issuing it. The packer's merge unit reads the group's line
-from the line store and builds the merged line in a register:
+and does not change the filter. Merge data does not wait behind group reads
+in the staging store. The merge unit reads a merge line from the staging
+store as soon as both of its beats are in, and the unpacker passes over merge
+lines and frees each one in its turn once the merge unit has read it. The
+header check is the one the unpacker applies to a group read. The merge unit
+reads the group's line from the line store through the same path as the
+outgoing read, the engines' row registers included, and builds the merged
+line in a register:
 
 #. The group's slots keep their places.
 #. The old line's entries are taken in its slot order: the half with header
@@ -351,7 +365,10 @@ from the line store and builds the merged line in a register:
    holds from an eviction is left out. An old entry whose ``pc`` the group
    holds only from victims is left out as well, and each of those victim
    slots that has the old entry's size (near or far) takes the old entry's
-   fields, so a victim yields to the line.
+   fields, so a victim yields to the line. When the old line holds that
+   ``pc`` twice, the later copy in slot order leaves its fields, as an
+   install of the old line would. When the group holds the ``pc`` from an
+   eviction as well, every group slot keeps its fields.
 #. Every other old entry is appended after the group's last slot with the
    group's own rule: the current half first, then the other half if it is
    still empty. A near entry that finds no room ends the merge. A far entry
@@ -366,7 +383,7 @@ of the count in ``ENTRIES_DROPPED``, because the line in the LLC is the only
 copy that it overwrites, and each merge read is counted in ``LINES_MERGED``.
 
 Lines are written in close order. A merge read is issued in close order as
-well, for at most six lines at a time (the merge limit), and only when no
+well, for at most twelve lines at a time (the merge limit), and only when no
 earlier line of the same line number (``region[13:0]``) is still unwritten.
 The LLC performs requests to one line in issue order, so the second of two
 groups of one line reads the line that the first has written (*Ruff-BTB
@@ -374,11 +391,18 @@ design review*, MR-2). A group read of the line can fall between a merge read
 and the merged write. It then installs the old line, forgets the region, and
 the merged write puts the line and its region back.
 
-With more than six closed lines waiting that are not waiting for merge data,
-the packer drops a reclaimed one-entry group instead of queuing it, as in the
-Line store section. Lines waiting for merge data count only against the merge
-limit, so the latency of the LLC does not shed groups while the request
-channel is idle (MR-4).
+Lines with a merge read outstanding count only against the merge limit, not
+against the overload threshold of the Line store section, so the latency of
+the LLC does not shed groups while the request channel is idle (MR-4). The
+limit of twelve covers the response latency at the rate that the request
+channel allows in ``regions32``. There each merged one-entry line costs three
+request beats, so at most about 0.28 lines a cycle are written, and at 44
+cycles of latency about 12 merge reads are outstanding. The merge unit takes
+a new line every four cycles or faster, which keeps up with that rate.
+
+When a group read and a merge read both wait, the group read goes first. A
+read that has no free staging line does not hold the read turn, so it cannot
+block line writes.
 
 A group read consumes its line. The filter forgets the region, so the first
 group of the region after a fill is written without a merge, and later groups
@@ -623,19 +647,23 @@ issues, and further misses in that region do not read the line again. The
 I-cache misses section of *Ruff-BTB interface* gives the outcome of every
 miss, dropped and ignored ones included.
 
-The filter learns a region when a closed line probes it (see `Line merge`_).
-It reads the set, and if the tag is absent it writes it into an empty way or
-the way that the pointer names, and advances the pointer. If the tag is
-present, the row is not written and the line is merged. Probes wait in a
-four-entry queue and are answered in order, and a full queue holds the next
-closed line back. The filter port serves the clear walk first, then miss
-lookups, then probes.
+The filter learns a region when a line write for it issues. It reads the set,
+and if the tag is absent it writes it into an empty way or the way that the
+pointer names, and advances the pointer. If the tag is present, the row is not
+written. Learn requests wait in a four-entry queue, and a learn that finds the
+queue full is lost without a count. A closed line that is not full probes the
+filter before it can be merged or written (see `Line merge`_). A probe reads
+the set, changes nothing and is answered in close order, and a closed line
+waits until its probe is answered. The filter performs one operation at a
+time from its read to its write-back, so two operations on one set never
+overlap. The port serves the clear walk first, then miss lookups, then probes,
+then learning.
 
 LLC unit
 ~~~~~~~~
 
 ``btb_llc`` shares the request channel between line writes and reads (group
-reads and merge reads, which alternate when both wait) and
+reads ahead of merge reads) and
 counts credits per beat in both directions. The request count is 8 and the
 LLC's response count is 4 at the end of a core reset, and no credit pulse is
 sent at start-up. A line write starts only with two credits in hand and sends
@@ -786,8 +814,11 @@ registers can be written after a single poll of ``STATUS.idle``.
 
 Clearing ``spill_en`` discards the open groups and the entries queued for
 packing, and entries taken afterwards are discarded and counted. Lines that
-were already closed still drain to the LLC at the current base. Clearing
-``fill_en`` stops new group reads, and outstanding reads complete and install.
+were already closed still drain to the LLC at the current base, merges
+included. Clearing ``fill_en`` stops new group reads. Outstanding group reads
+complete and install, and merge reads complete and are merged. A merge
+outstanding keeps ``STATUS.idle`` low, so a base write is ignored until it is
+written.
 The register map, and the steps you follow to move the reserved area, are in
 the Register port section of *Ruff-BTB interface*.
 
@@ -795,8 +826,9 @@ Resets
 ------
 
 A core reset alone clears all ``core_clk`` registers except the holding
-registers of the register handshake. Open groups, queued lines, outstanding
-reads, staging lines and install buffers are discarded, and the credit counts
+registers of the register handshake. Open groups, queued lines, lines waiting
+for merge data, outstanding group and merge reads, staging lines and install
+buffers are discarded, and the credit counts
 return to their start values. When the reset ends, ``btb_init`` writes zero to
 row r of all eight tag macros and of the filter macro in cycle r, 256 cycles in
 all. During the walk the ports take no transfers, the install lanes are idle
