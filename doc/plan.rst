@@ -544,9 +544,13 @@ reports ``ENTRIES_DROPPED``.
 In ``workload`` the eight live regions fit in the CAM and groups close full.
 Because one entry in ten takes two slots, k is about 11. Victims of other
 regions share the spare CAM entries and can close a live group early, which
-lowers k somewhat. In ``regions32`` each entry's region misses the CAM and
-reclaims the oldest group, and k is about 1. At the required 0.5 evictions per
-cycle the budgets are the following.
+lowers k somewhat, and a group that closes short of twelve slots is merged
+when the filter holds its region. In ``regions32`` each entry's region misses
+the CAM and reclaims the oldest group, and k is about 1. Nearly every such
+group finds its region in the filter, because the region wrote its line about
+64 cycles before, so each written one-entry group costs a merge read and a
+line write, three request beats. At the required 0.5 evictions per cycle the
+budgets are the following.
 
 .. list-table::
    :header-rows: 1
@@ -559,23 +563,31 @@ cycle the budgets are the following.
      - 1.0 for evictions, at most 1.09 counted without the savings. The
        other 1.0 carries up to 0.5 victims a cycle. Once the store is full,
        installs can displace up to 0.6 a cycle, and the excess is dropped
-       and counted.
-     - 1.0 for evictions (a write without read and one outgoing read each).
-       A dropped group costs its write only.
+       and counted. The merge unit's read of a line replaces the outgoing
+       read, so merges add no access.
+     - 0.5 entry writes and two reads for each written line, about 1.06 in
+       all. A dropped group costs its write only.
    * - Request channel, 1 beat a cycle
-     - 0.09 for writes and 0.05 for reads, 0.14 in all
-     - 1.0 for writes and 0.05 for reads, above the channel. The credit stall
-       takes about 11% more. About 0.42 lines a cycle are written, and at
-       least 0.08 one-entry groups a cycle are dropped above the threshold.
+     - 0.09 for writes, 0.05 for group reads and at most 0.05 for merge
+       reads, 0.19 in all
+     - Three beats for each written line and 0.05 for group reads, held at
+       the limit. The credit stall takes about 11% more. About 0.28 lines a
+       cycle are written, and about 0.22 one-entry groups a cycle are
+       dropped above the threshold, against 0.08 before the merge.
    * - Response channel, 1 beat a cycle
-     - 0.1
-     - 0.1
+     - 0.1 for group reads and at most 0.09 for merge reads
+     - 0.1 for group reads and about 0.56 for merge reads
    * - Filter, 1 a cycle
-     - Learning 0.05 reads and up to 0.05 writes. Misses 0.19 reads and
-       0.05 forgets. At most 0.34 in all.
-     - Learning about 0.42 reads and about 0.06 writes (regions read back
-       and learned again, and new regions). Misses 0.19 reads and 0.05
-       forgets. About 0.72 in all.
+     - Probes up to 0.05, learning 0.05 reads and up to 0.05 writes, misses
+       0.19 reads and 0.05 forgets. At most 0.39 in all.
+     - Probes about 0.28 and learning about 0.28 reads (regions that stay
+       learned are not written again). Misses 0.19 reads and 0.05 forgets.
+       About 0.8 in all.
+   * - Staging store, one access of both macros a cycle
+     - 0.05 line writes and 0.05 unpacker reads for group reads, at most
+       0.05 writes and 0.05 reads for merges
+     - About 0.28 writes and 0.28 merge-unit reads for merges, and 0.1 for
+       group reads, about 0.66 in all
    * - Banks, 1 access a cycle each
      - Lookups 0.125 a bank. Installs up to 12 entries a read, 0.6 a cycle in
        all, 0.15 accesses a bank.
@@ -583,10 +595,12 @@ cycle the budgets are the following.
 
 No resource exceeds its limit in ``workload``. In ``regions32`` the request
 channel is held at its limit by dropping one-entry groups, which keeps
-``evict_ready`` high. The block takes more than 0.5 evictions per cycle when
-it can, up to the one entry a cycle that the packing pipeline moves for
-evictions and victims together. At that rate the line store, at most two
-accesses an entry, is still within its two accesses a cycle, and in
+``evict_ready`` high. Merging raises the drops, because a merged one-entry
+line costs three beats instead of two, and in exchange each written line
+keeps the region's older entries. The block takes more than 0.5 evictions per
+cycle when it can, up to the one entry a cycle that the packing pipeline
+moves for evictions and victims together. At that rate the line store, at
+most two accesses an entry, is still within its two accesses a cycle, and in
 ``regions32`` the extra entries leave as dropped one-entry groups.
 
 The bench runs under sign-off at commit ``1f560dc`` gave the following.
