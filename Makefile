@@ -135,14 +135,16 @@ include tests/tests.mk
 include flow/back_end.mk
 include flow/views.mk
 
-# Own checks on the routed design: floorplan and scan targets, lookup slack of each bank, chains and reset
+# Own checks on the routed design: floorplan and scan targets, lookup slack of each bank, the timing models
+# against the flat design, chains and reset
 own-checks: $(BUILD)/final.odb
 	@mkdir -p $(BUILD)/logs
 	DEF=$(BUILD)/final.def $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan_final.log
 	$(MAKE) --no-print-directory lookup-slack LOOKUP_DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef
+	$(MAKE) --no-print-directory model-check
 	$(MAKE) --no-print-directory scan-shift reset-x
 
-# Whole sign-off: layout to GDS, the sign-off command, then the own checks
-signoff: $(BUILD)/final.gds
+# Whole sign-off: layout to GDS and the hand-off views, the sign-off command, then the own checks
+signoff: $(BUILD)/final.gds views
 	signoff run signoff/ruff_btb.toml -j $(NUM_THREADS) --out build/signoff/ruff_btb
 	$(MAKE) --no-print-directory own-checks

@@ -3,12 +3,40 @@ Ruff-BTB integration
 
 Ruff-BTB is the second-level branch target buffer of the core's front end. It
 is handed over as one hardened block, ``ruff_btb``, laid out flat in ASAP7
-with 21 SRAM macros, and each core carries one instance. The block is
-377.136 um wide and 174.69 um high, with every wide interface on its south
-edge and the register port and scan pins on its west edge. This note tells
-you what the hand-off views contain, how they are made, and what the block
-needs from the core around it. The ports themselves are specified in
-*Ruff-BTB interface*.
+with 21 SRAM macros, and each core carries one instance. Every wide interface
+is on the south edge, and the register port and the scan pins are on the west
+edge. The ports themselves are specified in *Ruff-BTB interface*.
+
+The figures in the tables come from the routed build named in each table's
+title. They are written by ``make notes``, which takes them from the routed
+database, its DEF and SPEF and the views themselves.
+
+Outline
+-------
+
+The outline was fixed at RTL freeze, and a new layout must keep it and the
+pin order. The block's origin is the south-west corner of the die.
+
+.. begin figures outline
+
+.. list-table:: Outline, run ``route_record``
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Width
+     - Height
+   * - Die
+     - 405.162 um
+     - 188.460 um
+   * - Core
+     - 403.002 um
+     - 183.060 um
+   * - Core offset from the die's south-west corner
+     - 1.080 um
+     - 2.700 um
+
+.. end figures outline
 
 Views
 -----
@@ -17,7 +45,8 @@ Views
 database that ``make final gds`` builds. The rules are in ``flow/views.mk``
 and the layout commands in ``flow/views.tcl``. The layout sessions and the
 pin order run again only when the content of their inputs changes, and the
-copies follow their sources.
+copies follow their sources. Two builds of the pin order, the abstract and
+the timing models from the same database are equal byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +88,16 @@ copies follow their sources.
      - Edge, order, position, layer and direction of every signal pin
      - ``final.def``, ``scripts/pin_order.tcl``
 
+The pin order, the abstract and the three timing models are the block's
+contract, and a copy of each is kept in ``views/`` in the repository
+(``views/README.rst``). ``make contract-views`` refreshes the copies from the
+build. Every sign-off run holds the rebuilt views to these copies (the
+``rebuilt`` check): the pin order and the abstract must be equal, so the
+outline and every pin stay where they are, and each Liberty figure must lie
+within 1% of the committed one. ``make signoff`` builds the views before it
+runs sign-off. Each of these files starts with a comment that names the make
+target and the script that wrote it.
+
 Each timing model is written in a session that has only its own corner
 loaded. With several corners loaded, every model would take the slow
 corner's clock-to-output, and the fast model would hide hold misses at the
@@ -73,31 +112,27 @@ The kit has no layout for the four SRAM types, so ``ruff_btb.gds`` holds the
 carry the kit's own cell names and layouts, so a chip merge that also reads
 the kit's GDS finds identical cells under the same names.
 
-The netlist links against the kit's Liberty with the tap and filler cells as
-black boxes, since those cells have no timing view. For flat timing, read
-``ruff_btb.v`` with the kit's Liberty and the SRAM views, and read
-``ruff_btb.spef`` for the instance with ``read_spef -path``.
-
 Pins
 ----
 
-The block's origin is the south-west corner of its outline. The core lies
-1.08 um inside the west and east edges and 1.89 um inside the south and north
-edges, so a position in the pin order file is 1.08 um larger than the same
-pin's position in the Pins section of *Ruff-BTB plan*, which counts from the
-core. Pins are 0.024 um wide and 0.084 um deep, on M5 along the south edge and
-on M4 along the west edge, at a pitch of 0.24 um with 2 um between the south
-groups. A south pin that would have fallen on an M5 power strap is moved past
-it.
+Pins are placed by ``flow/pins.tcl`` from the interface list, group by group,
+each bus with bit 0 at its west or south end. They are on M5 along the south
+edge and on M4 along the west edge, at a pitch of 0.24 um, with 2 um between
+the south groups. A south pin that would fall on an M5 power strap is moved
+past it. Fetch, the clock and reset, and prediction are centred under the
+bank array. The plan counts pin positions from the core's west edge, so a
+position below is larger by the core offset of the outline table.
 
-.. list-table::
+.. begin figures pin_groups
+
+.. list-table:: Signal pins by group, run ``route_record``
    :header-rows: 1
-   :widths: 10 32 10 24 12
+   :widths: 10 38 8 28 10
 
    * - Edge
      - Group, in pin order
      - Pins
-     - Position (um)
+     - Centres along the edge (um)
      - Layer
    * - South
      - ``icm_*``
@@ -112,7 +147,7 @@ it.
    * - South
      - ``core_clk``, ``core_rst_n``
      - 2
-     - 104.796, 105.036
+     - 104.796 to 105.036
      - M5
    * - South
      - ``pred_*``
@@ -137,63 +172,89 @@ it.
    * - West
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 19
-     - 5.868 to 10.188
+     - 6.684 to 11.004
      - M4
    * - West
      - ``cfg_clk``, ``cfg_rst_n``
      - 2
-     - 10.428, 10.668
+     - 11.244 to 11.484
      - M4
    * - West
-     - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``,
-       ``cfg_rdata``
+     - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``
      - 73
-     - 10.908 to 28.188
+     - 11.724 to 29.004
      - M4
+
+The table counts 1117 signal pins. Positions are measured from the die's south-west
+corner, along the south edge in x and along the west edge in y.
+
+.. end figures pin_groups
 
 Pin order
 ---------
 
-The floorplan script places the pins from the interface list, group by group
-from west to east, each bus with bit 0 at its west end. The pin order file is
-not written from that list. ``scripts/pin_order.tcl`` reads the pins back from
-``final.def``, takes as each pin's edge the outline edge that its shape
-touches, and as its position the centre of the shape along that edge. It then
-sorts the south edge from west to east and the west edge from south to north,
-and numbers the pins of each edge from 1. The file therefore shows where the
-pins are in the routed layout. It begins as follows.
+``scripts/pin_order.tcl`` does not copy the interface list. It reads the pins
+back from ``final.def``, takes as each pin's edge the outline edge that its
+shape touches, and as its position the centre of the shape along that edge.
+It then sorts the south edge from west to east and the west edge from south
+to north, and numbers the pins of each edge from 1. The file therefore shows
+where the pins are in the routed layout. After its comment lines, each line
+gives the edge, the order on that edge, the position in um, the layer, the
+direction and the pin name.
 
-.. code-block:: text
-
-   # ruff_btb pin order, from final.def
-   # Positions are pin centres in um from the die's south-west corner, along the pin's edge.
-   # edge   order   position layer  direction pin
-     south      1     75.852 M5     input     icm_addr[0]
-     south      2     76.092 M5     input     icm_addr[1]
-     south      3     76.332 M5     input     icm_addr[2]
-
-The order and outline must stay as they are for the block to be accepted, so
-compare a new pin order file with the previous one line by line. The
-floorplan check (``make check-floorplan``) also holds the placed pins to the
-interface order.
+The order and outline must stay as they are for the block to be accepted.
+The ``rebuilt`` check of sign-off compares the rebuilt file with
+``views/ruff_btb.pins``, and the floorplan check (``make check-floorplan``)
+holds the placed pins to the interface order.
 
 Supply
 ------
 
-The block has one supply, ``VDD`` and ``VSS`` at 0.7 V nominal. Its supply pins
-are the straps of its M9 mesh. Each rail has 18 straps, 1.6 um wide, at a
-pitch of 21.6 um, running from y = 1.881 um to y = 172.809 um. The ``VDD``
-straps start at x = 5.48 um and the ``VSS`` straps at x = 2.28 um. The M8 mesh
-below runs east to west, and M5 to M7 straps carry the supply down to the
-rails and to the SRAMs' M4 supply bars.
+The block has one supply, ``VDD`` and ``VSS`` at 0.7 V nominal. Its supply
+pins are the straps of its M9 mesh, which run north to south across the
+core. The M8 mesh below runs east to west, and M5 to M7 straps carry the
+supply down to the rails and to the SRAMs' M4 supply bars.
 
-You connect the block from above, at the M9 pins. The static IR check of the
-block feeds each rail at the core's bump positions, one point every 43.2 um
-on every second M9 strap of that rail, as listed in
-``signoff/ruff_btb.power.toml``. The 3% limit on static drop applies from those
-points to the cell and macro pins. The drop in your grid down to the M9 pins
-adds to it and must be budgeted at the core level. Place no wire over the
+.. begin figures supply_pins
+
+.. list-table:: Supply pins, run ``route_record``
+   :header-rows: 1
+   :widths: 12 10 10 14 14 20 20
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - First and last centre, x (um)
+     - Extent in y (um)
+   * - ``VDD``
+     - M9
+     - 19
+     - 1.600
+     - 21.600
+     - 6.280 to 395.080
+     - 2.691 to 185.769
+   * - ``VSS``
+     - M9
+     - 19
+     - 1.600
+     - 21.600
+     - 3.080 to 391.880
+     - 2.691 to 185.769
+
+.. end figures supply_pins
+
+You connect the block from above, at the M9 pins. Place no wire over the
 block, because the abstract blocks every layer up to M9.
+
+Supply feed
+-----------
+
+.. note::
+
+   Placeholder. This section is written separately and is not part of this
+   revision of the note.
 
 Clocks and resets
 -----------------
@@ -206,33 +267,46 @@ around the block must provide.
   are asynchronous, and the block crosses between them itself.
 * Every port on ``core_clk`` is sampled and driven at the rising edge, and
   every output comes straight from a register.
-* ``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the pin.
-  Each passes through two synchronizing flops of its own clock, so each must
-  be held low for at least four cycles of that clock. Either can be asserted
-  alone.
-* After ``core_rst_n`` rises, every port on ``core_clk`` takes its first
-  transfer 258 cycles later, all in the same cycle.
+* ``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the
+  pin. Each passes through two synchronizing flops of its own clock, and
+  each must be held low for the time that the interface gives. Either can be
+  asserted alone.
+* After ``core_rst_n`` rises, the ports on ``core_clk`` take their first
+  transfer all in the same cycle, after the clear walk.
 * ``scan_en`` must be low in functional mode. It is also the test enable of
   every clock gate.
 
-The block's clock tree is part of the timing model. Its insertion delay at
-``core_clk`` is given by the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of each model (see `Timing model`_). Balance your
-tree to it, and time the instance with propagated clocks. With an ideal clock
-at the top, OpenSTA takes the block's insertion delay out of every arc, and
-the clock-to-output of ``pred_valid`` at SS, with a 3.97 fF load, reads
-166 ps instead of 585 ps.
+The block's clock tree is part of the timing model. Its insertion delay, the
+earliest and latest clock arrival at the block's registers and macros, is
+carried by the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
+each model (`Timing model`_). The rows for the insertion delay in the tables
+of `Timing model against the flat design`_ give the same figure measured on
+the routed clock tree, with the kit's ``BUFx4`` driving the clock pin, and
+the model agrees with it. Balance your tree to these arcs, and time the
+instance with propagated clocks. With an ideal clock at the top, the timer
+takes the block's insertion delay out of every arc, so each clock-to-output
+reads short by the insertion delay, and each setup and hold time moves by the
+same amount.
 
 Requirements on the LLC
 -----------------------
 
-The block relies on the last-level cache for the ordering of requests to one
-line, the order of read responses, a reset of the LLC's side of the port
-together with ``core_rst_n``, and the handling of a line write that a reset
-tears. These requirements are stated in the Requirements on the LLC section
-of *Ruff-BTB interface*, under LLC response channel. The credit counts at
-reset and the credit rules are stated in its LLC request channel and LLC
-response channel sections.
+The block relies on the last-level cache for the following. Each is stated in
+full, with the credit counts at reset and the credit rules, in the LLC request
+channel and LLC response channel sections of *Ruff-BTB interface*.
+
+* Requests to one line address are performed in issue order.
+* Read responses, to group reads and merge reads alike, return in request
+  order, each as two beats, half 0 first.
+* ``core_rst_n`` also resets the LLC's side of the port. Pending requests and
+  beats are discarded, both credit counts return to their reset values, and
+  no credit is sent for a discarded beat. The LLC's side must leave reset
+  before the block's clear walk ends.
+* A line write whose first beat was taken before a reset may be performed or
+  dropped. The torn line is never read, because the reset also empties the
+  filter.
+* The LLC never returns more request credits than beats it has taken, and
+  sends a response beat only with a response credit in hand.
 
 Timing model
 ------------
@@ -241,48 +315,184 @@ Each model has one cell, ``ruff_btb``, with setup and hold checks at every
 input and clock-to-output arcs at every output, against ``core_clk`` or
 ``cfg_clk``. No arc crosses between the two clocks. Every delay arc appears
 twice. The group with ``sdf_cond : "1'b1"`` holds the early times, and the
-other group holds the late times. The figures below were read from the models
-at zero input slew and without an external load. The minimum period includes
-paths through the SRAMs, whose views are typical only, so it is an estimate.
+other group holds the late times. The figures below were read by
+``scripts/model_figures.tcl`` from each model's first table entry, at zero
+input slew and the smallest load. The minimum period includes paths through
+the SRAMs, whose views are typical only, so it is an estimate.
 
-.. list-table::
+.. begin figures model_figures
+
+.. list-table:: Timing model figures (ps), run ``route_record``
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Figure (ps)
+   * - Figure
      - SS
      - TT
      - FF
    * - ``core_clk`` minimum period
-     - 1,080
-     - 838
-     - 716
+     - 1089
+     - 853
+     - 725
    * - ``core_clk`` insertion delay, earliest to latest
-     - 336 to 443
-     - 255 to 341
-     - 209 to 281
+     - 302 to 409
+     - 232 to 312
+     - 190 to 259
+   * - ``cfg_clk`` insertion delay, earliest to latest
+     - 126 to 137
+     - 92 to 103
+     - 74 to 83
    * - ``pred_valid`` clock-to-output, early and late
-     - 540, 571
-     - 393, 412
-     - 308, 321
+     - 516, 548
+     - 375, 395
+     - 296, 309
    * - Latest clock-to-output of the prediction pins
-     - 614
-     - 440
-     - 341
+     - 621
+     - 443
+     - 343
    * - Largest setup time at the fetch pins
-     - -69
+     - -83
      - -90
-     - -95
+     - -89
    * - Largest hold time at any input
-     - 335
-     - 255
-     - 208
+     - 309
+     - 237
+     - 195
 
-The models were checked against the flat design at SS and FF. A wrapper that
-instantiates the model in OpenSTA, with propagated clocks, a 3.97 fF load
-and the block's 5% derate on the instance, gives the same arrival at
-``pred_valid`` as the flat routed design within 0.4 ps, and the same setup
-time at ``fetch_addr[20]`` within 0.1 ps.
+The model's cell area is 34815 um2. The outline is in the abstract.
+
+.. end figures model_figures
+
+Timing model against the flat design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make model-check`` compares each model at SS and FF with the routed design
+(``scripts/model_check.tcl``). One session reads the routed database with its
+SPEF at one corner, and another reads that corner's model in a wrapper that
+passes every port through. Both get the same constraints: the kit's
+``BUFx4`` on every input and 3.97 fF on every output, as in the sign-off
+configuration, inputs and outputs timed from the clock edge, and the block's
+derate (5% on cells and wires, 10% on the SRAMs in the flat design). The
+model's instance is derated by 5%, as you must derate it at the top. The
+script takes the fetch pin with the largest setup time and the input with
+the largest hold time from the flat session, so that both sides measure the
+same pins, and measures the insertion delay without derates on either side.
+
+A figure passes when the model is within 5 ps of the flat design, or within
+2% of the flat figure where that is larger. 5 ps is half of the 10 ps hold
+uncertainty at the ports, and 2% of the clock-to-output stays well inside the
+5% derate on it. Each known fault of a model moves a figure by at least twice
+its bound: the driving cell counted into every arc, a missing instance
+derate, or the slow corner's clock-to-output in the fast model. The check
+fails when any figure is outside its bound, and ``make own-checks`` runs it.
+
+.. begin figures model_check_ss
+
+.. list-table:: Timing model against the flat design at SS (ps), run ``route_record``
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Flat
+     - Model
+     - Difference
+     - Bound
+   * - ``pred_valid`` clock-to-output, late
+     - 615.6
+     - 616.9
+     - +1.2
+     - 12.3
+   * - ``pred_valid`` clock-to-output, early
+     - 524.3
+     - 524.8
+     - +0.5
+     - 10.5
+   * - Setup time at ``fetch_addr[16]``
+     - -89.2
+     - -89.3
+     - -0.1
+     - 5.0
+   * - Hold time at ``llc_rsp_data[224]``
+     - 312.9
+     - 313.7
+     - +0.8
+     - 6.3
+   * - ``core_clk`` insertion delay, earliest
+     - 326.9
+     - 327.7
+     - +0.8
+     - 6.5
+   * - ``core_clk`` insertion delay, latest
+     - 433.9
+     - 434.9
+     - +0.9
+     - 8.7
+   * - ``cfg_clk`` insertion delay, earliest
+     - 141.1
+     - 141.6
+     - +0.5
+     - 5.0
+   * - ``cfg_clk`` insertion delay, latest
+     - 153.4
+     - 153.9
+     - +0.5
+     - 5.0
+
+.. end figures model_check_ss
+
+.. begin figures model_check_ff
+
+.. list-table:: Timing model against the flat design at FF (ps), run ``route_record``
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Flat
+     - Model
+     - Difference
+     - Bound
+   * - ``pred_valid`` clock-to-output, late
+     - 341.1
+     - 342.2
+     - +1.1
+     - 6.8
+   * - ``pred_valid`` clock-to-output, early
+     - 295.5
+     - 296.0
+     - +0.5
+     - 5.9
+   * - Setup time at ``fetch_addr[16]``
+     - -91.7
+     - -92.0
+     - -0.3
+     - 5.0
+   * - Hold time at ``evict_entry0[80]``
+     - 195.8
+     - 194.1
+     - -1.7
+     - 5.0
+   * - ``core_clk`` insertion delay, earliest
+     - 199.3
+     - 200.1
+     - +0.8
+     - 5.0
+   * - ``core_clk`` insertion delay, latest
+     - 268.4
+     - 269.3
+     - +0.9
+     - 5.4
+   * - ``cfg_clk`` insertion delay, earliest
+     - 80.0
+     - 80.4
+     - +0.4
+     - 5.0
+   * - ``cfg_clk`` insertion delay, latest
+     - 90.0
+     - 90.4
+     - +0.4
+     - 5.0
+
+.. end figures model_check_ff
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -291,7 +501,7 @@ What the model leaves out
   clock tree arcs are written without the block's derate (5% on cells and
   wires, 10% on the SRAMs), while the setup and hold checks already contain
   it. Apply a derate of 5% to the instance at the top, as the comparison
-  above does.
+  above does. Without it the clock-to-output at SS reads about 5% short.
 * Paths inside the block. Only the minimum period tells of them, and the
   block's own timing is checked at its own level.
 * The exceptions of the clock crossing. The tool leaves out exceptions given
@@ -304,9 +514,10 @@ What the model leaves out
   so ``scan_en`` has no arc. Shift timing needs the netlist and SPEF with
   ``constraints/ruff_btb_shift.sdc``.
 * Power. The models have no leakage or internal power.
-* The outline. The cell's ``area`` is the placed cells and macros
-  (34,577 um2). The outline is in the abstract.
-* Crosstalk. The arcs hold no crosstalk delay.
+* The outline. The model's area is a cell area, and the outline is in the
+  abstract.
+* Crosstalk. The arcs hold no crosstalk delay, and the block's own timing
+  has none either.
 
 The SRAMs have a typical view only, and the same view is used in all three
 models, with the 10% derate. Every figure that rests on an SRAM path is an
@@ -314,3 +525,31 @@ estimate.
 
 The abstract has no antenna data on its pins. Check antennas on the nets that
 reach the block in the chip's own layout.
+
+Reading the views into a chip's flat timing
+-------------------------------------------
+
+For sign-off at the chip level, time the block flat rather than through its
+model. In each session, load one corner:
+
+#. Read the kit's Liberty of that corner for the RVT, LVT and SLVT cells, and
+   the four SRAM views. Read the kit's LEF and ``ruff_btb.lef`` if your tool
+   builds its database from LEF.
+#. Read ``ruff_btb.v`` together with the chip's netlist, so that the
+   instance links to the routed netlist and not to the model. The tap and
+   filler cells have no timing view and stay black boxes.
+#. Read ``ruff_btb.spef`` for the instance with ``read_spef -path``, giving
+   the instance's path in the chip. The same file serves every corner.
+#. Apply the chip's constraints, and carry over the block's own exceptions
+   from ``ruff_btb.sdc`` with the instance path in front of each name: the
+   maximum delays between ``cfg_clk`` and ``core_clk``, the dropped hold
+   between them, and the bounds and dropped hold on the two reset pins.
+   Derate the SRAMs by 10% (``set_timing_derate`` on the ``fakeram*``
+   library cells), as the block does, and use the chip's own derate on the
+   rest.
+#. Time with propagated clocks. The block's tree then hangs below your clock
+   tree, and its port budgets follow from your tree and the block's together.
+
+Hold inside a hardened block can read a few picoseconds worse in flat timing
+at the top than at the block's own level, so check hold at FF on the
+instance's port registers and SRAM inputs as part of the chip's run.

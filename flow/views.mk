@@ -44,3 +44,53 @@ $(VIEWS)/pins.inputs: $(BUILD)/final.def scripts/pin_order.tcl FORCE
 $(VIEWS)/ruff_btb.pins: $(VIEWS)/pins.inputs
 	@mkdir -p $(VIEWS)/logs
 	DEF=$(BUILD)/final.def PIN_ORDER=$@ $(PNR) scripts/pin_order.tcl 2>&1 | tee $(VIEWS)/logs/pin_order.log
+
+# Contract views kept in the repository, which sign-off holds the rebuilt ones to
+CONTRACT_VIEWS := ruff_btb.pins ruff_btb.lef $(foreach corner,$(VIEW_CORNERS),ruff_btb_$(corner).lib)
+
+.PHONY: contract-views
+
+contract-views: $(addprefix $(VIEWS)/,$(CONTRACT_VIEWS))
+	@mkdir -p views
+	@for file in $(CONTRACT_VIEWS); do \
+	    if cmp -s $(VIEWS)/$$file views/$$file; then \
+	        echo "Contract views: views/$$file unchanged"; \
+	    else \
+	        cp $(VIEWS)/$$file views/$$file; \
+	        echo "Contract views: views/$$file refreshed from $(VIEWS)"; \
+	    fi; \
+	done
+
+# Hold the timing models to the flat routed design at SS and FF, one corner a session on each side
+MODEL_CHECK := $(BUILD)/model_check
+MODEL_CHECK_CORNERS := ss ff
+NOTES := $(BUILD)/notes
+NOTES_RUN ?= route_record
+
+.PHONY: model-check notes
+
+model-check: $(BUILD)/final.odb $(BUILD)/final.spef $(VIEWS)/ruff_btb.lef $(foreach corner,$(MODEL_CHECK_CORNERS),$(VIEWS)/ruff_btb_$(corner).lib)
+	@mkdir -p $(MODEL_CHECK)/logs $(NOTES)
+	@failed=0; \
+	for corner in $(MODEL_CHECK_CORNERS); do \
+	    rm -f $(MODEL_CHECK)/flat_$$corner.tcl; \
+	    SIDE=flat CORNER=$$corner CHECK_DIR=$(MODEL_CHECK) DESIGN_INPUT=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef \
+	        $(PNR) scripts/model_check.tcl > $(MODEL_CHECK)/logs/flat_$$corner.log 2>&1 || failed=1; \
+	    grep '^Model check' $(MODEL_CHECK)/logs/flat_$$corner.log; \
+	    SIDE=model CORNER=$$corner CHECK_DIR=$(MODEL_CHECK) NOTES_DIR=$(NOTES) RUN_NAME=$(NOTES_RUN) \
+	        MODEL=$(VIEWS)/ruff_btb_$$corner.lib ABSTRACT=$(VIEWS)/ruff_btb.lef \
+	        $(PNR) scripts/model_check.tcl > $(MODEL_CHECK)/logs/model_$$corner.log 2>&1 || failed=1; \
+	    grep '^Model check' $(MODEL_CHECK)/logs/model_$$corner.log; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "Model check failed, logs in $(MODEL_CHECK)/logs"; exit 1; fi
+
+# Refresh the figures of the integration and macro placement notes from the routed build, naming the run
+# as NOTES_RUN
+notes: model-check $(BUILD)/final.def $(VIEWS)/ruff_btb.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ruff_btb_$(corner).lib)
+	DEF=$(BUILD)/final.def NOTES_DIR=$(NOTES) RUN_NAME=$(NOTES_RUN) $(PNR) scripts/layout_tables.tcl 2>&1 \
+	    | tee $(NOTES)/layout_tables.log | grep '^Layout tables'
+	$(MAKE) --no-print-directory lookup-slack LOOKUP_DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef \
+	    LOOKUP_TABLE=$(NOTES)/lookup.rst RUN_NAME=$(NOTES_RUN) > $(NOTES)/lookup_slack.log 2>&1
+	@grep '^Worst lookup\|^Lookup slack' $(NOTES)/lookup_slack.log
+	VIEWS_DIR=$(VIEWS) FIGURES=$(NOTES)/model_figures.rst RUN_NAME=$(NOTES_RUN) tclsh scripts/model_figures.tcl
+	tclsh scripts/splice_notes.tcl $(NOTES) doc/integration.rst doc/macro_placement.rst

@@ -107,3 +107,24 @@ reason = "asynchronous at the pin; the synchronizer's output resets the register
 what = "unread_input"
 names = ["fetch_addr[0]", "fetch_addr[1]", "fetch_addr[2]", "fetch_addr[3]", "fetch_addr[4]", "icm_addr[0]", "icm_addr[1]", "icm_addr[2]", "icm_addr[3]", "icm_addr[4]", "icm_addr[5]", "icm_addr[6]", "icm_addr[7]", "icm_addr[8]", "icm_addr[9]", "icm_addr[10]", "icm_addr[11]"]
 reason = "a lookup reads both ways of a 32-byte fetch block, so fetch_addr[4:0] selects nothing; a miss matters only by its 4 KB region, so icm_addr[11:0] is not used"
+
+# hand-off views as committed, against the ones that make views rebuilds
+[[rebuilt]]
+committed = "views/ruff_btb.pins"
+built = "build/ruff_btb/views/ruff_btb.pins"
+
+[[rebuilt]]
+committed = "views/ruff_btb.lef"
+built = "build/ruff_btb/views/ruff_btb.lef"
+
+[[rebuilt]]
+committed = "views/ruff_btb_ss.lib"
+built = "build/ruff_btb/views/ruff_btb_ss.lib"
+
+[[rebuilt]]
+committed = "views/ruff_btb_tt.lib"
+built = "build/ruff_btb/views/ruff_btb_tt.lib"
+
+[[rebuilt]]
+committed = "views/ruff_btb_ff.lib"
+built = "build/ruff_btb/views/ruff_btb_ff.lib"

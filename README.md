@@ -65,6 +65,9 @@ be a link to a larger disk.
 | `make place`, `make final gds` | Synthesis, floorplan, scan and placement; then clock tree, routing, fill and GDS |
 | `make signoff` | The layout to GDS, the whole sign-off run and the own checks |
 | `make views` | Hand-off views: LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC, GDS and the pin order |
+| `make contract-views` | Copy the pin order, LEF and Liberty into `views/`, which sign-off holds each rebuild to |
+| `make model-check` | The timing models at SS and FF against the flat routed design |
+| `make notes` | The tables of the integration and macro placement notes, from the routed build (`NOTES_RUN` names the run) |
 | `make model` | The two protocol models |
 | `make picture`, `make lookup-slack` | The layout picture and the lookup slack of each bank |
 
@@ -75,4 +78,6 @@ be a link to a larger disk.
 - [doc/design_review.rst](doc/design_review.rst): review findings and the test or run for each
 - [doc/model.rst](doc/model.rst): the protocol models
 - [doc/integration.rst](doc/integration.rst): the hand-off views and how to integrate the block
+- [doc/macro_placement.rst](doc/macro_placement.rst): where each macro stands and why, and the lookup slack of each bank
+- [views/README.rst](views/README.rst): the committed contract views
 - [runs/README.rst](runs/README.rst): the runs and their records
