@@ -19,7 +19,7 @@ PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 export NUM_THREADS PLATFORM_DIR
 export SDC_FILE := constraints/ruff_btb_flow.sdc
 
-.PHONY: synth synth-trial floorplan place ci ci-bench ci-tests own-checks signoff ci-flow check-flow check-floorplan equiv early picture lookup-slack FORCE
+.PHONY: synth synth-trial floorplan place ci ci-bench ci-tests own-checks signoff ci-flow check-flow check-floorplan check-vt-mix equiv early picture lookup-slack FORCE
 
 synth: $(BUILD)/synth/ruff_btb.v
 floorplan: $(BUILD)/floorplan.odb
@@ -135,11 +135,17 @@ include tests/tests.mk
 include flow/back_end.mk
 include flow/views.mk
 
-# Own checks on the routed design: floorplan and scan targets, lookup slack of each bank, the timing models
-# against the flat design, chains and reset
+# Count the threshold flavours of the final layout against the SLVT limit
+check-vt-mix: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/logs
+	DEF=$(BUILD)/final.def $(PNR) scripts/check_vt_mix.tcl 2>&1 | tee $(BUILD)/logs/check_vt_mix.log
+
+# Own checks on the routed design: floorplan and scan targets, threshold mix, lookup slack of each bank,
+# the timing models against the flat design, chains and reset
 own-checks: $(BUILD)/final.odb
 	@mkdir -p $(BUILD)/logs
 	DEF=$(BUILD)/final.def $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan_final.log
+	$(MAKE) --no-print-directory check-vt-mix
 	$(MAKE) --no-print-directory lookup-slack LOOKUP_DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef
 	$(MAKE) --no-print-directory model-check
 	$(MAKE) --no-print-directory scan-shift reset-x

@@ -1,14 +1,16 @@
-# Clock tree, routing and final views
+# Clock tree, routing, ECO and final views
 
 CTS_SCRIPTS := flow/setup.tcl flow/report.tcl flow/cts.tcl
 ROUTE_SCRIPTS := flow/setup.tcl flow/report.tcl flow/route.tcl
+ECO_SCRIPTS := flow/setup.tcl flow/report.tcl flow/eco.tcl
 FINAL_SCRIPTS := flow/setup.tcl flow/report.tcl flow/final.tcl
 GDS_SCRIPT := scripts/gds_merge.py
 
-.PHONY: cts route final gds congestion-picture
+.PHONY: cts route eco final gds congestion-picture
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -27,15 +29,23 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 	@mkdir -p $(BUILD)/logs
 	DESIGN_INPUT=$(BUILD)/cts.odb STAGE_DIR=$(BUILD) $(PNR) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
-$(BUILD)/final.inputs: $(BUILD)/route.odb $(SDC_FILES) $(FINAL_SCRIPTS) tools/tools.mk FORCE
+# Repair what routing left on the routed database, or write it through unchanged
+$(BUILD)/eco.inputs: $(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FILES) $(ECO_SCRIPTS) tools/tools.mk FORCE
+	$(stamp)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs
+	@mkdir -p $(BUILD)/logs
+	DESIGN_INPUT=$(BUILD)/route.odb STAGE_DIR=$(BUILD) $(PNR) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
+
+$(BUILD)/final.inputs: $(BUILD)/eco.odb $(SDC_FILES) $(FINAL_SCRIPTS) tools/tools.mk FORCE
 	$(stamp)
 
 $(BUILD)/final.odb: $(BUILD)/final.inputs
 	@mkdir -p $(BUILD)/logs
-	DESIGN_INPUT=$(BUILD)/route.odb STAGE_DIR=$(BUILD) $(PNR) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
+	DESIGN_INPUT=$(BUILD)/eco.odb STAGE_DIR=$(BUILD) $(PNR) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
 
 $(BUILD)/cts.def: $(BUILD)/cts.odb ;
-$(BUILD)/groute.def $(BUILD)/route.segments $(BUILD)/route.def: $(BUILD)/route.odb ;
+$(BUILD)/groute.def $(BUILD)/route.segments $(BUILD)/route.def $(BUILD)/route.spef: $(BUILD)/route.odb ;
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
 
 # Stream the final DEF with the kit's cell layouts; the SRAMs have none and stay empty cells

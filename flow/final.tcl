@@ -33,3 +33,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $stage_d
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} >> $stage_dir/final_timing.rpt
 report_checks -path_delay min -scenes ff -group_path_count 5 >> $stage_dir/final_timing.rpt
 report_design_area
+
+# Report hold at the scan inputs, the shift paths that hold repair covers while scan_en is free
+report_checks -path_delay min -scenes ff -to [get_pins */SI] -format end -group_path_count 3 >> $stage_dir/final_timing.rpt

@@ -63,3 +63,23 @@ on its typical-only view, so it is an estimate.
      - 0
      - 0
      - 11,890
+   * - `eco_stage <eco_stage.rst>`_
+     - ``0ef555e`` and edits
+     - ECO on the routed ``route_record`` build, GDS, sign-off slack and
+       electrical
+     - +56.1 (sign-off, SS), and -6.6 in the flow on ``scan_en`` paths
+     - 0 (sign-off), -75.0 (flow)
+     - +5.3 (FF)
+     - not rerun
+     - 0
+     - 11,894
+   * - `eco_rebuild <eco_stage.rst>`_
+     - ``0ef555e`` and edits
+     - rebuilt with ``scan_en`` at the shift rate, GDS, sign-off slack and
+       electrical
+     - +107.6 (sign-off, SS)
+     - 0
+     - +6.4 (FF)
+     - 1 edge
+     - 0
+     - 11,686

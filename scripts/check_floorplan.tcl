@@ -32,9 +32,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Utilization: cells, taps and macros over the core. Until the outline is frozen at 48%, accept
-# what an outline up to 15% larger or smaller brings back to that figure.
-set utilization_window {40.0 55.0}
+# Outline: die and core at their frozen sizes, to the database unit. Rounded, they are 405.16 x 188.46 um
+# and 403.0 x 183.06 um.
+set frozen_die {405.162 188.460}
+set frozen_core {403.002 183.060}
+foreach {name box frozen} [list die $die $frozen_die core $core $frozen_core] {
+    lassign [lmap size $frozen {expr {round($size * $dbu)}}] width height
+    verdict ${name}_size [expr {[$box dx] == $width && [$box dy] == $height}] \
+        [format "%d x %d DBU (%.3f x %.3f um), frozen at %d x %d" [$box dx] [$box dy] \
+            [expr {[$box dx] / $dbu}] [expr {[$box dy] / $dbu}] $width $height]
+}
+
+# Utilization: cells, taps and macros over the core, 48% at the freeze with 2.5 points kept for added logic
+set utilization_window {48.0 50.5}
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -45,9 +55,24 @@ foreach inst [$block getInsts] {
 set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100.0 * $area / $core_area}]
 lassign $utilization_window lowest highest
-verdict utilization [expr {$utilization >= $lowest && $utilization <= $highest}] \
-    [format "%.1f%% of %.0f um2 (core %.3f x %.3f um), window %.0f to %.0f%%" $utilization $core_area \
-        [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}] $lowest $highest]
+
+# Hold a placed design to the ceiling alone. The freeze figure is of the routed design, and the clock
+# tree and hold buffers still to come add about 1.5 points to a placed one.
+set wired 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set wired 1
+        break
+    }
+}
+if {$wired} {
+    verdict utilization [expr {$utilization >= $lowest && $utilization <= $highest}] \
+        [format "%.2f%% of %.0f um2, routed design, window %.1f to %.1f%%" $utilization $core_area $lowest $highest]
+} else {
+    verdict utilization [expr {$utilization <= $highest}] \
+        [format "%.2f%% of %.0f um2, placed design, at most %.1f%% (at least %.1f%% once routed)" $utilization \
+            $core_area $highest $lowest]
+}
 
 # Keep-outs: each macro edge on the core edge or 14 um in; rows 2 um clear of every macro
 set problems {}
