@@ -19,7 +19,7 @@ PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 export NUM_THREADS PLATFORM_DIR
 export SDC_FILE := constraints/ruff_btb_flow.sdc
 
-.PHONY: synth synth-trial floorplan place ci ci-bench ci-tests own-checks signoff ci-flow check-flow check-floorplan check-vt-mix equiv early picture lookup-slack FORCE
+.PHONY: synth synth-trial floorplan place ci ci-bench ci-tests own-checks signoff ci-flow check-flow check-floorplan check-vt-mix equiv early picture lookup-slack cell-census FORCE
 
 synth: $(BUILD)/synth/ruff_btb.v
 floorplan: $(BUILD)/floorplan.odb
@@ -90,6 +90,12 @@ lookup-slack: $(LOOKUP_DATABASE)
 	@mkdir -p $(BUILD)/logs
 	DESIGN_INPUT=$(LOOKUP_DATABASE) SDC_FILE=constraints/ruff_btb_func.sdc \
 	    $(PNR) scripts/lookup_slack.tcl 2>&1 | tee $(BUILD)/logs/lookup_slack.log
+
+# Count a stage's cells by origin and by unit, from the names that synthesis and each layout step give them
+CENSUS_DATABASE ?= $(BUILD)/route.odb
+cell-census: $(CENSUS_DATABASE)
+	@mkdir -p $(BUILD)/logs
+	DESIGN_INPUT=$(CENSUS_DATABASE) $(PNR) scripts/cell_census.tcl 2>&1 | tee $(BUILD)/logs/cell_census.log
 
 # Draw the layout of each stage written as DEF
 $(BUILD)/%.png: $(BUILD)/%.def scripts/picture.tcl

@@ -64,9 +64,11 @@ proc ungated_leaves {} {
     return $leaves
 }
 
-# Hang each SRAM clock pin on a buffer of its own, fed from the net two levels above the nearest leaf.
-# The macro's clock then arrives with or a little ahead of the registers around it, which eases hold
-# at the macro inputs and costs only setup into the macros, which has room.
+# Hang each SRAM clock pin on a buffer of its own, fed from the net three levels above the nearest leaf.
+# The macro's clock then arrives ahead of the registers around it, which eases hold at the macro inputs
+# and costs only setup into the macros, which has room. Two levels up left about 700 more hold buffers
+# at the macro inputs; four added more hold buffers elsewhere than they saved there.
+set sram_feed_levels 3
 set leaves [ungated_leaves]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach pin $sram_clock_pins {
@@ -86,9 +88,12 @@ foreach pin $sram_clock_pins {
     set x [expr {($side < 0 ? [$box xMin] : [$box xMax]) / double($dbu) + $side * 1.0}]
     set y [expr {min($pin_y, [[$block getCoreArea] yMax] - 0.5 * $dbu) / double($dbu)}]
     set feed [[$nearest findITerm A] getNet]
-    foreach driver [$feed getITerms] {
-        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq $tree_buffer} {
-            set feed [[[$driver getInst] findITerm A] getNet]
+    for {set level 1} {$level < $sram_feed_levels} {incr level} {
+        foreach driver [$feed getITerms] {
+            if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq $tree_buffer} {
+                set feed [[[$driver getInst] findITerm A] getNet]
+                break
+            }
         }
     }
     $pin connect $feed

@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 set spef [file rootname $::env(DESIGN_INPUT)].spef
 read_spef -corner ss $spef
 read_spef -corner ff $spef
+read_sdc $::env(SDC_FILE)
 
 # Count what is left to repair
 proc violations {} {
@@ -133,6 +134,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/eco.spef
 read_spef -corner ss $stage_dir/eco.spef
 read_spef -corner ff $stage_dir/eco.spef
+read_sdc $::env(SDC_FILE)
 report_corners "ECO, after:" $stage_dir/eco_timing.rpt
 set left [violations]
 puts "ECO: left [join [lmap {kind count} $left {string cat "$count $kind"}] {, }]"

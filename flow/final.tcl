@@ -26,6 +26,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/final.spef
 read_spef -corner ss $stage_dir/final.spef
 read_spef -corner ff $stage_dir/final.spef
+read_sdc $::env(SDC_FILE)
 report_corners "Final:" $stage_dir/final_timing.rpt
 report_clock_skew -setup >> $stage_dir/final_timing.rpt
 report_clock_skew -hold >> $stage_dir/final_timing.rpt

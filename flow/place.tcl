@@ -8,9 +8,11 @@ set density 0.5
 global_placement -density $density
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# Buffer the ports and place again, now for timing and routes
+# Buffer the ports and place again, now for timing and routes. The placer weights nets by timing but
+# changes no cells: its own repairs, made while the cells still overlap, kept about 10,000 buffers and
+# inverters, where all repairs after legal placement together need about 5,900 cells.
 buffer_ports
-global_placement -incremental -timing_driven -routability_driven -density $density
+global_placement -incremental -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0
 
 # Lift the fences of the floorplan, since repair and clock buffers join no fence and would be kept out
 foreach group [$block getGroups] {

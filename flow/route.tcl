@@ -10,8 +10,12 @@ set stage_dir $::env(STAGE_DIR)
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 100 -congestion_report_file $stage_dir/congestion.rpt -verbose
 
-# Repair limits, setup and hold on global-route wires, then route the changes
+# Repair limits, setup and hold on global-route wires, then route the changes. Read the constraints
+# again once the wires have values, so that the port budgets follow the registers' mean clock arrival
+# as sign-off finds it. Taken from the tree without wires, the reference register differed from
+# sign-off's, and hold from the inputs failed there by up to 11 ps while the flow saw it met.
 estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
 report_corners "Global route:" $stage_dir/groute_before_repair.rpt
 global_route -start_incremental
 repair_design
@@ -42,4 +46,5 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/route.spef
 read_spef -corner ss $stage_dir/route.spef
 read_spef -corner ff $stage_dir/route.spef
+read_sdc $::env(SDC_FILE)
 report_corners "Detailed route:" $stage_dir/route_timing.rpt

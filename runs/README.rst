@@ -83,3 +83,21 @@ on its typical-only view, so it is an estimate.
      - 1 edge
      - 0
      - 11,686
+   * - `cells_as_placed <cells_as_placed.rst>`_
+     - ``0ef555e`` and edits
+     - routed, sign-off ``slack`` and ``electrical``
+     - +88.1 (sign-off, SS)
+     - 0
+     - +3.6 (FF)
+     - 13 edges before repair
+     - 0 (router)
+     - 11,523
+   * - `ir_half_feed <ir_half_feed.rst>`_
+     - ``0ef555e`` and edits
+     - sign-off ``power`` and ``ir`` on the ``route_freeze`` layout
+     - not timed
+     - not timed
+     - not timed
+     - as ``route_freeze``
+     - as ``route_freeze``
+     - 11,890

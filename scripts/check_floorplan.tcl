@@ -43,8 +43,9 @@ foreach {name box frozen} [list die $die $frozen_die core $core $frozen_core] {
             [expr {[$box dx] / $dbu}] [expr {[$box dy] / $dbu}] $width $height]
 }
 
-# Utilization: cells, taps and macros over the core, 48% at the freeze with 2.5 points kept for added logic
-set utilization_window {48.0 50.5}
+# Utilization: cells, taps and macros over the core. It was 48% at the freeze, and the line merge of
+# review case SR-4 added about 3 points (51.0% routed), so the window ends at 52%.
+set utilization_window {48.0 52.0}
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
