@@ -372,9 +372,11 @@ line's entries in its slot order until the line is full. An old entry with a
 ``pc`` that the group holds is not appended. A group slot that came from an
 eviction keeps its fields, and a group slot that came from a victim takes the
 old entry's fields when both have the same size. An old line that fails the
-header check is discarded and the group is written alone. Merge reads are
-issued in close order, at most twelve at a time, and a merge read waits until
-every earlier closed group of the same line number has been written. Lines
+header check is discarded and the group is written alone. A group that
+closes while an earlier group of its line number waits unwritten is merged as
+well. Merge reads are issued in close order, at most twelve at a time, and a
+merge read waits until every earlier closed group of the same line number has
+been written. Lines
 are written in close order. *Ruff-BTB plan*, Line merge, gives the
 rules step by step.
 

@@ -342,10 +342,16 @@ Line merge
 Each closed line asks the filter about its region in close order, before it
 can be written. The probe reads the set and changes nothing. A line whose
 group uses all twelve slots is written without a read and without a probe.
-Any other line is merged when the probe found the region, and written as it
-is when it did not. The filter still learns a region when its line write
-issues, as before the merge, so a region that a group read forgot between the
-probe and the write is learned again by the merged write.
+Any other line is merged when the probe found the region, or when it closed
+behind a queued line of the same line number that is not yet written, and is
+written as it is otherwise. The filter still learns a region when its line
+write issues, as before the merge, so a region that a group read forgot
+between the probe and the write is learned again by the merged write. The
+second rule covers the group that closes before the first group of its line
+is written, whose region the filter cannot hold yet, and learns go ahead of
+probes in the filter, so a probe sees every line write that issued before
+it. A learn lost from a full learn queue can still let a later group replace
+a line unmerged, which costs capacity only.
 
 A merge issues a merge read, one request beat for the region's line number.
 The merge read reserves a staging line as a group read does, and its two
@@ -384,7 +390,11 @@ copy that it overwrites, and each merge read is counted in ``LINES_MERGED``.
 
 Lines are written in close order. A merge read is issued in close order as
 well, for at most twelve lines at a time (the merge limit), and only when no
-earlier line of the same line number (``region[13:0]``) is still unwritten.
+earlier line of the same line number (``region[13:0]``) is still unwritten. A
+line counts as written once its write has won the request channel, and a
+merge read counts against the limit from its grant until the merge unit has
+read its data from the staging store. The merge unit holds one finished line
+until its write issues.
 The LLC performs requests to one line in issue order, so the second of two
 groups of one line reads the line that the first has written (*Ruff-BTB
 design review*, MR-2). A group read of the line can fall between a merge read
@@ -402,7 +412,9 @@ a new line every four cycles or faster, which keeps up with that rate.
 
 When a group read and a merge read both wait, the group read goes first. A
 read that has no free staging line does not hold the read turn, so it cannot
-block line writes.
+block line writes. No bound is set on how long group reads can hold back a
+merge read. The filter raises one group read at a time, only for a matching
+miss, and group reads take 0.05 of the channel in the sustained workload.
 
 A group read consumes its line. The filter forgets the region, so the first
 group of the region after a fill is written without a merge, and later groups
@@ -670,8 +682,8 @@ filter before it can be merged or written (see `Line merge`_). A probe reads
 the set, changes nothing and is answered in close order, and a closed line
 waits until its probe is answered. The filter performs one operation at a
 time from its read to its write-back, so two operations on one set never
-overlap. The port serves the clear walk first, then miss lookups, then probes,
-then learning.
+overlap. The port serves the clear walk first, then miss lookups, then
+learning, then probes.
 
 LLC unit
 ~~~~~~~~
@@ -694,7 +706,7 @@ Staging store
 ~~~~~~~~~~~~~
 
 The staging store holds 64 lines in two macros (half 0 and half 1) and is used
-as a circular buffer. A line is reserved in read order when its read issues,
+as a circular buffer. A line is reserved in read order when its read wins the channel,
 and a beat always has a place and is not refused. A region table of 64 entries
 keeps each read's region for the header check. A 256-bit register keeps beat 0
 until beat 1 arrives, and the two halves are then written together. A line
