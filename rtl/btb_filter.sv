@@ -12,12 +12,18 @@ module btb_filter (
   input  logic [7:0]    filter_clear_address,
   input  logic          learn_valid,
   input  logic [35:0]   learn_region,
+  input  logic          probe_valid,
+  input  logic [35:0]   probe_region,
+  input  logic [4:0]    probe_index,
+  output logic          probe_take,
+  output logic          probe_done,
+  output logic          probe_present,
+  output logic [4:0]    probe_done_index,
   input  logic          staging_free,
   input  logic          read_grant,
   output logic          read_request_valid,
   output logic [35:0]   read_request_region,
   output logic [1:0]    event_miss_dropped,
-  output logic          event_line_replaced,
   output logic          filter_idle
 );
 
@@ -47,9 +53,12 @@ module btb_filter (
   logic         learn_waiting;
   logic         port_free;
   logic         start_miss;
+  logic         start_probe;
   logic         start_learn;
   logic         op_valid;
+  logic         op_probe;
   logic         op_learn;
+  logic [4:0]   op_index;
   logic [35:0]  op_region;
   logic [9:0]   op_tag;
   logic         op_clk;
@@ -71,6 +80,7 @@ module btb_filter (
   logic [7:0]   ram_address;
   logic [31:0]  ram_write_data;
   logic         request_clk;
+  logic         answer_clk;
   logic         learn_busy;
   logic         miss_busy;
 
@@ -208,8 +218,8 @@ module btb_filter (
   end
 
   assign present = |way_match;
-  assign miss_issue = op_valid & ~op_learn & present & fill_enable & staging_free;
-  assign miss_refused = op_valid & ~op_learn & present & fill_enable & ~staging_free;
+  assign miss_issue = op_valid & ~op_learn & ~op_probe & present & fill_enable & staging_free;
+  assign miss_refused = op_valid & ~op_learn & ~op_probe & present & fill_enable & ~staging_free;
   assign learn_write = op_valid & op_learn & ~present;
   assign write_back = miss_issue | learn_write;
 
@@ -255,14 +265,24 @@ module btb_filter (
   end
 
   // Share the macro port
-  // The clear walk owns the port while it runs. A write-back due in the
-  // first cycle of a walk is dropped, which is harmless because the walk
-  // empties the row anyway or the row keeps a region that may still be read.
+  // The clear walk owns the port while it runs, then misses, probes and
+  // learns follow in that order. A write-back due in the first cycle of a
+  // walk is dropped, which is harmless because the walk empties the row
+  // anyway or the row keeps a region that may still be read. An operation
+  // starts only in a cycle without a write-back, so each one reads its set
+  // after the one before it has written.
   assign miss_waiting = (miss_count != 2'd0) & (~read_request_valid | read_grant);
   assign learn_waiting = learn_count != 3'd0;
   assign port_free = ~clear & ~filter_clear_valid & ~write_back;
   assign start_miss = port_free & miss_waiting;
   assign start_learn = port_free & ~miss_waiting & learn_waiting;
+
+  // Start a probe only behind a probe or an idle port, after every waiting learn
+  // A miss or learn in its compare may write back, and waiting for that
+  // compare would put the macro read on the path to the packer's queue.
+  // Learns go first so that a probe sees every line write issued before it.
+  assign start_probe = ~clear & ~filter_clear_valid & ~miss_waiting & ~learn_waiting & probe_valid & ~(op_valid & ~op_probe);
+  assign probe_take = start_probe;
 
   always_comb begin
     ram_enable = 1'b1;
@@ -274,11 +294,13 @@ module btb_filter (
       ram_write_data = 32'd0;
     end else if (!write_back) begin
       ram_write = 1'b0;
-      ram_enable = start_miss | start_learn;
+      ram_enable = start_miss | start_probe | start_learn;
       if (miss_waiting) begin
         ram_address = miss_head_region[7:0];
-      end else begin
+      end else if (learn_waiting) begin
         ram_address = learn_head_entry[7:0];
+      end else begin
+        ram_address = probe_region[7:0];
       end
     end
   end
@@ -296,29 +318,56 @@ module btb_filter (
   always_ff @(posedge clk) begin
     if (clear) begin
       op_valid <= 1'b0;
+      op_probe <= 1'b0;
       op_learn <= 1'b0;
     end else begin
-      op_valid <= start_miss | start_learn;
+      op_valid <= start_miss | start_probe | start_learn;
+      op_probe <= start_probe;
       op_learn <= start_learn;
     end
   end
 
   btb_clock_gate u_op_gate (
     .clk         (clk),
-    .enable      (start_miss | start_learn),
+    .enable      (start_miss | start_probe | start_learn),
     .test_enable (scan_en),
     .gated_clk   (op_clk)
   );
 
   always_ff @(posedge op_clk) begin
     op_region[35:8] <= miss_head_region[35:8];
+    op_index <= probe_index;
     if (miss_waiting) begin
       op_region[7:0] <= miss_head_region[7:0];
       op_tag <= partial_tag(miss_head_region[35:8]);
-    end else begin
+    end else if (learn_waiting) begin
       op_region[7:0] <= learn_head_entry[7:0];
       op_tag <= learn_head_entry[17:8];
+    end else begin
+      op_region[7:0] <= probe_region[7:0];
+      op_tag <= partial_tag(probe_region[35:8]);
     end
+  end
+
+  // Answer the probe in the cycle after its compare
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      probe_done <= 1'b0;
+    end else begin
+      probe_done <= op_valid & op_probe;
+    end
+  end
+
+  btb_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (op_valid & op_probe),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    probe_present <= present;
+    probe_done_index <= op_index;
   end
 
   // Raise the group read
@@ -343,14 +392,12 @@ module btb_filter (
     read_request_region <= op_region;
   end
 
-  // Count dropped misses and replaced lines
+  // Count dropped misses
   always_ff @(posedge clk) begin
     if (clear) begin
       event_miss_dropped <= 2'd0;
-      event_line_replaced <= 1'b0;
     end else begin
       event_miss_dropped <= {1'b0, miss_lost} + {1'b0, miss_refused};
-      event_line_replaced <= op_valid & op_learn & present;
     end
   end
 

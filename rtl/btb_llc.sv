@@ -12,9 +12,12 @@ module btb_llc (
   input  logic [255:0]  beat_data,
   input  logic          read_request_valid,
   input  logic [13:0]   read_request_line,
+  input  logic          merge_request_valid,
+  input  logic [13:0]   merge_request_line,
   input  logic          staging_free,
   output logic          write_grant,
   output logic          read_grant,
+  output logic          merge_grant,
   output logic          learn_valid,
   output logic [35:0]   learn_region,
   output logic          llc_req_valid,
@@ -29,7 +32,8 @@ module btb_llc (
   output logic [255:0]  response_data,
   output logic          llc_idle,
   output logic          event_line_written,
-  output logic          event_group_read
+  output logic          event_group_read,
+  output logic          event_line_merged
 );
 
   logic         clear;
@@ -40,6 +44,9 @@ module btb_llc (
   logic         read_ready;
   logic         take_write;
   logic         take_read;
+  logic         take_group;
+  logic         take_merge;
+  logic         read_granted;
   logic         read_turn;
   logic [13:0]  grant_line;
   logic         stage1_valid;
@@ -67,14 +74,18 @@ module btb_llc (
     end
   end
 
-  // Arbitrate between line writes and group reads
+  // Arbitrate between line writes and reads, group reads ahead of merge reads
   // The grants are registered, so a requester still shows the granted
   // request while the pulse is high. No grant of the same kind is given in
-  // that cycle.
+  // that cycle. A read without a free staging line is not ready, so it
+  // never holds the turn.
+  assign read_granted = read_grant | merge_grant;
   assign write_ready = write_request_valid & ~write_grant & (credit_count >= 4'd2);
-  assign read_ready = read_request_valid & staging_free & ~read_grant & ~write_grant & (credit_count != 4'd0);
+  assign read_ready = (read_request_valid | merge_request_valid) & staging_free & ~read_granted & ~write_grant & (credit_count != 4'd0);
   assign take_write = write_ready & ~(read_ready & read_turn);
   assign take_read = read_ready & ~(write_request_valid & ~read_turn);
+  assign take_group = take_read & read_request_valid;
+  assign take_merge = take_read & ~read_request_valid;
 
   always_comb begin
     credit_spent = 4'd0;
@@ -92,6 +103,7 @@ module btb_llc (
       read_turn <= 1'b0;
       write_grant <= 1'b0;
       read_grant <= 1'b0;
+      merge_grant <= 1'b0;
     end else begin
       credit_count <= credit_count + {3'd0, credit_return} - credit_spent;
       if (take_write) begin
@@ -100,7 +112,8 @@ module btb_llc (
         read_turn <= 1'b0;
       end
       write_grant <= take_write;
-      read_grant <= take_read;
+      read_grant <= take_group;
+      merge_grant <= take_merge;
     end
   end
 
@@ -111,8 +124,10 @@ module btb_llc (
   always_ff @(posedge clk) begin
     if (take_write) begin
       grant_line <= write_request_region[13:0];
-    end else begin
+    end else if (take_group) begin
       grant_line <= read_request_line;
+    end else begin
+      grant_line <= merge_request_line;
     end
     stage1_line <= grant_line;
     stage2_line <= stage1_line;
@@ -125,7 +140,7 @@ module btb_llc (
       stage2_valid <= 1'b0;
       stage2_write <= 1'b0;
     end else begin
-      stage1_valid <= write_grant | read_grant;
+      stage1_valid <= write_grant | read_granted;
       stage1_write <= write_grant;
       stage2_valid <= stage1_valid;
       stage2_write <= stage1_write;
@@ -207,8 +222,9 @@ module btb_llc (
   end
 
   // Report activity
-  assign llc_idle = ~(write_grant | read_grant | stage1_valid | stage2_valid | second_beat_due);
+  assign llc_idle = ~(write_grant | read_granted | stage1_valid | stage2_valid | second_beat_due);
   assign event_line_written = write_grant;
   assign event_group_read = read_grant;
+  assign event_line_merged = merge_grant;
 
 endmodule

@@ -1,33 +1,50 @@
 // Spill packer
 
 module btb_pack (
-  input  logic             clk,
-  input  logic             reset,
-  input  logic             scan_en,
-  input  logic             init_busy,
-  input  logic             init_ending,
-  input  logic             spill_enable,
-  input  logic [1:0]       evict_valid,
-  input  logic [111:0]     evict_entry0,
-  input  logic [111:0]     evict_entry1,
-  output logic             evict_ready,
-  input  logic [3:0]       victim_lane_valid,
-  input  logic [3:0][99:0] victim_lane_entry,
-  output logic             write_request_valid,
-  output logic [35:0]      write_request_region,
-  input  logic             write_grant,
-  output logic             beat_valid,
-  output logic [255:0]     beat_data,
-  output logic             pack_idle,
-  output logic [1:0]       event_evict_taken,
-  output logic [1:0]       event_evict_discarded,
-  output logic [2:0]       event_victim_dropped,
-  output logic             event_entry_dropped
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   scan_en,
+  input  logic                   init_busy,
+  input  logic                   init_ending,
+  input  logic                   spill_enable,
+  input  logic [1:0]             evict_valid,
+  input  logic [111:0]           evict_entry0,
+  input  logic [111:0]           evict_entry1,
+  output logic                   evict_ready,
+  input  logic [3:0]             victim_lane_valid,
+  input  logic [3:0][99:0]       victim_lane_entry,
+  output logic                   write_request_valid,
+  output logic [35:0]            write_request_region,
+  input  logic                   write_grant,
+  output logic                   beat_valid,
+  output logic [255:0]           beat_data,
+  output logic                   probe_valid,
+  output logic [35:0]            probe_region,
+  output logic [4:0]             probe_index,
+  input  logic                   probe_take,
+  input  logic                   probe_done,
+  input  logic                   probe_present,
+  input  logic [4:0]             probe_done_index,
+  output logic                   merge_request_valid,
+  output logic [13:0]            merge_request_line,
+  input  logic                   merge_grant,
+  input  logic [5:0]             grant_staging_line,
+  input  logic                   merge_arrival,
+  output logic                   stage_request,
+  output logic [5:0]             stage_line,
+  input  logic                   stage_grant,
+  input  logic [1:0][255:0]      stage_data,
+  output logic                   pack_idle,
+  output logic [1:0]             event_evict_taken,
+  output logic [1:0]             event_evict_discarded,
+  output logic [2:0]             event_victim_dropped,
+  output logic                   event_entry_dropped,
+  output logic                   event_merge_rejected
 );
 
   localparam int EVICT_DEPTH = 4;
   localparam int VICTIM_DEPTH = 8;
-  localparam int CLOSED_DEPTH = 16;
+  localparam int CLOSED_DEPTH = 24;
   localparam int ENGINE_DEPTH = 8;
 
   logic                    spill;
@@ -68,7 +85,7 @@ module btb_pack (
   logic [5:0]              op_line;
   logic [2:0]              op_slot;
   logic                    op_far;
-  logic [6:0]              op_check;
+  logic                    op_victim;
   logic                    op_lead;
   logic [39:0]             op_first;
   logic [23:0]             op_second;
@@ -82,6 +99,7 @@ module btb_pack (
   logic [5:0]              close_line;
   logic [35:0]             close_region;
   logic [1:0]              close_used;
+  logic                    close_full;
   logic                    closed_room;
   logic                    closed_many;
   logic                    release_valid;
@@ -91,6 +109,21 @@ module btb_pack (
   logic [1:0][5:0]         readout_line;
   logic [1:0]              readout_bypass;
   logic [1:0][255:0]       row_data;
+
+  // Merge unit
+  logic                    front_valid;
+  logic                    front_arrived;
+  logic [5:0]              front_staging_line;
+  logic                    front_ready;
+  logic [1:0]              front_used;
+  logic [13:0]             front_check;
+  logic                    front_pop;
+  logic                    readout_busy;
+  logic                    merge_start;
+  logic                    merged_valid;
+  logic [1:0][255:0]       half_data;
+  logic [511:0]            merged_data;
+  logic                    merged_release;
 
   // Line store ports
   logic [1:0]              sram_chip_enable;
@@ -248,7 +281,7 @@ module btb_pack (
     .op_line        (op_line),
     .op_slot        (op_slot),
     .op_far         (op_far),
-    .op_check       (op_check),
+    .op_victim      (op_victim),
     .op_lead        (op_lead),
     .op_first       (op_first),
     .op_second      (op_second),
@@ -258,6 +291,7 @@ module btb_pack (
     .close_line     (close_line),
     .close_region   (close_region),
     .close_used     (close_used),
+    .close_full     (close_full),
     .release_valid  (release_valid),
     .release_line   (release_line),
     .discard_evict  (discard_evict),
@@ -279,7 +313,7 @@ module btb_pack (
       .op_line           (op_line),
       .op_slot           (op_slot),
       .op_far            (op_far),
-      .op_check          (op_check),
+      .op_victim         (op_victim),
       .op_lead           (op_lead),
       .op_first          (op_first),
       .op_second         (op_second),
@@ -329,15 +363,41 @@ module btb_pack (
     .close_line           (close_line),
     .close_region         (close_region),
     .close_used           (close_used),
+    .close_full           (close_full),
     .closed_room          (closed_room),
     .closed_many          (closed_many),
     .op_valid             (op_valid),
     .op_line              (op_line),
     .pending_valid        (pending_valid),
     .pending_line         (pending_line),
+    .probe_valid          (probe_valid),
+    .probe_region         (probe_region),
+    .probe_index          (probe_index),
+    .probe_take           (probe_take),
+    .probe_done           (probe_done),
+    .probe_present        (probe_present),
+    .probe_done_index     (probe_done_index),
     .write_request_valid  (write_request_valid),
     .write_request_region (write_request_region),
     .write_grant          (write_grant),
+    .merge_request_valid  (merge_request_valid),
+    .merge_request_line   (merge_request_line),
+    .merge_grant          (merge_grant),
+    .grant_staging_line   (grant_staging_line),
+    .merge_arrival        (merge_arrival),
+    .front_valid          (front_valid),
+    .front_arrived        (front_arrived),
+    .front_staging_line   (front_staging_line),
+    .front_ready          (front_ready),
+    .front_used           (front_used),
+    .front_check          (front_check),
+    .front_pop            (front_pop),
+    .readout_busy         (readout_busy),
+    .merge_start          (merge_start),
+    .merged_valid         (merged_valid),
+    .half_data            (half_data),
+    .merged_data          (merged_data),
+    .merged_release       (merged_release),
     .readout              (readout),
     .readout_next         (readout_next),
     .readout_line         (readout_line),
@@ -349,6 +409,31 @@ module btb_pack (
     .release_valid        (release_valid),
     .release_line         (release_line),
     .pack_idle            (pack_idle)
+  );
+
+  // Merge closed lines with their old lines
+  btb_pack_merge u_merge (
+    .clk                 (clk),
+    .reset               (reset),
+    .scan_en             (scan_en),
+    .front_valid         (front_valid),
+    .front_arrived       (front_arrived),
+    .front_staging_line  (front_staging_line),
+    .front_ready         (front_ready),
+    .front_used          (front_used),
+    .front_check         (front_check),
+    .front_pop           (front_pop),
+    .readout_busy        (readout_busy),
+    .merge_start         (merge_start),
+    .half_data           (half_data),
+    .stage_request       (stage_request),
+    .stage_line          (stage_line),
+    .stage_grant         (stage_grant),
+    .stage_data          (stage_data),
+    .merged_data         (merged_data),
+    .merged_release      (merged_release),
+    .merged_valid        (merged_valid),
+    .event_line_rejected (event_merge_rejected)
   );
 
   // Count the events

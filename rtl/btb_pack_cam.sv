@@ -16,7 +16,7 @@ module btb_pack_cam (
   output logic [5:0]   op_line,
   output logic [2:0]   op_slot,
   output logic         op_far,
-  output logic [6:0]   op_check,
+  output logic         op_victim,
   output logic         op_lead,
   output logic [39:0]  op_first,
   output logic [23:0]  op_second,
@@ -26,6 +26,7 @@ module btb_pack_cam (
   output logic [5:0]   close_line,
   output logic [35:0]  close_region,
   output logic [1:0]   close_used,
+  output logic         close_full,
   input  logic         release_valid,
   input  logic [5:0]   release_line,
   output logic         discard_evict,
@@ -41,8 +42,13 @@ module btb_pack_cam (
   logic         p1_move;
   logic         p1_clk;
   logic [35:0]  p1_region;
+  logic [12:0]  p1_low_part;
+  logic [12:0]  p1_middle;
+  logic [12:0]  p1_middle_borrow;
   logic [24:0]  p1_low;
-  logic [23:0]  p1_high;
+  logic         p1_high_equal;
+  logic         p1_high_above;
+  logic         p1_high_below;
   logic         p1_near;
   logic [39:0]  p1_first;
   logic [15:0]  p1_match;
@@ -73,6 +79,7 @@ module btb_pack_cam (
   logic [15:0]        cam_phase;
   logic [15:0][2:0]   cam_count;
   logic [15:0]        cam_single;
+  logic [15:0]        cam_skip;
   logic [15:0][15:0]  older;
   logic [15:0]        oldest;
 
@@ -83,6 +90,7 @@ module btb_pack_cam (
   logic         hit_half;
   logic         hit_phase;
   logic [2:0]   hit_count;
+  logic         hit_skip;
   logic         any_free;
   logic [15:0]  first_free;
   logic [15:0]  alloc_group;
@@ -110,6 +118,7 @@ module btb_pack_cam (
   logic         next_half;
   logic         next_phase;
   logic [2:0]   next_count;
+  logic         next_skip;
   logic         op_load;
   logic         op_clk;
   logic         close_load;
@@ -140,6 +149,20 @@ module btb_pack_cam (
   logic         even_after_high;
   logic         busier_next;
   logic         even_next;
+
+  // Tell whether a value is one more than another
+  // Adding one flips the trailing ones and the zero above them, so the two
+  // values differ in exactly those bits.
+  function automatic logic plus_one(input logic [23:0] base, input logic [23:0] value);
+    logic [23:0] flips;
+    for (int i = 0; i < 24; i++) begin
+      flips[i] = 1'b1;
+      for (int j = 0; j < i; j++) begin
+        flips[i] = flips[i] & base[j];
+      end
+    end
+    return (base ^ value) == flips;
+  endfunction
 
   // Take an offered entry
   assign p2_free = ~p2_valid | p2_go;
@@ -172,18 +195,25 @@ module btb_pack_cam (
   end
 
   // Encode the slot
-  // The delta is split at bit 24. The upper difference is near when it
-  // equals the sign of the lower one, after the lower borrow is taken off.
+  // The low difference is split at bit 12, its upper part computed for
+  // both borrows. The target is near when its upper bits equal those of
+  // the branch, one more or one less, as the lower borrow and sign demand.
+  // Those compares need no subtraction.
   assign p1_region = p1_entry[47:12];
-  assign p1_low = {1'b0, p1_entry[71:48]} - {1'b0, p1_entry[23:0]};
-  assign p1_high = p1_entry[95:72] - p1_entry[47:24];
+  assign p1_low_part = {1'b0, p1_entry[59:48]} - {1'b0, p1_entry[11:0]};
+  assign p1_middle = {1'b0, p1_entry[71:60]} - {1'b0, p1_entry[23:12]};
+  assign p1_middle_borrow = {1'b0, p1_entry[71:60]} - {1'b0, p1_entry[23:12]} - 13'd1;
+  assign p1_low = p1_low_part[12] ? {p1_middle_borrow, p1_low_part[11:0]} : {p1_middle, p1_low_part[11:0]};
+  assign p1_high_equal = p1_entry[95:72] == p1_entry[47:24];
+  assign p1_high_above = plus_one(p1_entry[47:24], p1_entry[95:72]);
+  assign p1_high_below = plus_one(p1_entry[95:72], p1_entry[47:24]);
 
   always_comb begin
     case ({p1_low[24], p1_low[23]})
-      2'b00: p1_near = p1_high == 24'd0;
-      2'b01: p1_near = p1_high == '1;
-      2'b10: p1_near = p1_high == 24'd1;
-      2'b11: p1_near = p1_high == 24'd0;
+      2'b00: p1_near = p1_high_equal;
+      2'b01: p1_near = p1_high_below;
+      2'b10: p1_near = p1_high_above;
+      2'b11: p1_near = p1_high_equal;
     endcase
   end
 
@@ -265,11 +295,13 @@ module btb_pack_cam (
     hit_half = 1'b0;
     hit_phase = 1'b0;
     hit_count = '0;
+    hit_skip = 1'b0;
     for (int i = 0; i < 16; i++) begin
       hit_line = hit_line | (cam_line[i] & {6{hits[i]}});
       hit_half = hit_half | (cam_half[i] & hits[i]);
       hit_phase = hit_phase | (cam_phase[i] & hits[i]);
       hit_count = hit_count | (cam_count[i] & {3{hits[i]}});
+      hit_skip = hit_skip | (cam_skip[i] & hits[i]);
     end
   end
 
@@ -353,6 +385,11 @@ module btb_pack_cam (
     end
   end
 
+  // Remember a far entry that moved halves
+  // It left a slot of the first half unused, so its group can no longer
+  // reach twelve slots.
+  assign next_skip = (hit & hit_skip) | far_move;
+
   // Update the open groups
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
@@ -373,6 +410,7 @@ module btb_pack_cam (
     logic        phase;
     logic [2:0]  count;
     logic        single;
+    logic        skip;
 
     btb_clock_gate u_name_gate (
       .clk         (clk),
@@ -398,6 +436,7 @@ module btb_pack_cam (
       phase <= next_phase;
       count <= next_count;
       single <= ~hit;
+      skip <= next_skip;
     end
 
     assign cam_region[i] = region;
@@ -406,6 +445,7 @@ module btb_pack_cam (
     assign cam_phase[i] = phase;
     assign cam_count[i] = count;
     assign cam_single[i] = single;
+    assign cam_skip[i] = skip;
   end
 
   // Keep the allocation order
@@ -447,7 +487,7 @@ module btb_pack_cam (
     op_line <= group_line;
     op_slot <= slot;
     op_far <= p2_far;
-    op_check <= p2_region[20:14];
+    op_victim <= p2_victim;
     op_lead <= ~group_phase & ~far_move;
     op_first <= p2_first;
     op_second <= p2_second;
@@ -476,11 +516,13 @@ module btb_pack_cam (
       close_line <= hit_line;
       close_region <= p2_region;
       close_used <= 2'b11;
+      close_full <= group_full & ~hit_skip;
     end else begin
       close_line <= oldest_line;
       close_region <= oldest_region;
       close_used[0] <= oldest_half ? oldest_phase : (oldest_count != 3'd0);
       close_used[1] <= oldest_half ? (oldest_count != 3'd0) : oldest_phase;
+      close_full <= 1'b0;
     end
   end
 

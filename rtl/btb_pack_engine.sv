@@ -10,7 +10,7 @@ module btb_pack_engine #(
   input  logic [5:0]            op_line,
   input  logic [2:0]            op_slot,
   input  logic                  op_far,
-  input  logic [6:0]            op_check,
+  input  logic                  op_victim,
   input  logic                  op_lead,
   input  logic [39:0]           op_first,
   input  logic [23:0]           op_second,
@@ -29,7 +29,7 @@ module btb_pack_engine #(
   input  logic [255:0]          sram_read_data
 );
 
-  localparam int OP_WIDTH = 82;
+  localparam int OP_WIDTH = 76;
   localparam int POINTER = $clog2(DEPTH);
 
   logic [OP_WIDTH-1:0]              push_word;
@@ -45,7 +45,7 @@ module btb_pack_engine #(
   logic [5:0]                       head_line;
   logic [2:0]                       head_slot;
   logic                             head_far;
-  logic [6:0]                       head_check;
+  logic                             head_victim;
   logic                             head_lead;
   logic [39:0]                      head_first;
   logic [23:0]                      head_second;
@@ -66,10 +66,11 @@ module btb_pack_engine #(
   logic [255:0]                     base;
   logic [255:0]                     merged;
   logic [5:0]                       marks;
+  logic [5:0]                       victims;
   logic                             row_clk;
 
   // Queue the slot writes
-  assign push_word = {op_lead, op_second, op_first, op_check, op_far, op_slot, op_line};
+  assign push_word = {op_lead, op_second, op_first, op_victim, op_far, op_slot, op_line};
   assign tail = head + count[POINTER-1:0];
 
   for (genvar j = 0; j < DEPTH; j++) begin : g_queue
@@ -117,10 +118,10 @@ module btb_pack_engine #(
   assign head_line = head_word[5:0];
   assign head_slot = head_word[8:6];
   assign head_far = head_word[9];
-  assign head_check = head_word[16:10];
-  assign head_first = head_word[56:17];
-  assign head_second = head_word[80:57];
-  assign head_lead = head_word[81];
+  assign head_victim = head_word[10];
+  assign head_first = head_word[50:11];
+  assign head_second = head_word[74:51];
+  assign head_lead = head_word[75];
   assign head_fresh = head_slot == 3'd0;
 
   // Classify the head against the row register
@@ -199,9 +200,17 @@ module btb_pack_engine #(
     end
   end
 
+  // Mark the slots that victims fill
+  // The check field of a stored row holds these marks for the merge unit.
+  // The check bits are put in place when the line leaves the store.
+  always_comb begin
+    victims = base[14:9];
+    victims[head_slot] = head_victim;
+  end
+
   always_comb begin
     merged = base;
-    merged[15:0] = {head_check, marks, head_slot + (head_far ? 3'd2 : 3'd1)};
+    merged[15:0] = {1'b0, victims, marks, head_slot + (head_far ? 3'd2 : 3'd1)};
     for (int i = 0; i < 6; i++) begin
       if (head_slot == 3'(i)) begin
         merged[16 + 40 * i +: 40] = head_first;

@@ -41,7 +41,7 @@ module btb_unpack_half (
   end
 
   // Accept the header
-  assign half_ok = (half_data[15:0] == 16'd0) | ((check == region_check) & (count != 3'd7) & far_legal);
+  assign half_ok = (check == region_check) & (count != 3'd7) & far_legal;
 
   // Mark the first slot of every entry
   always_comb begin

@@ -13,6 +13,7 @@ rtl/btb_pack_queue.sv
 rtl/btb_pack_cam.sv
 rtl/btb_pack_engine.sv
 rtl/btb_pack_outgoing.sv
+rtl/btb_pack_merge.sv
 rtl/btb_pack.sv
 rtl/btb_filter.sv
 rtl/btb_llc.sv

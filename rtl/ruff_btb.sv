@@ -89,6 +89,22 @@ module ruff_btb #(
   logic read_request_valid;
   logic [35:0] read_request_region;
   logic read_grant;
+  logic merge_request_valid;
+  logic [13:0] merge_request_line;
+  logic merge_grant;
+  logic [5:0] grant_staging_line;
+  logic merge_arrival;
+  logic stage_request;
+  logic [5:0] stage_line;
+  logic stage_grant;
+  logic [1:0][255:0] stage_data;
+  logic probe_valid;
+  logic [35:0] probe_region;
+  logic [4:0] probe_index;
+  logic probe_take;
+  logic probe_done;
+  logic probe_present;
+  logic [4:0] probe_done_index;
   logic staging_free;
   logic learn_valid;
   logic [35:0] learn_region;
@@ -108,7 +124,8 @@ module ruff_btb #(
   logic event_entry_dropped;
   logic event_line_written;
   logic event_group_read;
-  logic event_line_replaced;
+  logic event_line_merged;
+  logic event_merge_rejected;
   logic [1:0] event_miss_dropped;
   logic event_line_rejected;
   logic [7:0] bank_install;
@@ -433,11 +450,28 @@ module ruff_btb #(
     .write_grant           (write_grant),
     .beat_valid            (beat_valid),
     .beat_data             (beat_data),
+    .probe_valid           (probe_valid),
+    .probe_region          (probe_region),
+    .probe_index           (probe_index),
+    .probe_take            (probe_take),
+    .probe_done            (probe_done),
+    .probe_present         (probe_present),
+    .probe_done_index      (probe_done_index),
+    .merge_request_valid   (merge_request_valid),
+    .merge_request_line    (merge_request_line),
+    .merge_grant           (merge_grant),
+    .grant_staging_line    (grant_staging_line),
+    .merge_arrival         (merge_arrival),
+    .stage_request         (stage_request),
+    .stage_line            (stage_line),
+    .stage_grant           (stage_grant),
+    .stage_data            (stage_data),
     .pack_idle             (pack_idle),
     .event_evict_taken     (event_evict_taken),
     .event_evict_discarded (event_evict_discarded),
     .event_victim_dropped  (event_victim_dropped),
-    .event_entry_dropped   (event_entry_dropped)
+    .event_entry_dropped   (event_entry_dropped),
+    .event_merge_rejected  (event_merge_rejected)
   );
 
   // Spill filter
@@ -453,13 +487,19 @@ module ruff_btb #(
     .filter_clear_address (filter_clear_address),
     .learn_valid          (learn_valid),
     .learn_region         (learn_region),
+    .probe_valid          (probe_valid),
+    .probe_region         (probe_region),
+    .probe_index          (probe_index),
+    .probe_take           (probe_take),
+    .probe_done           (probe_done),
+    .probe_present        (probe_present),
+    .probe_done_index     (probe_done_index),
     .staging_free         (staging_free),
     .read_grant           (read_grant),
     .read_request_valid   (read_request_valid),
     .read_request_region  (read_request_region),
     .filter_idle          (filter_idle),
-    .event_miss_dropped   (event_miss_dropped),
-    .event_line_replaced  (event_line_replaced)
+    .event_miss_dropped   (event_miss_dropped)
   );
 
   // LLC request and response
@@ -476,7 +516,10 @@ module ruff_btb #(
     .beat_data            (beat_data),
     .read_request_valid   (read_request_valid),
     .read_request_line    (read_request_region[13:0]),
+    .merge_request_valid  (merge_request_valid),
+    .merge_request_line   (merge_request_line),
     .read_grant           (read_grant),
+    .merge_grant          (merge_grant),
     .staging_free         (staging_free),
     .learn_valid          (learn_valid),
     .learn_region         (learn_region),
@@ -492,7 +535,8 @@ module ruff_btb #(
     .response_data        (response_data),
     .llc_idle             (llc_idle),
     .event_line_written   (event_line_written),
-    .event_group_read     (event_group_read)
+    .event_group_read     (event_group_read),
+    .event_line_merged    (event_line_merged)
   );
 
   // Unpacker and install lanes
@@ -504,7 +548,14 @@ module ruff_btb #(
     .scan_en             (scan_en),
     .init_busy           (init_busy),
     .read_grant          (read_grant),
+    .merge_grant         (merge_grant),
     .read_region         (read_request_region),
+    .grant_staging_line  (grant_staging_line),
+    .merge_arrival       (merge_arrival),
+    .stage_request       (stage_request),
+    .stage_line          (stage_line),
+    .stage_grant         (stage_grant),
+    .stage_data          (stage_data),
     .response_valid      (response_valid),
     .response_data       (response_data),
     .install_ready       (install_ready),
@@ -538,10 +589,10 @@ module ruff_btb #(
   assign event_count[5] = victims_dropped;
   assign event_count[6] = 4'(event_line_written);
   assign event_count[7] = 4'(event_entry_dropped);
-  assign event_count[8] = 4'(event_line_replaced);
+  assign event_count[8] = 4'(event_line_merged);
   assign event_count[9] = 4'(event_group_read);
   assign event_count[10] = 4'(event_miss_dropped);
-  assign event_count[11] = 4'(event_line_rejected);
+  assign event_count[11] = 4'(event_line_rejected) + 4'(event_merge_rejected);
   assign event_count[12] = installs;
   assign event_count[13] = installs_dropped;
 
