@@ -17,7 +17,7 @@ package btb_ref_pkg;
   localparam bit [5:0] CNT_VICTIMS_DROPPED = 6'h15;
   localparam bit [5:0] CNT_LINES_WRITTEN = 6'h16;
   localparam bit [5:0] CNT_ENTRIES_DROPPED = 6'h17;
-  localparam bit [5:0] CNT_LINES_REPLACED = 6'h18;
+  localparam bit [5:0] CNT_LINES_MERGED = 6'h18;
   localparam bit [5:0] CNT_GROUP_READS = 6'h19;
   localparam bit [5:0] CNT_MISSES_DROPPED = 6'h1A;
   localparam bit [5:0] CNT_LINES_REJECTED = 6'h1B;
@@ -38,6 +38,10 @@ package btb_ref_pkg;
   localparam int SLOTS_PER_LINE = 12;
   localparam int FAR_MARKS = 5;
   localparam int FIRST_BIT = 8;
+  localparam int MERGE_LIMIT = 12;
+  localparam int OUTGOING_THRESHOLD = 6;
+  localparam int LINE_STORE_LINES = 64;
+  localparam int OUTGOING_LINES = 24;
 
   typedef bit [99:0] entry_key_t;
 
@@ -63,7 +67,7 @@ package btb_ref_pkg;
       CNT_VICTIMS_DROPPED: return "VICTIMS_DROPPED";
       CNT_LINES_WRITTEN: return "LINES_WRITTEN";
       CNT_ENTRIES_DROPPED: return "ENTRIES_DROPPED";
-      CNT_LINES_REPLACED: return "LINES_REPLACED";
+      CNT_LINES_MERGED: return "LINES_MERGED";
       CNT_GROUP_READS: return "GROUP_READS";
       CNT_MISSES_DROPPED: return "MISSES_DROPPED";
       CNT_LINES_REJECTED: return "LINES_REJECTED";
@@ -186,49 +190,90 @@ package btb_ref_pkg;
     return entry.near() ? 1 : 2;
   endfunction
 
-  // Fill half 0 first and then half 1, in order; entries that fit in neither are left out
-  function automatic bit [511:0] pack_line(btb_entry entries[$], bit [35:0] region);
-    bit [255:0] halves[2];
-    int count[2];
-    int half;
-    count[0] = 0;
-    count[1] = 0;
-    halves[0] = '0;
-    halves[1] = '0;
-    half = 0;
-    foreach (entries[i]) begin
-      int need;
-      need = slots_needed(entries[i]);
-      if (count[half] + need > SLOTS_PER_HALF) half = 1;
-      if (count[half] + need > SLOTS_PER_HALF) continue;
-      if (need == 1) begin
-        halves[half][16+40*count[half]+:40] = near_slot(entries[i]);
-      end else begin
-        halves[half][3+count[half]] = 1'b1;
-        halves[half][16+40*count[half]+:40] = far_first_slot(entries[i]);
-        halves[half][16+40*(count[half]+1)+:40] = far_second_slot(entries[i]);
-      end
-      count[half] += need;
-    end
-    for (int h = 0; h < 2; h++) begin
-      if (count[h] != 0) begin
-        halves[h][2:0] = 3'(count[h]);
-        halves[h][15:9] = region[20:14];
-      end
-    end
-    if (count[0] != 0) halves[0][FIRST_BIT] = 1'b1;
-    else if (count[1] != 0) halves[1][FIRST_BIT] = 1'b1;
-    return {halves[1], halves[0]};
+  // Check value of a region, split over the two half headers
+  function automatic bit [13:0] check_value(bit [35:0] region);
+    return region[27:14] ^ {6'b0, region[35:28]};
   endfunction
 
-  // Format of one half, without regard to the region; empty string when well formed
+  function automatic bit [13:0] line_check(bit [511:0] line);
+    return {line[256+9+:7], line[9+:7]};
+  endfunction
+
+  // Line under construction, filled with the group's rule
+  class btb_line_builder;
+    bit [255:0] halves[2];
+    int count[2];
+    int current = 0;
+    int first = 0;
+
+    function void start(int half);
+      halves[0] = '0;
+      halves[1] = '0;
+      count[0] = 0;
+      count[1] = 0;
+      current = half;
+      first = half;
+    endfunction
+
+    // The current half first, then the other half while it is still empty
+    function bit place(btb_entry entry);
+      int need;
+      need = slots_needed(entry);
+      if (count[current] + need > SLOTS_PER_HALF) begin
+        if (count[1-current] != 0) return 1'b0;
+        current = 1 - current;
+      end
+      if (need == 1) begin
+        halves[current][16+40*count[current]+:40] = near_slot(entry);
+      end else begin
+        halves[current][3+count[current]] = 1'b1;
+        halves[current][16+40*count[current]+:40] = far_first_slot(entry);
+        halves[current][16+40*(count[current]+1)+:40] = far_second_slot(entry);
+      end
+      count[current] += need;
+      return 1'b1;
+    endfunction
+
+    function bit [511:0] line(bit [35:0] region);
+      bit [13:0] check;
+      bit [255:0] result[2];
+      check = check_value(region);
+      result = halves;
+      for (int h = 0; h < 2; h++) begin
+        result[h][2:0] = 3'(count[h]);
+        result[h][15:9] = check[7*h+:7];
+      end
+      if (count[first] != 0) result[first][FIRST_BIT] = 1'b1;
+      return {result[1], result[0]};
+    endfunction
+  endclass
+
+  // Entries in order from the given half; entries that find no room are left out
+  function automatic bit [511:0] pack_line_from(int start_half, btb_entry entries[$], bit [35:0] region);
+    btb_line_builder builder;
+    builder = new;
+    builder.start(start_half);
+    foreach (entries[i]) void'(builder.place(entries[i]));
+    return builder.line(region);
+  endfunction
+
+  function automatic bit [511:0] pack_line(btb_entry entries[$], bit [35:0] region);
+    return pack_line_from(0, entries, region);
+  endfunction
+
+  // Format of one half as the packer writes it, without regard to the region; empty
+  // string when well formed
   function automatic string half_format_error(bit [255:0] half);
     int count;
     bit [FAR_MARKS-1:0] far;
     count = half[2:0];
     far = half[7:3];
     if (count > SLOTS_PER_HALF) return $sformatf("count %0d above six", count);
-    if (count == 0) return half == '0 ? "" : "empty half is not all zero";
+    if (count == 0) begin
+      if (far != '0 || half[FIRST_BIT]) return "empty half with far or first bits";
+      if (half[255:16] != '0) return "empty half with slot bits set";
+      return "";
+    end
     for (int i = 0; i < FAR_MARKS; i++) begin
       if (!far[i]) continue;
       if (i + 1 >= count) return $sformatf("far mark %0d outside the %0d used slots", i, count);
@@ -261,22 +306,26 @@ package btb_ref_pkg;
     return int'(line[2:0]) + int'(line[258:256]);
   endfunction
 
-  // Check bits agree with the region in every used half
-  function automatic bit line_matches_region(bit [511:0] line, bit [35:0] region);
-    for (int h = 0; h < 2; h++) begin
-      if (line[256*h+:3] != 3'd0 && line[256*h+9+:7] != region[20:14]) return 1'b0;
-    end
-    return 1'b1;
+  // Half that was filled first, and so is unpacked first
+  function automatic int first_half(bit [511:0] line);
+    return line[256+FIRST_BIT] ? 1 : 0;
   endfunction
 
-  // Header check of the unpacker: count and far marks of every used half
+  // All fourteen check bits agree with the region, in empty halves too
+  function automatic bit line_matches_region(bit [511:0] line, bit [35:0] region);
+    return line_check(line) == check_value(region);
+  endfunction
+
+  // Header check of the unpacker: count and far marks of both halves, and the first bit in
+  // exactly one half, which holds slots
   function automatic bit line_header_sound(bit [511:0] line);
+    if (line[FIRST_BIT] == line[256+FIRST_BIT]) return 1'b0;
+    if (line[256*first_half(line)+:3] == 3'd0) return 1'b0;
     for (int h = 0; h < 2; h++) begin
       int count;
       bit [FAR_MARKS-1:0] far;
       count = line[256*h+:3];
       far = line[256*h+3+:FAR_MARKS];
-      if (count == 0) continue;
       if (count > SLOTS_PER_HALF) return 1'b0;
       for (int i = 0; i < FAR_MARKS; i++) begin
         if (far[i] && i + 1 >= count) return 1'b0;
@@ -288,11 +337,6 @@ package btb_ref_pkg;
 
   function automatic bit line_accepted(bit [511:0] line, bit [35:0] region);
     return line_matches_region(line, region) && line_header_sound(line);
-  endfunction
-
-  // Half that was filled first, and so is unpacked first
-  function automatic int first_half(bit [511:0] line);
-    return line[256+FIRST_BIT] ? 1 : 0;
   endfunction
 
   // Entries of a well-formed line, rebuilt for the given region, in unpacking order
@@ -323,16 +367,79 @@ package btb_ref_pkg;
     end
   endfunction
 
+  function automatic btb_entry copy_entry(btb_entry entry);
+    btb_entry copy;
+    copy = make_entry(entry.pc, entry.target, entry.branch_type, entry.confidence);
+    copy.far_encoded = entry.far_encoded;
+    return copy;
+  endfunction
+
+  // Merged line: the group's slots from its start half, then the old line's entries that
+  // the group does not hold, in the old line's order. A victim slot takes the fields of an
+  // old entry of its pc and size, unless an eviction of the group holds that pc.
+  function automatic bit [511:0] merge_line(btb_entry group[$], bit from_victim[$], int start_half,
+                                            bit [511:0] old_line, bit [35:0] region);
+    btb_line_builder builder;
+    btb_entry slots[$];
+    btb_entry old_entries[$];
+    btb_entry appended[$];
+    foreach (group[i]) slots.push_back(copy_entry(group[i]));
+    if (line_accepted(old_line, region)) decode_line(old_line, region, old_entries);
+    foreach (old_entries[j]) begin
+      bit by_eviction;
+      bit by_victim;
+      by_eviction = 1'b0;
+      by_victim = 1'b0;
+      foreach (slots[i]) begin
+        if (slots[i].pc != old_entries[j].pc) continue;
+        if (i < from_victim.size() && from_victim[i]) by_victim = 1'b1;
+        else by_eviction = 1'b1;
+      end
+      if (by_eviction) continue;
+      if (by_victim) begin
+        foreach (slots[i]) begin
+          if (slots[i].pc != old_entries[j].pc || slots_needed(slots[i]) != slots_needed(old_entries[j])) continue;
+          slots[i].target = old_entries[j].target;
+          slots[i].branch_type = old_entries[j].branch_type;
+          slots[i].confidence = old_entries[j].confidence;
+        end
+        continue;
+      end
+      appended.push_back(old_entries[j]);
+    end
+    builder = new;
+    builder.start(start_half);
+    foreach (slots[i]) void'(builder.place(slots[i]));
+    foreach (appended[j]) begin
+      if (!builder.place(appended[j]) && appended[j].near()) break;
+    end
+    return builder.line(region);
+  endfunction
+
+  // Smallest number of leading entries of a written line that, merged with the old line,
+  // give the written line; -1 when no split does
+  function automatic int merge_split(bit [511:0] written, bit [511:0] old_line, bit [35:0] region);
+    btb_entry entries[$];
+    bit no_victims[$];
+    decode_line(written, region, entries);
+    for (int k = 1; k <= entries.size(); k++) begin
+      btb_entry group[$];
+      for (int i = 0; i < k; i++) group.push_back(entries[i]);
+      if (merge_line(group, no_victims, first_half(written), old_line, region) == written) return k;
+    end
+    return -1;
+  endfunction
+
   // Known-entry scoreboard
   class btb_known;
     // epoch + 1 of the last sighting, 0 for never
     int unsigned seen[entry_key_t];
-    entry_key_t by_low[bit [32:0]][$];
+    entry_key_t by_line[bit [25:0]][$];
 
     function void add(btb_entry entry, int unsigned epoch);
       entry_key_t key;
       key = entry.key();
-      if (!seen.exists(key)) by_low[entry.pc[32:0]].push_back(key);
+      if (!seen.exists(key)) by_line[entry.pc[25:0]].push_back(key);
       seen[key] = epoch + 1;
     endfunction
 
@@ -344,29 +451,29 @@ package btb_ref_pkg;
       return seen.num();
     endfunction
 
-    // Region bits 35:21 under which an entry decoded with low region bits is known
-    function void region_highs(btb_entry decoded, int unsigned epoch, ref bit [14:0] highs[$]);
-      bit [32:0] low;
+    // Regions of the decoded entry's line number and check value under which it is known
+    function void regions_of(btb_entry decoded, bit [13:0] check, int unsigned epoch,
+                             ref bit [35:0] regions[$]);
+      bit [25:0] low;
       entry_key_t keys[$];
-      highs.delete();
-      low = decoded.pc[32:0];
-      if (!by_low.exists(low)) return;
-      keys = by_low[low];
+      regions.delete();
+      low = decoded.pc[25:0];
+      if (!by_line.exists(low)) return;
+      keys = by_line[low];
       foreach (keys[i]) begin
         btb_entry candidate;
         bit [47:0] expected_target;
-        bit [35:0] region;
         if (!known(keys[i], epoch)) continue;
         candidate = entry_from_key(keys[i]);
+        if (check_value(candidate.region()) != check) continue;
         if (candidate.branch_type != decoded.branch_type) continue;
         if (candidate.confidence != decoded.confidence) continue;
-        region = candidate.region();
 
         // Rebase a near slot's delta on the candidate's pc
         if (decoded.far_encoded) expected_target = decoded.target;
         else expected_target = candidate.pc + (decoded.target - decoded.pc);
         if (expected_target != candidate.target) continue;
-        highs.push_back(region[35:21]);
+        regions.push_back(candidate.region());
       end
     endfunction
   endclass
@@ -438,10 +545,14 @@ package btb_ref_pkg;
     return op;
   endfunction
 
-  // One group read seen by the LLC
+  // One read seen by the LLC, a group read or a merge read
   class btb_read;
     bit [47:0] address = '0;
     bit [511:0] line = '0;
+    int unsigned epoch = 0;
+    bit may_group = 1'b0;
+    bit may_merge = 1'b0;
+    bit [35:0] miss_candidates[$];
     longint issue_edge = 0;
     longint ready_edge = 0;
     longint beat0_edge = 0;

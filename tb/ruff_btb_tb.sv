@@ -7,6 +7,7 @@ module ruff_btb_tb;
 
   // Run options
   string test_name = "workload";
+  bit trace_llc = 1'b0;
   int unsigned seed = 1;
   real core_period_ns = 1.111;
   real cfg_period_ns = 10.0;
@@ -109,10 +110,7 @@ module ruff_btb_tb;
   longint tracked[64] = '{default: 0};
   bit tracked_exact[64] = '{default: 0};
   longint entries_written = 0;
-  longint entries_returned = 0;
-  longint lines_rejected_expected = 0;
-  bit returns_exact = 1'b1;
-  longint line_writes_since_ready = 0;
+  longint reads_seen = 0;
 
   // Configuration as last written and performed
   bit [31:0] ctrl_model = '0;
@@ -151,9 +149,14 @@ module ruff_btb_tb;
   longint llc_release_edge = 0;
   bit llc_quiet_expected = 1'b0;
 
-  // Logs for directed cases
+  // Logs for directed cases and the read accounting
   bit [47:0] write_addresses[$];
   bit [511:0] write_lines[$];
+  bit [511:0] write_old_lines[$];
+  bit [35:0] write_regions[$];
+  longint write_edges[$];
+  int unsigned write_epochs[$];
+  int write_splits[$];
   btb_read read_log[$];
   longint request_edges[$];
   bit request_writes[$];
@@ -161,8 +164,14 @@ module ruff_btb_tb;
   bit rsp_beat_last = 1'b0;
   int outstanding_max = 0;
 
-  // Regions seen on the miss port, by line bits, and the region a directed read is for
+  // Regions seen on the miss port and on the spill path, by line bits, and the region a
+  // directed read is for
   bit [35:0] miss_regions[bit [13:0]][$];
+  bit [35:0] spill_regions[bit [13:0]][$];
+  int miss_count[bit [13:0]];
+  int group_claims[bit [13:0]];
+  bit merge_since_write[bit [13:0]];
+  int reads_since_write[bit [13:0]];
   bit [35:0] directed_read_region[bit [47:0]];
   longint ready_low_cycles = 0;
 
@@ -283,6 +292,7 @@ module ruff_btb_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    trace_llc = $test$plusargs("trace_llc");
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($value$plusargs("cfg_period_ns=%f", cfg_period_ns));
@@ -396,14 +406,16 @@ module ruff_btb_tb;
       tracked_exact[i] = 1'b1;
     end
     entries_written = 0;
-    entries_returned = 0;
-    lines_rejected_expected = 0;
-    returns_exact = 1'b1;
-    line_writes_since_ready = 0;
+    reads_seen = 0;
     ctrl_model = '0;
     base_model = '0;
     spilled_regions.delete();
     miss_regions.delete();
+    spill_regions.delete();
+    miss_count.delete();
+    group_claims.delete();
+    merge_since_write.delete();
+    reads_since_write.delete();
     directed_read_region.delete();
     foreach (fetch_pool[b]) fetch_pool[b].delete();
   endfunction
@@ -511,6 +523,7 @@ module ruff_btb_tb;
       return;
     end
     address = llc_req_addr;
+    if (trace_llc) note($sformatf("request %0s %012h", choose(llc_req_write, "write", "read"), address));
     request_edges.push_back(cycle);
     request_writes.push_back(llc_req_write);
     request_addresses.push_back(address);
@@ -548,33 +561,80 @@ module ruff_btb_tb;
       return;
     end
 
-    // Group read
-    if (llc_req_data !== '0) fail($sformatf("group read of %012h carries non-zero data", address));
-    if (line_writes_since_ready == 0)
-      fail($sformatf("group read of %012h before any line write since the last reset", address));
-    if (!miss_regions.exists(address[13:0]))
-      fail($sformatf("group read of %012h for a region that was never missed", address));
-    read_log.push_back(llc.add_read(address, cycle));
-    tracked[CNT_GROUP_READS]++;
+    // Group read or merge read
+    if (llc_req_data !== '0) fail($sformatf("read of %012h carries non-zero data", address));
+    begin
+      btb_read read;
+      read = llc.add_read(address, cycle);
+      read.epoch = epoch;
+      classify_read(read);
+      read_log.push_back(read);
+    end
+    reads_seen++;
     if (llc.outstanding_reads() > outstanding_max) outstanding_max = llc.outstanding_reads();
     if (llc.outstanding_reads() > STAGING_LINES)
-      fail($sformatf("%0d group reads outstanding, more than the %0d staging lines",
+      fail($sformatf("%0d reads outstanding, more than the %0d staging lines",
                      llc.outstanding_reads(), STAGING_LINES));
   endfunction
 
-  // A complete line write: well formed, at the right address, and made of known entries
+  // A group read needs a miss in a region of its line, and a merge read a region of its line
+  // on the spill path with no merge read of that line since its last write
+  function automatic void classify_read(btb_read read);
+    bit [13:0] line;
+    int claims;
+    line = read.address[13:0];
+    claims = group_claims.exists(line) ? group_claims[line] : 0;
+    read.may_group = miss_count.exists(line) && miss_count[line] > claims;
+    read.may_merge = spill_regions.exists(line) && !(merge_since_write.exists(line) && merge_since_write[line]);
+    if (directed_read_region.exists(read.address))
+      read.miss_candidates.push_back(directed_read_region[read.address]);
+    else if (miss_regions.exists(line))
+      read.miss_candidates = miss_regions[line];
+    if (read.may_group && !read.may_merge) group_claims[line] = claims + 1;
+    if (read.may_merge && !read.may_group) merge_since_write[line] = 1'b1;
+    reads_since_write[line] = (reads_since_write.exists(line) ? reads_since_write[line] : 0) + 1;
+    if (!read.may_group && !read.may_merge)
+      fail($sformatf("read of %012h with neither a miss nor a spilled region of that line number pending",
+                     read.address));
+  endfunction
+
+  function automatic void note_spill_region(bit [35:0] region);
+    bit [35:0] seen[$];
+    if (spill_regions.exists(region[13:0])) begin
+      seen = spill_regions[region[13:0]];
+      foreach (seen[i]) if (seen[i] == region) return;
+    end
+    spill_regions[region[13:0]].push_back(region);
+  endfunction
+
+  // A complete line write: well formed, at the right address, and made of known entries. A
+  // write that follows a read of its line may be a merge with the line that the read saw.
   function automatic void complete_write(bit [47:0] address, bit [511:0] line);
     btb_entry entries[$];
-    bit [14:0] common[$];
+    bit [35:0] common[$];
     bit [35:0] region;
-    bit [6:0] check;
+    bit [13:0] check;
+    bit [511:0] old_line;
     string problem;
     bit used[2];
+    int split;
+    bit [13:0] number;
+    bit after_read;
+    number = address[13:0];
+    old_line = llc.line_at(address);
+    after_read = reads_since_write.exists(number) && reads_since_write[number] != 0;
+    reads_since_write[number] = 0;
+    merge_since_write[number] = 1'b0;
     tracked[CNT_LINES_WRITTEN]++;
-    line_writes_since_ready++;
     write_addresses.push_back(address);
     write_lines.push_back(line);
+    write_old_lines.push_back(old_line);
+    write_regions.push_back('0);
+    write_edges.push_back(cycle - 1);
+    write_epochs.push_back(epoch);
+    write_splits.push_back(-1);
     llc.memory[address] = line;
+    split = -1;
     for (int h = 0; h < 2; h++) begin
       problem = half_format_error(line[256*h+:256]);
       if (problem != "") begin
@@ -584,7 +644,7 @@ module ruff_btb_tb;
       used[h] = line[256*h+:3] != 3'd0;
     end
     if (!used[0] && !used[1]) begin
-      note($sformatf("line write to %012h holds no entries", address));
+      fail($sformatf("line write to %012h holds no entries", address));
       return;
     end
     if (used[0] && used[1] && line[FIRST_BIT] == line[256+FIRST_BIT])
@@ -592,28 +652,26 @@ module ruff_btb_tb;
                      choose(line[FIRST_BIT], "each", "neither")));
     if (used[0] != used[1] && !line[256*int'(used[1])+FIRST_BIT])
       fail($sformatf("line write to %012h does not mark its only half as filled first", address));
-    check = used[0] ? line[15:9] : line[271:265];
-    if (used[0] && used[1] && line[15:9] != line[271:265])
-      fail($sformatf("line write to %012h has check bits %02h and %02h in its halves", address,
-                     line[15:9], line[271:265]));
-    region = {15'h0, check, address[13:0]};
-    decode_line(line, region, entries);
+
+    // Find the region from the check value and the known entries
+    check = line_check(line);
+    decode_line(line, {22'h0, number}, entries);
     foreach (entries[i]) begin
-      bit [14:0] highs[$];
-      bit [14:0] kept[$];
-      known.region_highs(entries[i], epoch, highs);
-      if (highs.size() == 0) begin
-        fail($sformatf("line write to %012h, entry %0d (offset %03h type %0d conf %0d target or delta %012h) is not a known entry of region bits %06h",
+      bit [35:0] regions[$];
+      bit [35:0] kept[$];
+      known.regions_of(entries[i], check, epoch, regions);
+      if (regions.size() == 0) begin
+        fail($sformatf("line write to %012h, entry %0d (offset %03h type %0d conf %0d target or delta %012h) is not a known entry of a region with line bits %04h and check value %04h",
                        address, i, entries[i].pc[11:0], entries[i].branch_type,
-                       entries[i].confidence, entries[i].target, region[20:0]));
+                       entries[i].confidence, entries[i].target, number, check));
         return;
       end
       if (i == 0) begin
-        common = highs;
+        common = regions;
       end else begin
         foreach (common[j]) begin
-          foreach (highs[k]) begin
-            if (highs[k] == common[j]) begin
+          foreach (regions[k]) begin
+            if (regions[k] == common[j]) begin
               kept.push_back(common[j]);
               break;
             end
@@ -626,17 +684,21 @@ module ruff_btb_tb;
       fail($sformatf("line write to %012h mixes entries of different regions", address));
       return;
     end
-    region[35:21] = common[0];
+    region = common[0];
+    write_regions[write_regions.size() - 1] = region;
+    decode_line(line, region, entries);
     foreach (entries[i]) begin
-      btb_entry rebuilt;
-      rebuilt = make_entry({region, entries[i].pc[11:0]}, entries[i].target,
-                           entries[i].branch_type, entries[i].confidence);
-      if (!entries[i].far_encoded) rebuilt.target = rebuilt.pc + (entries[i].target - entries[i].pc);
-      if (entries[i].far_encoded && rebuilt.near())
+      if (entries[i].far_encoded && entries[i].near())
         fail($sformatf("line write to %012h holds near target %012h of pc %012h as a far pair",
-                       address, rebuilt.target, rebuilt.pc));
+                       address, entries[i].target, entries[i].pc));
     end
-    entries_written += entries.size();
+
+    // Count only the group's own entries of a write that merged an old line
+    if (after_read) begin
+      split = merge_split(line, old_line, region);
+      write_splits[write_splits.size() - 1] = split;
+    end
+    entries_written += (split > 0) ? split : entries.size();
     foreach (spilled_regions[i]) begin
       if (spilled_regions[i] == region) begin
         spilled_regions.delete(i);
@@ -645,6 +707,12 @@ module ruff_btb_tb;
     end
     spilled_regions.push_back(region);
     if (spilled_regions.size() > 64) void'(spilled_regions.pop_front());
+  endfunction
+
+  // Entries that a logged write took from its own group, without those merged from the old line
+  function automatic int group_entries(int position);
+    if (write_splits[position] > 0) return write_splits[position];
+    return line_entries(write_lines[position]);
   endfunction
 
   // Return request credits
@@ -666,6 +734,7 @@ module ruff_btb_tb;
         fail($sformatf("llc_rsp_credit is %b, but a beat was %0staken at the previous edge",
                        llc_rsp_credit, choose(rsp_beat_last, "", "not ")));
       beat = llc.response_beat(cycle, data, read);
+      if (beat && trace_llc) note($sformatf("response beat %0d of %012h", read.beats_sent - 1, read.address));
       if (beat && read.beats_sent == 1) on_line_returned(read);
       if (beat && read.beats_sent == 2 && fetch_window_armed && read.address == fetch_window_line) begin
         fetch_window_armed = 1'b0;
@@ -681,38 +750,30 @@ module ruff_btb_tb;
     llc_rsp_data = data;
   endfunction
 
-  // Entries of a returned line become known under every region that could have read it
+  // Entries of a returned line become known under every region that could have read it.
+  // A merge read installs nothing, but its entries may come back in the merged write.
   function automatic void on_line_returned(btb_read read);
     bit [35:0] candidates[$];
-    int accepted;
-    int rejected;
-    int count;
-    if (directed_read_region.exists(read.address)) begin
-      candidates.push_back(directed_read_region[read.address]);
-      directed_read_region.delete(read.address);
-    end else if (miss_regions.exists(read.address[13:0])) begin
-      candidates = miss_regions[read.address[13:0]];
+    bit [13:0] number;
+    number = read.address[13:0];
+    if (read.may_group) candidates = read.miss_candidates;
+    if (read.may_merge && spill_regions.exists(number)) begin
+      bit [35:0] spilled[$];
+      spilled = spill_regions[number];
+      foreach (spilled[i]) candidates.push_back(spilled[i]);
     end
-    accepted = 0;
-    rejected = 0;
-    count = line_entries(read.line);
     foreach (candidates[i]) begin
       btb_entry entries[$];
-      if (!line_accepted(read.line, candidates[i])) begin
-        rejected++;
-        continue;
-      end
-      accepted++;
+      if (!line_accepted(read.line, candidates[i])) continue;
       decode_line(read.line, candidates[i], entries);
       foreach (entries[j]) begin
         known.add(entries[j], epoch);
+        if (!read.may_group) continue;
         fetch_pool[entries[j].bank()].push_back(entries[j].pc);
         if (fetch_pool[entries[j].bank()].size() > 64) void'(fetch_pool[entries[j].bank()].pop_front());
       end
+      if (read.may_group && entries.size() != 0) note_spill_region(candidates[i]);
     end
-    if (read.line == '0 || candidates.size() != 1) returns_exact = 1'b0;
-    if (rejected != 0) lines_rejected_expected++;
-    else entries_returned += count;
   endfunction
 
   // Fetch, eviction and miss drivers
@@ -809,6 +870,7 @@ module ruff_btb_tb;
       return;
     end
     known.add(eviction.entry, epoch);
+    note_spill_region(eviction.entry.region());
   endfunction
 
   function automatic void drive_misses();
@@ -832,6 +894,10 @@ module ruff_btb_tb;
     icm_valid = valid;
     icm_addr = address;
     if (valid) remember_miss(address[47:12]);
+    if (valid && core_running && (ctrl_model[1] || ctrl_write_pending)) begin
+      if (!miss_count.exists(address[25:12])) miss_count[address[25:12]] = 0;
+      miss_count[address[25:12]]++;
+    end
   endfunction
 
   function automatic void remember_miss(bit [35:0] region);
@@ -1010,8 +1076,7 @@ module ruff_btb_tb;
   // Counters whose events show at the pins
   function automatic bit is_tracked(bit [5:0] address);
     return address == CNT_LOOKUPS || address == CNT_LOOKUP_HITS || address == CNT_EVICTS_TAKEN ||
-           address == CNT_EVICTS_DISCARDED || address == CNT_LINES_WRITTEN ||
-           address == CNT_GROUP_READS;
+           address == CNT_EVICTS_DISCARDED || address == CNT_LINES_WRITTEN;
   endfunction
 
   // Checks that hold for every completed access
@@ -1183,10 +1248,135 @@ module ruff_btb_tb;
     reg_expect(REG_CTRL, ctrl & 32'h3, "control written");
   endtask
 
+  // Bounds on the read counters from the reads and writes of this epoch. A merge read is
+  // followed by its merged write as the next write of its line, so between two writes of one
+  // line at most one read is a merge read, and after the last write none is.
+  function automatic void read_bounds(output longint low[4], output longint high[4]);
+    int next_write[int];
+    int intervals[string][$];
+    for (int k = 0; k < 4; k++) begin
+      low[k] = 0;
+      high[k] = 0;
+    end
+    foreach (read_log[r]) begin
+      int found;
+      found = -1;
+      if (read_log[r].epoch != epoch) continue;
+      for (int w = 0; w < write_addresses.size(); w++) begin
+        if (write_epochs[w] != epoch || write_addresses[w] != read_log[r].address) continue;
+        if (write_edges[w] > read_log[r].issue_edge) begin
+          found = w;
+          break;
+        end
+      end
+      intervals[$sformatf("%012h:%0d", read_log[r].address, found)].push_back(r);
+      next_write[r] = found;
+    end
+    foreach (intervals[key]) begin
+      int members[$];
+      int write_index;
+      int definite_merges;
+      int ambiguous;
+      longint install_low;
+      longint install_high;
+      longint install_most;
+      members = intervals[key];
+      write_index = -1;
+      definite_merges = 0;
+      ambiguous = 0;
+      install_low = 0;
+      install_high = 0;
+      install_most = 0;
+      foreach (members[m]) begin
+        btb_read read;
+        int entries_low;
+        int entries_high;
+        int rejected_low;
+        int rejected_high;
+        bit rejected_merge;
+        read = read_log[members[m]];
+        write_index = next_write[members[m]];
+        entries_low = SLOTS_PER_LINE;
+        entries_high = 0;
+        rejected_low = 1;
+        rejected_high = 0;
+        foreach (read.miss_candidates[c]) begin
+          bit accepted;
+          accepted = line_accepted(read.line, read.miss_candidates[c]);
+          entries_low = min_int(entries_low, accepted ? line_entries(read.line) : 0);
+          entries_high = max_int(entries_high, accepted ? line_entries(read.line) : 0);
+          rejected_low = min_int(rejected_low, accepted ? 0 : 1);
+          rejected_high = max_int(rejected_high, accepted ? 0 : 1);
+        end
+        if (read.miss_candidates.size() == 0) begin
+          entries_low = 0;
+          rejected_low = 0;
+          rejected_high = 1;
+        end
+        rejected_merge = 1'b0;
+        if (write_index >= 0) rejected_merge = !line_accepted(read.line, write_regions[write_index]);
+        if (read.may_merge && !read.may_group) begin
+          definite_merges++;
+          low[1]++;
+          high[1]++;
+          low[3] += rejected_merge;
+          high[3] += rejected_merge;
+          if (write_index < 0)
+            fail($sformatf("merge read of %012h at edge %0d with no line write after it", read.address,
+                           read.issue_edge));
+        end else if (read.may_group && (!read.may_merge || write_index < 0)) begin
+          low[0]++;
+          high[0]++;
+          low[2] += entries_low;
+          high[2] += entries_high;
+          low[3] += rejected_low;
+          high[3] += rejected_high;
+        end else begin
+          ambiguous++;
+          high[0]++;
+          high[1]++;
+          install_low += entries_low;
+          install_high += entries_high;
+          install_most = max_int(install_most, entries_high);
+          low[3] += min_int(rejected_low, rejected_merge);
+          high[3] += max_int(rejected_high, rejected_merge);
+        end
+      end
+      if (definite_merges > 1)
+        fail($sformatf("%0d merge reads of line %s before one write", definite_merges, key));
+      if (ambiguous == 0) continue;
+
+      // One ambiguous read at most is the merge read, none when a definite one exists
+      if (definite_merges != 0) begin
+        low[0] += ambiguous;
+        high[1] -= ambiguous;
+        low[2] += install_low;
+        high[2] += install_high;
+      end else begin
+        low[0] += ambiguous - 1;
+        high[1] -= ambiguous - 1;
+        low[2] += max_int(0, install_low - install_most);
+        high[2] += install_high;
+      end
+    end
+  endfunction
+
+  function automatic int min_int(int a, int b);
+    return a < b ? a : b;
+  endfunction
+
+  function automatic int max_int(int a, int b);
+    return a > b ? a : b;
+  endfunction
+
   // Counter values against what the pins showed, once the block is quiet
   task automatic check_counters(string context_text);
     bit [31:0] value[64];
     longint supplied;
+    longint low[4];
+    longint high[4];
+    longint seen[4];
+    string names[4];
     for (int a = CNT_FIRST; a <= CNT_LAST; a++) reg_read(6'(a), value[a]);
     foreach (tracked[a]) begin
       if (!is_tracked(6'(a)) || !tracked_exact[a]) continue;
@@ -1202,19 +1392,26 @@ module ruff_btb_tb;
     if (value[CNT_VICTIMS_DROPPED] > value[CNT_VICTIMS])
       fail($sformatf("%s: VICTIMS_DROPPED %0d above VICTIMS %0d", context_text,
                      value[CNT_VICTIMS_DROPPED], value[CNT_VICTIMS]));
-    if (returns_exact) begin
-      if (longint'(value[CNT_LINES_REJECTED]) != lines_rejected_expected)
-        fail($sformatf("%s: LINES_REJECTED reads %0d, expected %0d", context_text,
-                       value[CNT_LINES_REJECTED], lines_rejected_expected));
-      if (longint'(value[CNT_INSTALLS]) + value[CNT_INSTALLS_DROPPED] != entries_returned)
-        fail($sformatf("%s: INSTALLS %0d plus INSTALLS_DROPPED %0d differ from the %0d entries returned",
-                       context_text, value[CNT_INSTALLS], value[CNT_INSTALLS_DROPPED],
-                       entries_returned));
+
+    // Reads split into group reads and merge reads, within the bounds that the pins allow
+    if (longint'(value[CNT_GROUP_READS]) + value[CNT_LINES_MERGED] != reads_seen)
+      fail($sformatf("%s: GROUP_READS %0d plus LINES_MERGED %0d differ from the %0d reads at the pins",
+                     context_text, value[CNT_GROUP_READS], value[CNT_LINES_MERGED], reads_seen));
+    read_bounds(low, high);
+    seen[0] = value[CNT_GROUP_READS];
+    seen[1] = value[CNT_LINES_MERGED];
+    seen[2] = longint'(value[CNT_INSTALLS]) + value[CNT_INSTALLS_DROPPED];
+    seen[3] = value[CNT_LINES_REJECTED];
+    names = '{"GROUP_READS", "LINES_MERGED", "INSTALLS plus INSTALLS_DROPPED", "LINES_REJECTED"};
+    for (int k = 0; k < 4; k++) begin
+      if (seen[k] < low[k] || seen[k] > high[k])
+        fail($sformatf("%s: %s is %0d, outside the %0d to %0d that the reads allow", context_text,
+                       names[k], seen[k], low[k], high[k]));
     end
-    note($sformatf("%s: counters lookups %0d hits %0d evictions %0d discarded %0d victims %0d/%0d dropped, lines %0d, entries dropped %0d, replaced %0d, reads %0d, misses dropped %0d, rejected %0d, installs %0d, installs dropped %0d",
+    note($sformatf("%s: counters lookups %0d hits %0d evictions %0d discarded %0d victims %0d/%0d dropped, lines %0d, entries dropped %0d, merged %0d, group reads %0d, misses dropped %0d, rejected %0d, installs %0d, installs dropped %0d",
                    context_text, value[CNT_LOOKUPS], value[CNT_LOOKUP_HITS], value[CNT_EVICTS_TAKEN],
                    value[CNT_EVICTS_DISCARDED], value[CNT_VICTIMS], value[CNT_VICTIMS_DROPPED],
-                   value[CNT_LINES_WRITTEN], value[CNT_ENTRIES_DROPPED], value[CNT_LINES_REPLACED],
+                   value[CNT_LINES_WRITTEN], value[CNT_ENTRIES_DROPPED], value[CNT_LINES_MERGED],
                    value[CNT_GROUP_READS], value[CNT_MISSES_DROPPED], value[CNT_LINES_REJECTED],
                    value[CNT_INSTALLS], value[CNT_INSTALLS_DROPPED]));
   endtask
@@ -1268,9 +1465,16 @@ module ruff_btb_tb;
   // Regions for one-entry groups that only push others out of the CAM
   int filler_serial = 0;
 
+  // Filter sets that the fillers leave alone, so that a directed region stays learned
+  bit protected_sets[bit [7:0]];
+
   function automatic btb_entry filler_entry();
-    filler_serial++;
-    return random_entry({4'hb, 18'(filler_serial * 40503), 14'(filler_serial * 8191 + 3), 12'h5a0}, 0);
+    bit [35:0] region;
+    do begin
+      filler_serial++;
+      region = {4'hb, 18'(filler_serial * 40503), 14'(filler_serial * 8191 + 3)};
+    end while (protected_sets.exists(region[7:0]));
+    return random_entry({region, 12'h5a0}, 0);
   endfunction
 
   // Pace the fillers so that each reclaimed group is written before the next, because
@@ -1408,6 +1612,119 @@ module ruff_btb_tb;
     if (read.beats_sent < 2) fail($sformatf("line of region %09h was not returned", region));
   endtask
 
+  // Merges
+
+  function automatic string line_image(bit [511:0] line, bit [35:0] region);
+    btb_entry entries[$];
+    string text;
+    decode_line(line, region, entries);
+    text = $sformatf("first half %0d, counts %0d/%0d:", first_half(line), line[2:0], line[258:256]);
+    foreach (entries[i]) text = {text, $sformatf(" %03h>%012h", entries[i].pc[11:0], entries[i].target)};
+    return text;
+  endfunction
+
+  // Reads of a line number between two log positions of the request channel
+  function automatic int reads_between(bit [47:0] address, int from, int to);
+    int count;
+    count = 0;
+    for (int i = from; i < to && i < request_addresses.size(); i++)
+      if (!request_writes[i] && request_addresses[i] == address) count++;
+    return count;
+  endfunction
+
+  // The next write of a region after write log position start holds the group, merged with the
+  // line that the LLC held when merged is set, and alone otherwise. A merged group costs one
+  // read of its line, counted from request log position request_start.
+  task automatic expect_group_write(bit [35:0] region, int start, int request_start, btb_entry group[$],
+                                    bit from_victim[$], bit merged, string context_text,
+                                    output int position);
+    bit [511:0] expected;
+    bit [511:0] line;
+    int reads;
+    wait_write(region, start, 1500, position);
+    if (position < 0) return;
+    line = write_lines[position];
+    expected = merge_line(group, from_victim, first_half(line), merged ? write_old_lines[position] : '0, region);
+    if (line != expected) begin
+      fail($sformatf("%s: line of region %09h is not the %0s group", context_text, region,
+                     choose(merged, "merged", "unmerged")));
+      note($sformatf("  written  %s", line_image(line, region)));
+      note($sformatf("  expected %s", line_image(expected, region)));
+      note($sformatf("  old line %s", line_image(write_old_lines[position], region)));
+    end
+    if (request_start >= 0) begin
+      reads = 0;
+      for (int i = request_start; i < request_addresses.size() && request_edges[i] < write_edges[position]; i++)
+        if (!request_writes[i] && request_addresses[i] == line_address(region)) reads++;
+      if (reads != int'(merged))
+        fail($sformatf("%s: %0d reads of line %012h before its write, expected %0d", context_text, reads,
+                       line_address(region), int'(merged)));
+    end
+  endtask
+
+  // Close the open groups and check the write of one group in them
+  task automatic close_and_expect(bit [35:0] region, btb_entry group[$], bit from_victim[$], bit merged,
+                                  string context_text, output int position);
+    int start;
+    int request_start;
+    start = write_addresses.size();
+    request_start = request_edges.size();
+    push_out_open_groups();
+    expect_group_write(region, start, request_start, group, from_victim, merged, context_text, position);
+  endtask
+
+  // Regions whose entries share the sets of a directed region, filled through crafted lines
+  int displacer_serial = 0;
+
+  function automatic bit [35:0] displacer_region(bit [35:0] region);
+    displacer_serial++;
+    return {8'h77, 14'(displacer_serial * 613), 6'(displacer_serial * 7 + 3), region[7:6] ^ 2'b10, region[5:0]};
+  endfunction
+
+  // Install two branches of another region into the set of an installed entry, which displaces
+  // it as a victim. The other region is learned from a full group, and its line is then replaced
+  // by the two branches.
+  task automatic displace_entry(btb_entry entry);
+    bit [35:0] displacer;
+    btb_entry pair[$];
+    btb_read read;
+    displacer = displacer_region(entry.region());
+    learn_region(displacer, displacer_serial);
+    for (int i = 0; i < 2; i++)
+      pair.push_back(random_entry({displacer, 2'(i), entry.pc[9:5], 5'(i * 9 + 4)}, 0));
+    llc.memory[line_address(displacer)] = pack_line(pair, displacer);
+    fill_region(displacer, read);
+    wait_edges(30);
+  endtask
+
+  // Close a group of a learned region and wait for its merge read, while the LLC holds the
+  // responses back
+  task automatic close_for_merge(bit [35:0] region, btb_entry group[$], output int read_index);
+    int start;
+    start = read_log.size();
+    offer_entries(group);
+    push_out_open_groups();
+    read_index = -1;
+    for (int waited = 0; read_index < 0 && waited < 600; waited++) begin
+      for (int i = start; i < read_log.size(); i++)
+        if (read_log[i].address == line_address(region)) read_index = i;
+      if (read_index < 0) @(posedge core_clk);
+    end
+    if (read_index < 0) fail($sformatf("closed group of region %09h issued no merge read", region));
+  endtask
+
+  // Near branches of a region at given slots of the spread pattern
+  function automatic void small_group(bit [35:0] region, int first, int count, output btb_entry group[$]);
+    group.delete();
+    for (int i = first; i < first + count; i++)
+      group.push_back(random_entry({region, 2'(i / 32), 5'(i % 32), 5'(i * 3 + 1)}, 0));
+  endfunction
+
+  function automatic void victims_of(int count, bit value, output bit flags[$]);
+    flags.delete();
+    for (int i = 0; i < count; i++) flags.push_back(value);
+  endfunction
+
   // Look up each entry with one check, one lookup per edge from start_edge
   task automatic probe_entries(btb_entry entries[$], probe_check_t check, longint start_edge,
                                output btb_probe probes[$]);
@@ -1537,10 +1854,17 @@ module ruff_btb_tb;
 
   task automatic test_regions32();
     bit [31:0] dropped;
+    bit [31:0] written;
+    bit [31:0] merged;
     test_workload(32, 1'b1, 100, 3000, "regions32_");
     reg_read(CNT_ENTRIES_DROPPED, dropped);
-    note($sformatf("entries dropped above the outgoing threshold: %0d", dropped));
+    reg_read(CNT_LINES_WRITTEN, written);
+    reg_read(CNT_LINES_MERGED, merged);
+    note($sformatf("entries dropped above the outgoing threshold: %0d, lines written %0d, merge reads %0d",
+                   dropped, written, merged));
     figure("regions32_entries_dropped", $sformatf("%0d", dropped));
+    figure("regions32_lines_written", $sformatf("%0d", written));
+    figure("regions32_lines_merged", $sformatf("%0d", merged));
   endtask
 
   // Test: installs (DR-2, DR-4, DR-7, DR-10)
@@ -1684,7 +2008,8 @@ module ruff_btb_tb;
     for (int i = 0; i < 8; i++) expect_entries(groups[i], PROBE_PRESENT);
   endtask
 
-  // The newest group of a region replaces its line (DR-10), after a victim (DR-4)
+  // A victim after a fill (DR-4). The fill consumed the region's line, so the victim's group
+  // is written without a merge and a second miss installs it alone (DR-10).
   task automatic test_replaced_line();
     bit [35:0] region_a;
     bit [35:0] region_b;
@@ -1751,24 +2076,75 @@ module ruff_btb_tb;
     victim_region = victim[0].region();
     note($sformatf("victim %s", victim[0].image()));
 
-    // Sixteen other regions reclaim the victim's one-entry group
-    start = write_addresses.size();
-    push_out_open_groups();
-    wait_write(victim_region, start, 600, position);
-    if (position < 0) return;
-    check_line_exact(write_lines[position], victim_region, victim, "newest group of the victim's region");
+    // Sixteen other regions reclaim the victim's one-entry group, written without a merge
+    begin
+      bit flags[$];
+      victims_of(1, 1'b1, flags);
+      read_counters(baseline);
+      close_and_expect(victim_region, victim, flags, 1'b0, "victim's group after the fill", position);
+      if (position < 0) return;
+    end
 
-    // The second miss installs exactly the newest group
-    read_counters(baseline);
+    // The second miss installs exactly the victim's group
     fill_region(victim_region, read);
     wait_edges(60);
     expect_counter_delta(CNT_INSTALLS, baseline[CNT_INSTALLS], 1, "second miss of the region");
-    expect_counter_delta(CNT_LINES_REPLACED, baseline[CNT_LINES_REPLACED], 0, "second miss of the region");
+    expect_counter_delta(CNT_LINES_MERGED, baseline[CNT_LINES_MERGED], 0, "second miss of the region");
     expect_entries(victim, PROBE_PRESENT);
   endtask
 
+  // Displace each installed entry of a region in turn, check that each one-entry victim group
+  // merges into the region's line, then fill the region again and count the entries found
+  task automatic restore_region(bit [35:0] region, btb_entry installed[$], string context_text,
+                                output int restored);
+    btb_probe probes[$];
+    btb_read read;
+    protected_sets[region[7:0]] = 1'b1;
+    foreach (installed[i]) begin
+      btb_entry group[$];
+      bit flags[$];
+      int position;
+      displace_entry(installed[i]);
+      group.push_back(installed[i]);
+      victims_of(1, 1'b1, flags);
+      close_and_expect(region, group, flags, i != 0, $sformatf("%s, victim %0d", context_text, i + 1),
+                       position);
+    end
+    fill_region(region, read);
+    wait_edges(80);
+    probe_entries(installed, PROBE_OBSERVE, 0, probes);
+    wait_probes(probes);
+    restored = count_found(probes);
+    protected_sets.delete(region[7:0]);
+  endtask
+
+  // A full line read back, its entries displaced one at a time, and a second miss (SR-4)
+  task automatic test_region_restore();
+    bit [35:0] region;
+    btb_entry group[$];
+    btb_read read;
+    bit [31:0] baseline[64];
+    int restored;
+    note("region line restored from one-entry victim groups");
+    region = next_directed_region();
+    spread_group(region, 21, group);
+    spill_group(region, group, 1'b1, "region read back whole");
+    fill_region(region, read);
+    wait_edges(60);
+    expect_entries(group, PROBE_PRESENT);
+    read_counters(baseline);
+    restore_region(region, group, "restored region", restored);
+    note($sformatf("%0d of %0d entries of the region installed again by the second miss", restored,
+                   group.size()));
+    figure("region_entries_restored", $sformatf("%0d", restored));
+    if (restored < SLOTS_PER_LINE)
+      fail($sformatf("second miss restored %0d of the region's %0d entries", restored, SLOTS_PER_LINE));
+    expect_counter_delta(CNT_LINES_MERGED, baseline[CNT_LINES_MERGED], SLOTS_PER_LINE - 1,
+                         "victim groups of the restored region");
+  endtask
+
   task automatic test_installs();
-    edge_limit = 40000;
+    edge_limit = 60000;
     setup(34'h1_0f00_0a00, 32'h3);
     llc.latency_min = 6;
     llc.latency_max = 6;
@@ -1788,10 +2164,13 @@ module ruff_btb_tb;
     reg_expect(CNT_VICTIMS_DROPPED, 32'h0, "quiet installs");
     reg_expect(CNT_ENTRIES_DROPPED, 32'h0, "quiet packing");
     reg_expect(CNT_MISSES_DROPPED, 32'h0, "quiet misses");
-    reg_expect(CNT_LINES_REPLACED, 32'h0, "regions read before rewriting");
+    reg_expect(CNT_LINES_MERGED, 32'h0, "regions read before rewriting");
     test_install_timing();
     wait_quiet();
     check_counters("after the install timing");
+    test_region_restore();
+    wait_quiet();
+    check_counters("after the restored region");
   endtask
 
   // Test: fetch loop on one bank during a group install (DR-3)
@@ -1855,6 +2234,47 @@ module ruff_btb_tb;
     expect_entries(later_group, PROBE_PRESENT);
     wait_quiet();
     check_counters("after the fetch loop");
+    restore_after_drop(loop_bank);
+    wait_quiet();
+    check_counters("after the restore with a dropped install");
+  endtask
+
+  // A fill that drops one install in the looped bank consumes the line, so the dropped entry
+  // is lost, and the other eleven come back through victim merges (MR-1)
+  task automatic restore_after_drop(int loop_bank);
+    bit [35:0] region;
+    btb_entry group[$];
+    btb_entry installed[$];
+    btb_entry dropped[$];
+    btb_read read;
+    bit [31:0] baseline[64];
+    int restored;
+    note("restore of a region whose fill dropped one install");
+    region = next_directed_region();
+    spread_group_avoiding(region, loop_bank, group);
+    group[0] = random_entry({region, 2'b01, 2'b10, 3'(loop_bank), 5'h0c}, 0);
+    dropped.push_back(group[0]);
+    for (int i = 1; i < SLOTS_PER_LINE; i++) installed.push_back(group[i]);
+    spill_group(region, group, 1'b1, "group with one entry in the looped bank");
+    read_counters(baseline);
+    fetch_hold_address = {36'h9_8765_4321, 12'h000};
+    fetch_hold_address[7:5] = 3'(loop_bank);
+    fetch_hold = 1'b1;
+    fill_region(region, read);
+    wait_edges(4 * INSTALL_WAIT_LIMIT);
+    fetch_hold = 1'b0;
+    wait_edges(10);
+    expect_counter_delta(CNT_INSTALLS, baseline[CNT_INSTALLS], SLOTS_PER_LINE - 1, "fill during the fetch loop");
+    expect_counter_delta(CNT_INSTALLS_DROPPED, baseline[CNT_INSTALLS_DROPPED], 1, "fill during the fetch loop");
+    restore_region(region, installed, "region with a dropped install", restored);
+    note($sformatf("%0d of %0d installed entries restored by the second miss", restored, installed.size()));
+    if (restored != installed.size())
+      fail($sformatf("second miss restored %0d of the %0d entries that the first fill installed", restored,
+                     installed.size()));
+    expect_entries(dropped, PROBE_ABSENT);
+    expect_counter_delta(CNT_INSTALLS_DROPPED, baseline[CNT_INSTALLS_DROPPED], 1, "after the second miss");
+    expect_counter_delta(CNT_LINES_MERGED, baseline[CNT_LINES_MERGED], SLOTS_PER_LINE - 2,
+                         "victim groups of the region with a dropped install");
   endtask
 
   // Test: core reset alone (DR-4, DR-5, DR-6)
@@ -1865,6 +2285,7 @@ module ruff_btb_tb;
     btb_read read;
     btb_reg_op op;
     int captured;
+    edge_limit = 36000;
     setup(34'h0_7777_1111, 32'h3);
     llc.latency_min = 20;
     llc.latency_max = 40;
@@ -1943,6 +2364,46 @@ module ruff_btb_tb;
     expect_entries(group, PROBE_PRESENT);
     wait_quiet();
     check_counters("after the reset with requests outstanding");
+
+    // Reset with a merge read outstanding, and with its first beat taken; the merge is
+    // discarded with its group
+    for (int beats = 0; beats < 2; beats++) begin
+      btb_entry first[$];
+      btb_entry second[$];
+      btb_entry third[$];
+      bit flags[$];
+      int read_index;
+      int position;
+      note($sformatf("core reset with a merge read outstanding, %0s", choose(beats == 0, "no beat returned",
+                                                                            "its first beat returned")));
+      learned_region(region, first);
+      llc.hold_responses = beats == 0;
+      small_group(region, 4, 3, second);
+      close_for_merge(region, second, read_index);
+      if (beats != 0 && read_index >= 0) begin
+        while (read_log[read_index].beats_sent == 0) @(posedge core_clk);
+        llc.hold_responses = 1'b1;
+      end
+      icm_at_ready = 1'b1;
+      reset_stimulus = 1'b1;
+      core_hold_request = 5;
+      while (core_rst_n) @(posedge core_clk);
+      llc.hold_responses = 1'b0;
+      while (!core_running) @(posedge core_clk);
+      reset_stimulus = 1'b0;
+      wait_edges(20);
+      reg_expect(REG_STATUS, 32'h3, "after a reset with a merge read outstanding");
+      setup(34'h0_7777_2222, 32'h3);
+
+      // The reset emptied the filter, so the region's next group is written alone
+      small_group(region, 7, 3, third);
+      offer_entries(third);
+      victims_of(third.size(), 1'b0, flags);
+      close_and_expect(region, third, flags, 1'b0, "first group after the reset", position);
+      protected_sets.delete(region[7:0]);
+      wait_quiet();
+      check_counters("after the reset with a merge read outstanding");
+    end
 
     // Reset a few edges after a register request rises (DR-6)
     note("core reset around a register acknowledge");
@@ -2035,6 +2496,7 @@ module ruff_btb_tb;
     btb_read read;
     bit [31:0] baseline[64];
     bit [31:0] value;
+    edge_limit = 40000;
     setup(34'h0_00ab_cdef, 32'h3);
     lane1_alone = 1'b1;
     llc.latency_min = 8;
@@ -2080,8 +2542,7 @@ module ruff_btb_tb;
     note("two installs to one set, and one branch twice in a group");
     region = next_directed_region();
     spread_group(region, 2, group);
-    group[1].pc[9:5] = group[0].pc[9:5];
-    group[1].pc[11:10] = group[0].pc[11:10] + 2'd1;
+    group[1] = random_entry({group[0].pc[47:12], group[0].pc[11:10] + 2'd1, group[0].pc[9:5], group[1].pc[4:0]}, 0);
     group[2] = random_entry(group[0].pc, 0);
     group[2].confidence = ~group[0].confidence;
     group[3] = random_entry(group[1].pc, 0);
@@ -2120,10 +2581,54 @@ module ruff_btb_tb;
     wait_edges(60);
     expect_entries(alias_group, PROBE_PRESENT);
 
-    // Regions that also agree in the check bits install at this region's addresses
-    note("two regions that agree in the check bits");
+    // Regions 2^21 apart agree in region[20:14] but not in the check value (MR-5)
+    note("two regions on one LLC line that agree in region[20:14]");
+    begin
+      btb_entry extra[$];
+      bit flags[$];
+      int position;
+      region = next_directed_region();
+      alias_region = region ^ 36'h0_0020_0000;
+      protected_sets[region[7:0]] = 1'b1;
+      small_group(region, 0, SLOTS_PER_LINE, group);
+      small_group(alias_region, SLOTS_PER_LINE, SLOTS_PER_LINE, alias_group);
+      spill_group(region, group, 1'b1, "region before its alias");
+      spill_group(alias_region, alias_group, 1'b1, "alias over the region's line");
+      read_counters(baseline);
+
+      // The region's merge read finds the alias's line, which is rejected
+      small_group(region, 2 * SLOTS_PER_LINE, 3, extra);
+      offer_entries(extra);
+      victims_of(extra.size(), 1'b0, flags);
+      close_and_expect(region, extra, flags, 1'b1, "group merged over the alias's line", position);
+      expect_counter_delta(CNT_LINES_MERGED, baseline[CNT_LINES_MERGED], 1, "merge over the alias's line");
+      expect_counter_delta(CNT_LINES_REJECTED, baseline[CNT_LINES_REJECTED], 1, "merge over the alias's line");
+
+      // The alias's group read finds the region's line and installs nothing
+      fill_region(alias_region, read);
+      wait_edges(60);
+      expect_counter_delta(CNT_LINES_REJECTED, baseline[CNT_LINES_REJECTED], 2, "alias read of the region's line");
+      expect_counter_delta(CNT_INSTALLS, baseline[CNT_INSTALLS], 0, "alias read of the region's line");
+      expected.delete();
+      foreach (extra[i]) expected.push_back(make_entry({alias_region, extra[i].pc[11:0]}, '0, 2'b00, 2'b00));
+      expect_entries(expected, PROBE_NO_HIT);
+      expect_entries(alias_group, PROBE_NO_HIT);
+
+      // The region's own group read installs its group and nothing of the alias
+      fill_region(region, read);
+      wait_edges(60);
+      expect_counter_delta(CNT_INSTALLS, baseline[CNT_INSTALLS], extra.size(), "region read of its own line");
+      expect_entries(extra, PROBE_PRESENT);
+      expected.delete();
+      foreach (alias_group[i]) expected.push_back(make_entry({region, alias_group[i].pc[11:0]}, '0, 2'b00, 2'b00));
+      expect_entries(expected, PROBE_NO_HIT);
+      protected_sets.delete(region[7:0]);
+    end
+
+    // Regions whose differences cancel in the check value install at this region's addresses
+    note("two regions that agree in the check value");
     region = next_directed_region();
-    alias_region = region ^ 36'h0_0020_0000;
+    alias_region = region ^ 36'h0_1000_4000;
     spread_group(alias_region, 6, alias_group);
     spill_group(alias_region, alias_group, 1'b1, "region behind the alias");
     group.delete();
@@ -2297,6 +2802,262 @@ module ruff_btb_tb;
     reg_expect(REG_CTRL, 32'h3, "unused control bits");
     wait_quiet();
     check_counters("after the collision cases");
+    case_back_to_back();
+    case_updated_target();
+    case_reads_in_flight();
+    case_merge_disabled(1'b0);
+    case_merge_disabled(1'b1);
+    case_base_during_merge();
+    wait_quiet();
+    check_counters("after the merge collisions");
+  endtask
+
+  // Merges
+
+  // A region whose first group is written alone, so that the filter learns it
+  task automatic learned_region(output bit [35:0] region, output btb_entry group[$]);
+    bit flags[$];
+    int position;
+    region = next_directed_region();
+    protected_sets[region[7:0]] = 1'b1;
+    small_group(region, 0, 4, group);
+    offer_entries(group);
+    victims_of(group.size(), 1'b0, flags);
+    close_and_expect(region, group, flags, 1'b0, "first group of a region", position);
+  endtask
+
+  // Two groups of one region close before the first is written (MR-2)
+  task automatic case_back_to_back();
+    bit [35:0] region;
+    btb_entry first[$];
+    btb_entry second[$];
+    btb_entry third[$];
+    btb_entry all[$];
+    bit flags[$];
+    btb_read read;
+    int read_index;
+    int start;
+    int request_start;
+    int position;
+    int second_position;
+    note("merge: two groups of one region closed before the first is written");
+    learned_region(region, first);
+    start = write_addresses.size();
+    llc.hold_responses = 1'b1;
+    small_group(region, 4, 5, second);
+    close_for_merge(region, second, read_index);
+
+    // The third group's merge read waits for the second group's write
+    request_start = request_edges.size();
+    small_group(region, 9, 3, third);
+    offer_entries(third);
+    push_out_open_groups();
+    wait_edges(60);
+    if (reads_between(line_address(region), request_start, request_edges.size()) != 0)
+      fail("a second merge read of one line issued before the first merged line was written");
+    llc.hold_responses = 1'b0;
+    victims_of(second.size(), 1'b0, flags);
+    expect_group_write(region, start, -1, second, flags, 1'b1, "first of two closed groups", position);
+    if (position < 0) return;
+    victims_of(third.size(), 1'b0, flags);
+    expect_group_write(region, position + 1, -1, third, flags, 1'b1, "second of two closed groups",
+                       second_position);
+    if (second_position < 0) return;
+    if (write_old_lines[second_position] != write_lines[position])
+      fail("the second group did not merge the line that the first group wrote");
+
+    // Both groups and the first line end up installed
+    fill_region(region, read);
+    wait_edges(60);
+    foreach (first[i]) all.push_back(first[i]);
+    foreach (second[i]) all.push_back(second[i]);
+    foreach (third[i]) all.push_back(third[i]);
+    expect_entries(all, PROBE_PRESENT);
+    protected_sets.delete(region[7:0]);
+  endtask
+
+  // An updated target evicted while the old one is in the line and in a bank, then the bank's
+  // stale copy displaced as a victim (MR-3)
+  task automatic case_updated_target();
+    bit [35:0] region;
+    btb_entry full[$];
+    btb_entry stale[$];
+    btb_entry group[$];
+    btb_entry newer[$];
+    btb_entry updated;
+    btb_entry entries[$];
+    bit flags[$];
+    btb_read read;
+    int position;
+    note("merge: updated target evicted, then the stale copy displaced");
+    region = next_directed_region();
+    protected_sets[region[7:0]] = 1'b1;
+    small_group(region, 0, SLOTS_PER_LINE, full);
+    spill_group(region, full, 1'b1, "full group of the region");
+    fill_region(region, read);
+    wait_edges(60);
+    expect_entries(full, PROBE_PRESENT);
+    stale.push_back(full[0]);
+
+    // The branch leaves the first level again unchanged, with one more of its region
+    group.push_back(full[0]);
+    group.push_back(random_entry({region, 2'b00, 5'd12, 5'h0a}, 0));
+    offer_entries(group);
+    victims_of(group.size(), 1'b0, flags);
+    close_and_expect(region, group, flags, 1'b0, "group after the fill", position);
+
+    // Its target changes, and the eviction's fields replace the line's
+    updated = random_entry(full[0].pc, 0);
+    updated.branch_type = ~full[0].branch_type;
+    newer.push_back(updated);
+    newer.push_back(random_entry({region, 2'b00, 5'd13, 5'h0b}, 0));
+    offer_entries(newer);
+    victims_of(newer.size(), 1'b0, flags);
+    close_and_expect(region, newer, flags, 1'b1, "updated target over the line", position);
+    if (position >= 0) begin
+      decode_line(write_lines[position], region, entries);
+      foreach (entries[i])
+        if (entries[i].key() == full[0].key()) fail("the merged line kept the old target beside the eviction's");
+    end
+
+    // The stale copy in the bank yields to the line's newer entry
+    displace_entry(full[0]);
+    victims_of(1, 1'b1, flags);
+    close_and_expect(region, stale, flags, 1'b1, "stale victim over the line", position);
+    if (position >= 0) begin
+      decode_line(write_lines[position], region, entries);
+      if (entries.size() == 0 || entries[0].key() != updated.key())
+        fail("the victim's slot did not take the line's newer fields");
+    end
+
+    // A fill installs the newer target
+    fill_region(region, read);
+    wait_edges(60);
+    expect_entries(newer, PROBE_PRESENT);
+    expect_entries(stale, PROBE_ABSENT);
+    protected_sets.delete(region[7:0]);
+  endtask
+
+  // A group read falls between a merge read and the merged write of one line
+  task automatic case_reads_in_flight();
+    bit [35:0] region;
+    btb_entry first[$];
+    btb_entry second[$];
+    bit flags[$];
+    btb_read read;
+    int read_index;
+    int start;
+    int position;
+    note("merge: merge read, group read and merged write of one line in flight");
+    learned_region(region, first);
+    start = write_addresses.size();
+    llc.hold_responses = 1'b1;
+    small_group(region, 4, 3, second);
+    close_for_merge(region, second, read_index);
+    fill_region_held(region, read);
+    llc.hold_responses = 1'b0;
+    victims_of(second.size(), 1'b0, flags);
+    expect_group_write(region, start, -1, second, flags, 1'b1, "merged write after a group read", position);
+    if (read != null && read.line != write_old_lines[position > 0 ? position : 0])
+      fail("the group read between the merge read and the merged write did not return the old line");
+
+    // The group read installed the old line, and the merged write taught the filter again
+    wait_edges(60);
+    expect_entries(first, PROBE_PRESENT);
+    fill_region(region, read);
+    wait_edges(60);
+    expect_entries(second, PROBE_PRESENT);
+    protected_sets.delete(region[7:0]);
+  endtask
+
+  // Raise a miss and wait until its read issues, while the responses are held
+  task automatic fill_region_held(bit [35:0] region, output btb_read read);
+    int start;
+    start = read_log.size();
+    read = null;
+    directed_read_region[line_address(region)] = region;
+    miss_queue.push_back({region, 12'h0});
+    for (int waited = 0; read == null && waited < 400; waited++) begin
+      for (int i = start; i < read_log.size(); i++)
+        if (read_log[i].address == line_address(region)) read = read_log[i];
+      if (read == null) @(posedge core_clk);
+    end
+    if (read == null) fail($sformatf("miss in region %09h issued no group read", region));
+  endtask
+
+  // Spilling or filling disabled while a merge read is outstanding: the merge goes on
+  task automatic case_merge_disabled(bit fills);
+    bit [35:0] region;
+    bit [35:0] other;
+    btb_entry first[$];
+    btb_entry second[$];
+    btb_entry other_group[$];
+    bit flags[$];
+    btb_read read;
+    int read_index;
+    int start;
+    int position;
+    note($sformatf("merge: %0s disabled with a merge read outstanding", choose(fills, "filling", "spilling")));
+    learned_region(region, first);
+    if (fills) begin
+      other = next_directed_region();
+      spread_group(other, 5, other_group);
+      spill_group(other, other_group, 1'b1, "region read while fills are disabled");
+    end
+    start = write_addresses.size();
+    llc.hold_responses = 1'b1;
+    small_group(region, 4, 3, second);
+    close_for_merge(region, second, read_index);
+    if (fills) begin
+      fill_region_held(other, read);
+      reg_write(REG_CTRL, 32'h1);
+    end else begin
+      other = next_directed_region();
+      small_group(other, 0, 2, other_group);
+      offer_entries(other_group);
+      reg_write(REG_CTRL, 32'h2);
+    end
+    reg_expect(REG_STATUS, 32'h1, "merge read outstanding");
+    wait_edges(20);
+    llc.hold_responses = 1'b0;
+    victims_of(second.size(), 1'b0, flags);
+    expect_group_write(region, start, -1, second, flags, 1'b1, "merge with the control cleared", position);
+    wait_quiet();
+    if (fills) begin
+      expect_entries(other_group, PROBE_PRESENT);
+    end else begin
+      for (int i = start; i < write_addresses.size(); i++)
+        if (write_addresses[i] == line_address(other)) fail("an open group was written after spilling was disabled");
+    end
+    reg_write(REG_CTRL, 32'h3);
+    protected_sets.delete(region[7:0]);
+  endtask
+
+  // A base write is ignored while a merge read is outstanding
+  task automatic case_base_during_merge();
+    bit [35:0] region;
+    btb_entry first[$];
+    btb_entry second[$];
+    bit flags[$];
+    int read_index;
+    int start;
+    int position;
+    note("merge: base write with a merge read outstanding");
+    learned_region(region, first);
+    start = write_addresses.size();
+    llc.hold_responses = 1'b1;
+    small_group(region, 4, 3, second);
+    close_for_merge(region, second, read_index);
+    reg_write(REG_CTRL, 32'h0);
+    reg_expect(REG_STATUS, 32'h1, "merge read outstanding with CTRL clear");
+    reg_write(REG_BASE_LO, ~base_model[31:0]);
+    reg_expect(REG_BASE_LO, base_model[31:0], "base written with a merge read outstanding");
+    llc.hold_responses = 1'b0;
+    victims_of(second.size(), 1'b0, flags);
+    expect_group_write(region, start, -1, second, flags, 1'b1, "merge after the ignored base write", position);
+    wait_idle();
+    reg_write(REG_CTRL, 32'h3);
+    protected_sets.delete(region[7:0]);
   endtask
 
   // Test: limits (far targets, full CAM, full queues, full staging store, withheld credits)
@@ -2305,6 +3066,7 @@ module ruff_btb_tb;
     bit [31:0] baseline[64];
     bit [31:0] settled[64];
     btb_read read;
+    edge_limit = 45000;
     setup(34'h3_ffff_c000, 32'h3);
     lane1_alone = 1'b1;
     llc.latency_min = 10;
@@ -2340,7 +3102,7 @@ module ruff_btb_tb;
       written = 0;
       for (int i = start; i < write_addresses.size(); i++) begin
         for (int r = 0; r < 4; r++) begin
-          if (write_addresses[i] == line_address(regions[r])) written += line_entries(write_lines[i]);
+          if (write_addresses[i] == line_address(regions[r])) written += group_entries(i);
         end
       end
       note($sformatf("far groups: %0d entries offered, %0d written, %0d dropped", offered, written,
@@ -2373,6 +3135,14 @@ module ruff_btb_tb;
     traffic = 1'b0;
     wait_quiet();
     check_counters("after withheld credits");
+
+    // Outgoing threshold, without and with merge reads outstanding
+    case_outgoing_threshold(1'b0);
+    case_outgoing_threshold(1'b1);
+    check_counters("after the outgoing threshold");
+    case_merge_rules();
+    wait_quiet();
+    check_counters("after the merge rules");
 
     // Full staging store: more matching misses than staging lines
     note("full staging store");
@@ -2414,6 +3184,186 @@ module ruff_btb_tb;
       if (reads == STAGING_LINES && settled[CNT_MISSES_DROPPED] == baseline[CNT_MISSES_DROPPED])
         fail("staging store full, yet no matching miss was dropped");
       check_counters("after the full staging store");
+    end
+  endtask
+
+  // Reclaimed one-entry groups queue while six or fewer other lines wait and are dropped above
+  // that. Lines with a merge read outstanding do not count, so with the responses held the same
+  // fillers queue behind the merged lines (MR-4).
+  task automatic case_outgoing_threshold(bit with_merges);
+    bit [35:0] regions[$];
+    btb_entry groups[$][$];
+    bit [31:0] baseline[64];
+    bit [31:0] settled[64];
+    int start;
+    int request_start;
+    int merge_reads;
+    int waiting;
+    int written;
+    int expected_dropped;
+    note($sformatf("outgoing threshold, %0s", choose(with_merges, "with merge reads outstanding",
+                                                      "request credits withheld")));
+    push_out_open_groups();
+    wait_quiet();
+    if (with_merges) begin
+      for (int i = 0; i < 12; i++) begin
+        bit [35:0] region;
+        btb_entry first[$];
+        learned_region(region, first);
+        regions.push_back(region);
+      end
+      wait_quiet();
+      llc.hold_responses = 1'b1;
+      foreach (regions[i]) begin
+        btb_entry group[$];
+        small_group(regions[i], 4, 2, group);
+        groups.push_back(group);
+        offer_entries(group);
+        wait_edges(6);
+      end
+    end else begin
+      llc.hold_credits = 1'b1;
+    end
+    read_counters(baseline);
+    start = write_addresses.size();
+    request_start = request_edges.size();
+
+    // Sixteen fillers close the groups ahead of them, and ten more close sixteen fillers
+    push_out_open_groups();
+    wait_edges(60);
+    merge_reads = 0;
+    foreach (regions[i]) merge_reads += reads_between(line_address(regions[i]), request_start, request_edges.size());
+    if (with_merges && merge_reads != (regions.size() < MERGE_LIMIT ? regions.size() : MERGE_LIMIT))
+      fail($sformatf("%0d merge reads outstanding for %0d closed groups, expected the merge limit of %0d",
+                     merge_reads, regions.size(), MERGE_LIMIT));
+    for (int i = 0; i < 10; i++) begin
+      btb_entry filler[$];
+      filler.push_back(filler_entry());
+      offer_entries(filler);
+      wait_edges(6);
+    end
+    wait_edges(40);
+    read_counters(settled);
+    written = write_addresses.size() - start;
+
+    // Lines ahead of the fillers that are not waiting for merge data count against the threshold
+    if (with_merges) begin
+      waiting = regions.size() > MERGE_LIMIT ? regions.size() - MERGE_LIMIT : 0;
+      expected_dropped = 10 - (OUTGOING_THRESHOLD + 1 - waiting);
+      if (written != CAM_REGIONS - regions.size())
+        fail($sformatf("%0d lines written ahead of the merged lines, expected the %0d fillers closed before them",
+                       written, CAM_REGIONS - regions.size()));
+    end else begin
+      expected_dropped = CAM_REGIONS + 10 - REQUEST_CREDITS / 2 - (OUTGOING_THRESHOLD + 1);
+      if (written != REQUEST_CREDITS / 2)
+        fail($sformatf("%0d lines written on the %0d credits in hand", written, REQUEST_CREDITS));
+    end
+    note($sformatf("outgoing threshold: %0d entries dropped, %0d lines written", settled[CNT_ENTRIES_DROPPED] -
+                   baseline[CNT_ENTRIES_DROPPED], written));
+    expect_counter_delta(CNT_ENTRIES_DROPPED, baseline[CNT_ENTRIES_DROPPED], expected_dropped,
+                         choose(with_merges, "fillers behind merged lines", "fillers behind withheld credits"));
+    llc.hold_responses = 1'b0;
+    llc.hold_credits = 1'b0;
+
+    // The merged lines leave first, in close order
+    foreach (regions[i]) begin
+      bit flags[$];
+      int position;
+      victims_of(groups[i].size(), 1'b0, flags);
+      expect_group_write(regions[i], start, -1, groups[i], flags, 1'b1, "merged line ahead of the fillers", position);
+      if (position != start + CAM_REGIONS - regions.size() + i)
+        fail($sformatf("merged line %0d left at write %0d, not in close order", i, position - start));
+      protected_sets.delete(regions[i][7:0]);
+    end
+    wait_quiet();
+    expect_counter_delta(CNT_LINES_WRITTEN, baseline[CNT_LINES_WRITTEN],
+                         CAM_REGIONS + 10 - expected_dropped, "lines after the threshold");
+  endtask
+
+  // Merges of crafted old lines: the old line's order, far entries at the end of a half,
+  // duplicate branches, broken headers, and a victim whose old entry differs in size
+  task automatic case_merge_rules();
+    string names[6];
+    names[0] = "old line filled from half 1";
+    names[1] = "far entries at the end of the line";
+    names[2] = "one branch twice in the old line and once evicted";
+    names[3] = "old line with a count of seven";
+    names[4] = "old line with the first bit in both halves";
+    names[5] = "victim against a far old entry of its branch";
+    for (int variant = 0; variant < 6; variant++) begin
+      bit [35:0] region;
+      btb_entry learned[$];
+      btb_entry first[$];
+      btb_entry old_entries[$];
+      btb_entry group[$];
+      bit flags[$];
+      bit [511:0] old_line;
+      bit [31:0] rejected;
+      btb_read read;
+      int position;
+      note($sformatf("merge rules: %s", names[variant]));
+      learned_region(region, learned);
+      if (variant == 5) begin
+        btb_entry again[$];
+
+        // Install the first group, then teach the filter the region again
+        fill_region(region, read);
+        wait_edges(60);
+        small_group(region, 20, 1, again);
+        offer_entries(again);
+        victims_of(1, 1'b0, flags);
+        close_and_expect(region, again, flags, 1'b0, "group after the fill", position);
+      end
+      case (variant)
+        0: begin
+          small_group(region, 8, 10, old_entries);
+          old_line = pack_line_from(1, old_entries, region);
+          small_group(region, 4, 3, group);
+        end
+        1: begin
+          old_entries.push_back(random_entry({region, 2'b01, 5'd1, 5'h03}, 100));
+          old_entries.push_back(random_entry({region, 2'b01, 5'd2, 5'h03}, 100));
+          old_entries.push_back(random_entry({region, 2'b01, 5'd3, 5'h03}, 0));
+          old_entries.push_back(random_entry({region, 2'b01, 5'd4, 5'h03}, 0));
+          old_line = pack_line(old_entries, region);
+          small_group(region, 4, 9, group);
+        end
+        2: begin
+          small_group(region, 8, 4, old_entries);
+          old_entries[2] = random_entry(old_entries[0].pc, 0);
+          old_line = pack_line(old_entries, region);
+          group.push_back(random_entry(old_entries[0].pc, 0));
+          group[0].confidence = ~old_entries[0].confidence;
+          small_group(region, 4, 1, first);
+          group.push_back(first[0]);
+        end
+        3, 4: begin
+          small_group(region, 8, 8, old_entries);
+          old_line = pack_line(old_entries, region);
+          if (variant == 3) old_line[2:0] = 3'd7;
+          else old_line[256+FIRST_BIT] = 1'b1;
+          small_group(region, 4, 2, group);
+        end
+        default: begin
+          old_entries.push_back(random_entry(learned[0].pc, 100));
+          small_group(region, 8, 3, first);
+          foreach (first[i]) old_entries.push_back(first[i]);
+          old_line = pack_line(old_entries, region);
+        end
+      endcase
+      llc.memory[line_address(region)] = old_line;
+      reg_read(CNT_LINES_REJECTED, rejected);
+      if (variant == 5) begin
+        group.push_back(learned[0]);
+        displace_entry(learned[0]);
+        victims_of(1, 1'b1, flags);
+      end else begin
+        offer_entries(group);
+        victims_of(group.size(), 1'b0, flags);
+      end
+      close_and_expect(region, group, flags, 1'b1, names[variant], position);
+      expect_counter_delta(CNT_LINES_REJECTED, rejected, variant == 3 || variant == 4 ? 1 : 0, names[variant]);
+      protected_sets.delete(region[7:0]);
     end
   endtask
 
@@ -2635,9 +3585,10 @@ module ruff_btb_tb;
     expect_entries(group, PROBE_PRESENT);
   endtask
 
-  // Line with an empty half, where only halves with slots are checked
+  // Returned lines with an empty half and broken headers. Both halves carry the check bits
+  // now, so an empty half is checked too, and an empty half without them is rejected.
   task automatic case_empty_half();
-    string names[7];
+    string names[10];
     names[0] = "slots in half 1 only";
     names[1] = "slots in half 0 only";
     names[2] = "wrong check bits in the half with slots";
@@ -2645,7 +3596,10 @@ module ruff_btb_tb;
     names[4] = "far mark outside the count";
     names[5] = "overlapping far marks";
     names[6] = "far pair in half 1 only";
-    for (int variant = 0; variant < 7; variant++) begin
+    names[7] = "empty half without its check bits";
+    names[8] = "first bit in both halves";
+    names[9] = "first bit in the empty half";
+    for (int variant = 0; variant < 10; variant++) begin
       bit [35:0] region;
       btb_entry group[$];
       btb_entry entries[$];
@@ -2654,24 +3608,28 @@ module ruff_btb_tb;
       bit [31:0] rejected;
       btb_read read;
       bit accept;
+      int count;
       note($sformatf("model case: returned line with %s", names[variant]));
       region = next_directed_region();
       spread_group(region, variant, group);
       spill_group(region, group, 1'b1, "group whose line the LLC replaces");
 
       // Build the returned line from a few near entries of the region
-      for (int i = 0; i < (variant == 3 ? 6 : variant == 5 ? 4 : 2); i++)
-        entries.push_back(random_entry({region, 2'(i), 2'(i + variant), 3'(i + 1), 5'($urandom)}, 0));
+      count = variant == 3 ? 6 : variant == 5 ? 4 : variant == 8 ? 8 : 2;
+      for (int i = 0; i < count; i++)
+        entries.push_back(random_entry({region, 2'(i / 4), 2'(i + variant), 3'(i + 1), 5'($urandom)}, 0));
       if (variant == 6) entries[0].target = entries[0].pc ^ 48'h4000_0000_0000;
-      line = pack_line(entries, region);
+      line = pack_line_from(variant == 0 || variant == 6 ? 1 : 0, entries, region);
       case (variant)
-        0, 2, 6: line = {line[255:0], 256'h0};
+        2: line[9+:7] = ~line[9+:7];
         3: line[2:0] = 3'd7;
         4: line[4] = 1'b1;
         5: line[4:3] = 2'b11;
+        7: line[511:256] = '0;
+        8: line[256+FIRST_BIT] = 1'b1;
+        9: {line[256+FIRST_BIT], line[FIRST_BIT]} = 2'b10;
         default: ;
       endcase
-      if (variant == 2) line[256+9+:7] = ~region[20:14];
       accept = variant == 0 || variant == 1 || variant == 6;
       if (accept != line_accepted(line, region)) fail("bench setup: the returned line is not built as intended");
       llc.memory[line_address(region)] = line;
@@ -2901,6 +3859,7 @@ module ruff_btb_tb;
     llc.gap_percent = 0;
     case_slow_llc_reset();
     setup(34'h0_5a5a_0f0f, 32'h3);
+    case_second_before_write();
     case_empty_half();
     case_credit_turn();
     case_crowded_bank();
@@ -2908,6 +3867,193 @@ module ruff_btb_tb;
     case_other_set_between(first_installed + 1);
     wait_quiet();
     check_counters("after the model cases");
+    case_merge_behind_write();
+    case_merge_limit();
+    wait_quiet();
+    check_counters("after the merge model cases");
+  endtask
+
+  // Spend every request credit on group reads of learned regions, so that nothing waits to
+  // be written, and keep the LLC from returning any
+  task automatic spend_credits_on_reads();
+    bit [35:0] spent[$];
+    for (int i = 0; i < REQUEST_CREDITS + 2; i++) begin
+      spent.push_back(next_directed_region());
+      protected_sets[spent[i][7:0]] = 1'b1;
+      learn_region(spent[i], i + 4);
+    end
+    wait_quiet();
+    llc.hold_credits = 1'b1;
+    foreach (spent[i]) begin
+      if (llc.credits_in_hand() == 0) break;
+      directed_read_region[line_address(spent[i])] = spent[i];
+      miss_queue.push_back({spent[i], 12'h0});
+      wait_edges(12);
+    end
+    if (llc.credits_in_hand() != 0) fail("bench setup: request credits left after the group reads");
+    foreach (spent[i]) protected_sets.delete(spent[i][7:0]);
+  endtask
+
+  // Requests of one line number from a request log position on, as R and W
+  function automatic string line_requests(bit [47:0] address, int start);
+    string text;
+    text = "";
+    for (int i = start; i < request_addresses.size(); i++)
+      if (request_addresses[i] == address) text = {text, request_writes[i] ? "W" : "R"};
+    return text;
+  endfunction
+
+  // Two groups of a region that the filter does not hold close before the first write issues.
+  // The second closes behind an unwritten line of its line number, so it merges with the first.
+  task automatic case_second_before_write();
+    bit [35:0] region;
+    btb_entry first[$];
+    btb_entry second[$];
+    bit flags[$];
+    int start;
+    int request_start;
+    int position;
+    int second_position;
+    note("model case: second group of a region closed before the first write issues");
+    wait_quiet();
+    region = next_directed_region();
+    protected_sets[region[7:0]] = 1'b1;
+    spend_credits_on_reads();
+    start = write_addresses.size();
+    request_start = request_edges.size();
+    small_group(region, 0, 4, first);
+    offer_entries(first);
+    push_out_open_groups();
+    small_group(region, 4, 3, second);
+    offer_entries(second);
+    push_out_open_groups();
+    wait_edges(20);
+    llc.hold_credits = 1'b0;
+    victims_of(first.size(), 1'b0, flags);
+    expect_group_write(region, start, request_start, first, flags, 1'b0, "first group before the filter learns",
+                       position);
+    if (position < 0) return;
+    victims_of(second.size(), 1'b0, flags);
+    expect_group_write(region, position + 1, -1, second, flags, 1'b1, "second group behind the first write",
+                       second_position);
+    if (line_requests(line_address(region), request_start) != "WWRWW")
+      fail($sformatf("requests of the region's line went as %0s, expected WWRWW",
+                     line_requests(line_address(region), request_start)));
+    wait_quiet();
+    protected_sets.delete(region[7:0]);
+  endtask
+
+  // Two merges of one region while credits come back one at a time: the second merge read
+  // follows the first merged write
+  task automatic case_merge_behind_write();
+    bit [35:0] region;
+    btb_entry first[$];
+    btb_entry second[$];
+    btb_entry third[$];
+    btb_entry all[$];
+    bit flags[$];
+    btb_read read;
+    int start;
+    int request_start;
+    int position;
+    int beats;
+    int returned;
+    note("model case: two merges of one region, credits returned one at a time");
+    wait_quiet();
+    learned_region(region, first);
+    spend_credits_on_reads();
+    start = write_addresses.size();
+    request_start = request_edges.size();
+    small_group(region, 4, 3, second);
+    offer_entries(second);
+    push_out_open_groups();
+    small_group(region, 7, 3, third);
+    offer_entries(third);
+    push_out_open_groups();
+    wait_edges(20);
+    returned = 0;
+    while (line_requests(line_address(region), request_start) != "RWWRWW" && returned < 80) begin
+      return_credits(1, 10, beats, position);
+      returned++;
+    end
+    note($sformatf("model case: requests of the region's line %0s after %0d credits",
+                   line_requests(line_address(region), request_start), returned));
+    if (line_requests(line_address(region), request_start) != "RWWRWW")
+      fail($sformatf("requests of the region's line went as %0s, expected RWWRWW",
+                     line_requests(line_address(region), request_start)));
+    llc.hold_credits = 1'b0;
+    victims_of(second.size(), 1'b0, flags);
+    expect_group_write(region, start, -1, second, flags, 1'b1, "first of two merges", position);
+    if (position < 0) return;
+    victims_of(third.size(), 1'b0, flags);
+    expect_group_write(region, position + 1, -1, third, flags, 1'b1, "second of two merges", position);
+    fill_region(region, read);
+    wait_edges(60);
+    foreach (first[i]) all.push_back(first[i]);
+    foreach (second[i]) all.push_back(second[i]);
+    foreach (third[i]) all.push_back(third[i]);
+    expect_entries(all, PROBE_PRESENT);
+    protected_sets.delete(region[7:0]);
+  endtask
+
+  // One more merge than the limit: the last merge read waits until the first merge data has
+  // been taken
+  task automatic case_merge_limit();
+    bit [35:0] regions[$];
+    btb_entry groups[$][$];
+    btb_read first_read;
+    int start;
+    int request_start;
+    int reads;
+    longint last_edge;
+    note($sformatf("model case: %0d merges against a merge limit of %0d", MERGE_LIMIT + 1, MERGE_LIMIT));
+    push_out_open_groups();
+    wait_quiet();
+    for (int i = 0; i <= MERGE_LIMIT; i++) begin
+      bit [35:0] region;
+      btb_entry first[$];
+      learned_region(region, first);
+      regions.push_back(region);
+    end
+    wait_quiet();
+    llc.hold_responses = 1'b1;
+    start = write_addresses.size();
+    request_start = request_edges.size();
+    foreach (regions[i]) begin
+      btb_entry group[$];
+      small_group(regions[i], 4, 2, group);
+      groups.push_back(group);
+      offer_entries(group);
+      wait_edges(4);
+    end
+    push_out_open_groups();
+    wait_edges(60);
+    reads = 0;
+    foreach (regions[i]) reads += reads_between(line_address(regions[i]), request_start, request_edges.size());
+    if (reads != MERGE_LIMIT)
+      fail($sformatf("%0d merge reads with the responses held, expected the limit of %0d", reads, MERGE_LIMIT));
+    first_read = null;
+    foreach (read_log[i]) begin
+      if (first_read == null && read_log[i].address == line_address(regions[0]) &&
+          read_log[i].issue_edge >= request_edges[request_start])
+        first_read = read_log[i];
+    end
+    llc.hold_responses = 1'b0;
+    foreach (regions[i]) begin
+      bit flags[$];
+      int position;
+      victims_of(groups[i].size(), 1'b0, flags);
+      expect_group_write(regions[i], start, -1, groups[i], flags, 1'b1, "merge at the limit", position);
+      protected_sets.delete(regions[i][7:0]);
+    end
+    last_edge = -1;
+    for (int i = request_start; i < request_edges.size(); i++) begin
+      if (!request_writes[i] && request_addresses[i] == line_address(regions[MERGE_LIMIT]))
+        last_edge = request_edges[i];
+    end
+    if (first_read == null || last_edge < 0 || last_edge <= first_read.beat1_edge)
+      fail("the merge read above the limit did not wait for the first merge data");
+    wait_quiet();
   endtask
 
   // Test: request credits, turns and the fill-side queues
@@ -3064,7 +4210,7 @@ module ruff_btb_tb;
     btb_entry group[$];
     bit read_back[$];
     bit [31:0] dropped;
-    bit [31:0] replaced;
+    bit [31:0] merged;
     int start;
     int beats;
     int writes;
@@ -3094,7 +4240,7 @@ module ruff_btb_tb;
 
     // Check that the first four learns were kept and the last two lost without a count
     reg_read(CNT_MISSES_DROPPED, dropped);
-    reg_read(CNT_LINES_REPLACED, replaced);
+    reg_read(CNT_LINES_MERGED, merged);
     miss_regions_spaced(regions, 6, read_back);
     wait_quiet();
     foreach (regions[i]) begin
@@ -3104,54 +4250,88 @@ module ruff_btb_tb;
                        choose(i < 4, "a match from a queued learn", "no match after a lost learn")));
     end
     expect_counter_delta(CNT_MISSES_DROPPED, dropped, 0, "misses after lost learns");
-    expect_counter_delta(CNT_LINES_REPLACED, replaced, 0, "misses after lost learns");
+    expect_counter_delta(CNT_LINES_MERGED, merged, 0, "misses after lost learns");
   endtask
 
-  // Every line of the store in use while credits are withheld, then each line written once
+  // Every line of the store that the queues allow in use: sixteen open groups and a full
+  // outgoing queue of twelve lines with merge reads outstanding and twelve two-entry lines
+  // behind them. Every line is then written once, as its group and its merge give it.
   task automatic case_full_line_store();
-    localparam int GROUPS = 72;
-    bit [35:0] regions[GROUPS];
-    btb_entry groups[GROUPS][$];
+    bit [35:0] merged[$];
+    btb_entry merged_groups[$][$];
+    bit [35:0] fresh[$];
+    btb_entry fresh_groups[$][$];
     longint low_before;
     int start;
-    int waited;
-    note($sformatf("line store: %0d open groups and %0d full groups while request credits are withheld",
-                   CAM_REGIONS, GROUPS));
+    int request_start;
+    int reads;
+    note($sformatf("line store: %0d open groups and %0d queued lines, %0d of the %0d lines", CAM_REGIONS,
+                   OUTGOING_LINES, CAM_REGIONS + OUTGOING_LINES, LINE_STORE_LINES));
+    push_out_open_groups();
     wait_quiet();
-    llc.hold_credits = 1'b1;
+    for (int i = 0; i < MERGE_LIMIT; i++) begin
+      bit [35:0] region;
+      btb_entry first[$];
+      learned_region(region, first);
+      merged.push_back(region);
+    end
+    wait_quiet();
+    llc.hold_responses = 1'b1;
     start = write_addresses.size();
-    low_before = ready_low_cycles;
+    request_start = request_edges.size();
 
-    // Open a one-entry group in every CAM entry, then queue full groups behind them
-    for (int i = 0; i < CAM_REGIONS; i++) evict_queue.push_back(make_eviction(filler_entry(), '0));
-    for (int i = 0; i < GROUPS; i++) begin
-      regions[i] = {4'h5, 18'(i * 2741 + 9), 14'(i * 229 + 3)};
-      spread_group(regions[i], i, groups[i]);
-      foreach (groups[i][j]) evict_queue.push_back(make_eviction(groups[i][j], '0));
+    // Twelve learned regions open groups, and forty fresh two-entry groups close them and each other
+    foreach (merged[i]) begin
+      btb_entry group[$];
+      small_group(merged[i], 4, 2, group);
+      merged_groups.push_back(group);
+      offer_entries(group);
+      wait_edges(4);
     end
-    wait_edges(1500);
-    note($sformatf("line store: %0d line writes, %0d entries still offered, evict_ready low in %0d edges",
-                   write_addresses.size() - start, evict_queue.size(), ready_low_cycles - low_before));
-    if (ready_low_cycles == low_before) fail("evict_ready never fell with every line waiting for credits");
+    for (int i = 0; i < CAM_REGIONS + OUTGOING_LINES - MERGE_LIMIT + 3; i++) begin
+      btb_entry group[$];
+      fresh.push_back({4'h5, 18'(i * 2741 + 9), 14'(i * 229 + 3)});
+      small_group(fresh[i], 0, 2, group);
+      fresh_groups.push_back(group);
+      foreach (group[j]) evict_queue.push_back(make_eviction(group[j], '0));
+      if (i == CAM_REGIONS + OUTGOING_LINES - MERGE_LIMIT - 1) begin
+        while (evict_queue.size() != 0) @(posedge core_clk);
+        wait_edges(60);
+        reads = 0;
+        foreach (merged[m]) reads += reads_between(line_address(merged[m]), request_start, request_edges.size());
+        note($sformatf("line store: %0d merge reads outstanding, %0d lines written since the merges closed",
+                       reads, write_addresses.size() - start));
+        if (reads != merged.size()) fail($sformatf("%0d merge reads outstanding, expected %0d", reads, merged.size()));
+        low_before = ready_low_cycles;
+      end
+    end
+    wait_edges(200);
+    note($sformatf("line store: evict_ready low in %0d edges with the outgoing queue full, %0d entries still offered",
+                   ready_low_cycles - low_before, evict_queue.size()));
+    if (ready_low_cycles == low_before) fail("evict_ready never fell with the outgoing queue full");
 
-    // Release the credits and check that every group left as its own line
-    llc.hold_credits = 1'b0;
-    waited = 0;
-    while ((evict_queue.size() != 0 || write_addresses.size() - start < GROUPS + 1) && waited < 4000) begin
-      @(posedge core_clk);
-      waited++;
+    // Release the merge data and check each line
+    llc.hold_responses = 1'b0;
+    foreach (merged[i]) begin
+      bit flags[$];
+      int position;
+      victims_of(merged_groups[i].size(), 1'b0, flags);
+      expect_group_write(merged[i], start, -1, merged_groups[i], flags, 1'b1, "merged line of a full store", position);
+      protected_sets.delete(merged[i][7:0]);
     end
-    for (int i = 0; i < GROUPS; i++) begin
+    while (evict_queue.size() != 0) @(posedge core_clk);
+    push_out_open_groups();
+    wait_quiet();
+    foreach (fresh[i]) begin
       int found;
       found = 0;
       for (int w = start; w < write_addresses.size(); w++) begin
-        if (write_addresses[w] != line_address(regions[i])) continue;
+        if (write_addresses[w] != line_address(fresh[i])) continue;
         found++;
-        check_line_exact(write_lines[w], regions[i], groups[i], $sformatf("group %0d of a full line store", i));
+        check_line_exact(write_lines[w], fresh[i], fresh_groups[i], $sformatf("group %0d of a full line store", i));
       end
       if (found != 1) fail($sformatf("group %0d of a full line store was written %0d times", i, found));
     end
-    wait_quiet();
   endtask
 
   // Three regions per filter set, the newest kept, and a fold of zero stored as one
@@ -3212,6 +4392,120 @@ module ruff_btb_tb;
     wait_quiet();
   endtask
 
+  // A probe teaches the filter nothing: a miss between the probe and the line write does not
+  // match, and the write teaches it. A full group of a learned region is written without a read.
+  task automatic case_probe_without_learn();
+    bit [35:0] region;
+    btb_entry group[$];
+    btb_entry full[$];
+    bit flags[$];
+    bit read_back[$];
+    bit [35:0] regions[$];
+    int start;
+    int request_start;
+    int position;
+    note("probes: a miss between the probe and the write of a region's first line");
+    wait_quiet();
+    region = next_directed_region();
+    protected_sets[region[7:0]] = 1'b1;
+    regions.push_back(region);
+    llc.hold_credits = 1'b1;
+    for (int i = 0; i < 4; i++) learn_region(next_directed_region(), i);
+
+    // Close a group of the fresh region while no write can issue
+    start = write_addresses.size();
+    request_start = request_edges.size();
+    small_group(region, 0, 3, group);
+    offer_entries(group);
+    push_out_open_groups();
+    wait_edges(20);
+    miss_regions_spaced(regions, 1, read_back);
+    if (read_back[0]) fail("a miss matched a region that only a probe had seen");
+    llc.hold_credits = 1'b0;
+    victims_of(group.size(), 1'b0, flags);
+    expect_group_write(region, start, request_start, group, flags, 1'b0, "first line after a probe", position);
+    wait_quiet();
+    miss_regions_spaced(regions, 1, read_back);
+    if (!read_back[0]) fail("the line write did not teach the filter its region");
+    wait_quiet();
+
+    // Learn the region again, then spill a full group of it
+    small_group(region, 3, 2, group);
+    offer_entries(group);
+    victims_of(group.size(), 1'b0, flags);
+    close_and_expect(region, group, flags, 1'b0, "group after the fill", position);
+    small_group(region, 8, SLOTS_PER_LINE, full);
+    start = write_addresses.size();
+    request_start = request_edges.size();
+    offer_entries(full);
+    victims_of(full.size(), 1'b0, flags);
+    expect_group_write(region, start, request_start, full, flags, 1'b0, "full group of a learned region", position);
+    protected_sets.delete(region[7:0]);
+    wait_quiet();
+  endtask
+
+  // A group read and a merge read waiting for credits: the group read goes first. The merged
+  // region's group is made the oldest in the CAM and the credits are spent on group reads, so
+  // that no line write waits ahead of it.
+  task automatic case_read_priority();
+    bit [35:0] merged;
+    bit [35:0] filled;
+    bit [35:0] spent[$];
+    btb_entry first[$];
+    btb_entry group[$];
+    int beats;
+    int start;
+    note("credits: a merge read and a group read waiting, credits returned one at a time");
+    wait_quiet();
+    learned_region(merged, first);
+    filled = next_directed_region();
+    learn_region(filled, 3);
+    for (int i = 0; i < REQUEST_CREDITS + 2; i++) begin
+      spent.push_back(next_directed_region());
+      protected_sets[spent[i][7:0]] = 1'b1;
+      learn_region(spent[i], i + 4);
+    end
+    small_group(merged, 4, 3, group);
+    offer_entries(group);
+    for (int i = 0; i < CAM_REGIONS - 1; i++) begin
+      btb_entry filler[$];
+      filler.push_back(filler_entry());
+      offer_entries(filler);
+      wait_edges(6);
+    end
+    wait_quiet();
+
+    // Spend every credit on group reads, then close the merged region's group
+    llc.hold_credits = 1'b1;
+    foreach (spent[i]) begin
+      if (llc.credits_in_hand() == 0) break;
+      directed_read_region[line_address(spent[i])] = spent[i];
+      miss_queue.push_back({spent[i], 12'h0});
+      wait_edges(12);
+    end
+    if (llc.credits_in_hand() != 0) fail("bench setup: request credits left after the group reads");
+    start = request_edges.size();
+    directed_read_region[line_address(filled)] = filled;
+    miss_queue.push_back({filled, 12'h0});
+    begin
+      btb_entry filler[$];
+      filler.push_back(filler_entry());
+      offer_entries(filler);
+    end
+    wait_edges(40);
+    if (request_edges.size() != start) fail("a request went without a credit in hand");
+    return_credits(1, 10, beats, start);
+    if (request_kinds(start) != "R" || request_addresses[start] != line_address(filled))
+      fail($sformatf("first returned credit carried %0s, expected the group read", request_kinds(start)));
+    return_credits(1, 10, beats, start);
+    if (request_kinds(start) != "R" || request_addresses[start] != line_address(merged))
+      fail($sformatf("second returned credit carried %0s, expected the merge read", request_kinds(start)));
+    llc.hold_credits = 1'b0;
+    wait_quiet();
+    protected_sets.delete(merged[7:0]);
+    foreach (spent[i]) protected_sets.delete(spent[i][7:0]);
+  endtask
+
   task automatic test_credits();
     edge_limit = 60000;
     setup(34'h1_c0de_2bad, 32'h3);
@@ -3222,13 +4516,14 @@ module ruff_btb_tb;
     case_alternation();
     case_miss_queue();
     case_learn_queue();
+    case_probe_without_learn();
+    case_read_priority();
     case_full_line_store();
     case_filter_sets();
     wait_quiet();
     check_counters("after the credit and queue cases");
 
-    // Check the counters first, because a false match returns a line that was never
-    // written and ends the exact install count
+    // Check the counters first, because a false match reads a line that was never written
     case_filter_fold();
     wait_quiet();
     check_counters("after the false filter match");
@@ -3317,30 +4612,118 @@ module ruff_btb_tb;
     end
   endtask
 
-  // Test selection
+  // Test selection. Each test runs in a process of its own, which the simulator builds as a
+  // function of its own instead of one very large one.
+  bit powered = 1'b0;
 
   initial begin
     @(posedge core_clk);
     power_on();
+    powered = 1'b1;
     case (test_name)
-      "workload": test_workload(8, 1'b0, 500, 4000, "");
-      "regions32": test_regions32();
-      "installs": test_installs();
-      "fetchloop": test_fetch_loop();
-      "core_reset": test_core_reset();
-      "cfg_reset": test_cfg_reset();
-      "collisions": test_collisions();
-      "limits": test_limits();
-      "model_cases": test_model_cases();
-      "credits": test_credits();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
+      "workload", "regions32", "installs", "fetchloop", "core_reset", "cfg_reset", "collisions",
+      "limits", "model_cases", "credits", "random": ;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_bench();
+      end
     endcase
+  end
+
+  task automatic end_test();
     report_latency();
     if (reg_accesses != 0)
       note($sformatf("%0d register accesses, %0.1f register clocks each on average", reg_accesses,
                      real'(reg_access_cycles) / real'(reg_accesses)));
     finish_bench();
+  endtask
+
+  initial begin
+    wait (powered);
+    if (test_name == "workload") begin
+      test_workload(8, 1'b0, 500, 4000, "");
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "regions32") begin
+      test_regions32();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "installs") begin
+      test_installs();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "fetchloop") begin
+      test_fetch_loop();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "cfg_reset") begin
+      test_cfg_reset();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "collisions") begin
+      test_collisions();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "limits") begin
+      test_limits();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "model_cases") begin
+      test_model_cases();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "credits") begin
+      test_credits();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "random") begin
+      test_random();
+      end_test();
+    end
   end
 
   // Stop on simulated time too, in case the core clock stops

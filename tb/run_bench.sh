@@ -73,10 +73,13 @@ run_case() {
   judge "$name" "$log" "$status" "$(( (end - start) / 1000000 ))"
 }
 
-# Build and run in Verilator, as sign-off does
+# Build and run in Verilator with sign-off's settings. The bench's tests are inlined into one
+# process, so the split into small functions keeps the C++ build within minutes.
 echo "building the bench in Verilator"
 if "$VERILATOR" --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ruff_btb_tb \
-     -j 4 -Mdir "$BENCH_DIR/verilator" -f "$list" > "$BENCH_DIR/verilator_build.log" 2>&1; then
+     --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+     -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+     -Mdir "$BENCH_DIR/verilator" -f "$list" > "$BENCH_DIR/verilator_build.log" 2>&1; then
   for args in "${CASES[@]}"; do
     if [ -n "$ONLY" ] && [[ "$args" != *"$ONLY"* ]]; then continue; fi
     run_case verilator "$args" "$BENCH_DIR/verilator/Vruff_btb_tb"
