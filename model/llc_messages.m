@@ -5,50 +5,71 @@ const
   RESPONSE_CREDITS: 2;
   STAGING_LINES: 2;
   RESPONSE_QUEUE: 2 * STAGING_LINES;
+  OUTGOING_LINES: 2;
+  MERGE_LIMIT: 1;
 
 type
   Region: scalarset(2);
   LineIndex: scalarset(STAGING_LINES);
   LineCount: 0..STAGING_LINES;
   HalfIndex: 0..1;
+  OutgoingIndex: 0..OUTGOING_LINES-1;
+  OutgoingCount: 0..OUTGOING_LINES;
 
-  Fill: enum { Zero, Slots };
+  -- Both regions map to the shared line. The separate line belongs to a
+  -- third region that the filter always holds, and its contents are not
+  -- tracked.
+  LineNumber: enum { SharedLine, SeparateLine };
+
+  -- One group at a time may be watched, and any group can be the one, so
+  -- a lost watched group stands for any lost group.
+  Fill: enum { Unwritten, Zero, Slots };
   Half: record
     fill: Fill;
     region: Region;
+    watched: boolean;
   end;
 
-  Shape: enum { BothHalves, SecondHalfOnly };
   Side: enum { Running, InReset, Clearing };
   Turn: enum { ReadTurn, WriteTurn };
   Op: enum { WriteFirst, WriteSecond, Read };
+  ReadKind: enum { GroupRead, MergeRead };
 
   RequestBeat: record
     op: Op;
-    data: Half;
+    address: LineNumber;
+    kind: ReadKind;
     line: LineIndex;
+    region: Region;
+    merged: boolean;
+    data: Half;
   end;
 
   ResponseBeat: record
     beat: HalfIndex;
-    data: Half;
     line: LineIndex;
+    data: Half;
   end;
 
-  StageState: enum { Free, Queued, Sent, HalfFull, Full };
+  StageState: enum { Free, Sent, HalfFull, Full };
   Staging: record
     state: StageState;
+    kind: ReadKind;
+    address: LineNumber;
     region: Region;
     first: Half;
     second: Half;
   end;
 
-  ClosedLine: record
-    full: boolean;
-    started: boolean;
+  -- Every group sits in half 1. Half 0 of a ready line holds what the merge
+  -- kept, or the group's own first half.
+  OutgoingState: enum { Plain, MergeWait, MergeIssued, Merged };
+  OutgoingLine: record
+    state: OutgoingState;
+    address: LineNumber;
     region: Region;
+    watched: boolean;
     first: Half;
-    second: Half;
   end;
 
 var
@@ -61,11 +82,13 @@ var
   responseCreditsOut: 0..RESPONSE_CREDITS;
   filter: array [Region] of boolean;
   turn: Turn;
-  closed: ClosedLine;
+  groupPending: boolean;
+  groupRegion: Region;
+  outgoing: array [OutgoingIndex] of OutgoingLine;
+  outgoingCount: OutgoingCount;
   stage: array [LineIndex] of Staging;
   order: array [0..STAGING_LINES-1] of LineIndex;
   reserved: LineCount;
-  sent: LineCount;
 
   -- LLC side
   llc: Side;
@@ -73,6 +96,7 @@ var
   takenCount: 0..REQUEST_CREDITS;
   expectSecond: boolean;
   memory: array [HalfIndex] of Half;
+  memoryWhole: boolean;
   responses: array [0..RESPONSE_QUEUE-1] of ResponseBeat;
   responseCount: 0..RESPONSE_QUEUE;
   responseCredits: 0..RESPONSE_CREDITS;
@@ -93,15 +117,16 @@ begin
     filter[r] := false;
   end;
   turn := ReadTurn;
-  undefine closed;
-  closed.full := false;
+  groupPending := false;
+  undefine groupRegion;
+  undefine outgoing;
+  outgoingCount := 0;
   for l: LineIndex do
     undefine stage[l];
     stage[l].state := Free;
   end;
   undefine order;
   reserved := 0;
-  sent := 0;
   writeOvertaken := 0;
   readOvertaken := 0;
 end;
@@ -120,19 +145,21 @@ end;
 
 -- Line contents
 
-function SlotHalf(r: Region): Half;
+function SlotHalf(r: Region; watched: boolean): Half;
 var h: Half;
 begin
   h.fill := Slots;
   h.region := r;
+  h.watched := watched;
   return h;
 end;
 
-function ZeroHalf(): Half;
+function ZeroHalf(r: Region): Half;
 var h: Half;
 begin
   undefine h;
   h.fill := Zero;
+  h.region := r;
   return h;
 end;
 
@@ -141,11 +168,30 @@ begin
   return h.fill = Slots & h.region != r;
 end;
 
--- Compare check bits only in a half with slots, because an empty half is
--- sent as zeros and its check field says nothing.
+-- Every half carries its region's check bits, an empty one included.
 function HeaderMatches(h: Half; r: Region): boolean;
 begin
-  return h.fill = Zero | h.region = r;
+  return h.fill != Unwritten & h.region = r;
+end;
+
+function LineMatches(first: Half; second: Half; r: Region): boolean;
+begin
+  return HeaderMatches(first, r) & HeaderMatches(second, r);
+end;
+
+function Watched(h: Half): boolean;
+begin
+  return h.fill = Slots & h.watched;
+end;
+
+-- Old entries are taken from half 1 first, where every group starts, so
+-- the newest group of a line is in half 1 unless that half is empty.
+function NewestHalf(first: Half; second: Half): Half;
+begin
+  if second.fill = Slots then
+    return second;
+  end;
+  return first;
 end;
 
 -- Channel delivery
@@ -176,7 +222,7 @@ begin
     return;
   end;
 
-  assert sent > 0 "response beat without an outstanding read";
+  assert reserved > 0 "response beat without an outstanding read";
   line := order[0];
   assert b.line = line "response beat for another read";
 
@@ -199,7 +245,6 @@ begin
       end;
     end;
     reserved := reserved - 1;
-    sent := sent - 1;
   end;
 
   responseCreditsOut := responseCreditsOut + 1;
@@ -207,14 +252,19 @@ end;
 
 -- State summaries
 
-function WriteHalfSent(): boolean;
+function LineReady(o: OutgoingLine): boolean;
 begin
-  return closed.full & closed.started;
+  return o.state = Plain | o.state = Merged;
 end;
 
-function ReadWaiting(): boolean;
+function WriteWaiting(): boolean;
 begin
-  return reserved > sent;
+  return outgoingCount > 0 & LineReady(outgoing[0]);
+end;
+
+function StagingFree(): boolean;
+begin
+  return exists l: LineIndex do stage[l].state = Free end;
 end;
 
 function StagingEmpty(): boolean;
@@ -222,8 +272,60 @@ begin
   return forall l: LineIndex do stage[l].state = Free end;
 end;
 
-function ReadsAtLlc(): 0..8;
-var n: 0..8;
+function MergesOutstanding(): 0..OUTGOING_LINES;
+var n: 0..OUTGOING_LINES;
+begin
+  n := 0;
+  for i: OutgoingIndex do
+    if i < outgoingCount then
+      if outgoing[i].state = MergeIssued then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+-- The merge unit keeps one merged line in its register until the line's
+-- write issues.
+function MergeRegisterFree(): boolean;
+begin
+  return forall i: OutgoingIndex do i < outgoingCount -> outgoing[i].state != Merged end;
+end;
+
+-- Merge reads go in close order, within the limit, and only after every
+-- earlier line of the same line number has been written.
+function MergeSendable(i: OutgoingIndex): boolean;
+begin
+  if i >= outgoingCount then
+    return false;
+  end;
+  if outgoing[i].state != MergeWait then
+    return false;
+  end;
+  for j: OutgoingIndex do
+    if j < i then
+      if outgoing[j].state = MergeWait | outgoing[j].address = outgoing[i].address then
+        return false;
+      end;
+    end;
+  end;
+  return MergesOutstanding() < MERGE_LIMIT;
+end;
+
+function MergeReadWaiting(): boolean;
+begin
+  return exists i: OutgoingIndex do MergeSendable(i) end;
+end;
+
+-- A read without a free staging line does not hold the turn.
+function ReadWaiting(): boolean;
+begin
+  return (groupPending | MergeReadWaiting()) & StagingFree();
+end;
+
+function ReadsAtLlc(): 0..REQUEST_CREDITS;
+var n: 0..REQUEST_CREDITS;
 begin
   n := 0;
   for i := 0 to REQUEST_CREDITS-1 do
@@ -236,11 +338,25 @@ begin
   return n;
 end;
 
-function BeatsExpected(): 0..8;
-var n: 0..8;
+function MergeReadsAtLlc(): 0..REQUEST_CREDITS;
+var n: 0..REQUEST_CREDITS;
 begin
-  n := 2 * sent;
-  if sent > 0 then
+  n := 0;
+  for i := 0 to REQUEST_CREDITS-1 do
+    if i < takenCount then
+      if taken[i].op = Read & taken[i].kind = MergeRead then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function BeatsExpected(): 0..2*STAGING_LINES;
+var n: 0..2*STAGING_LINES;
+begin
+  n := 2 * reserved;
+  if reserved > 0 then
     if stage[order[0]].state = HalfFull then
       n := n - 1;
     end;
@@ -248,15 +364,91 @@ begin
   return n;
 end;
 
+function WatchedInUse(): boolean;
+begin
+  for i: OutgoingIndex do
+    if i < outgoingCount then
+      if outgoing[i].address = SharedLine then
+        if outgoing[i].watched then
+          return true;
+        end;
+        if LineReady(outgoing[i]) & Watched(outgoing[i].first) then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  for i := 0 to REQUEST_CREDITS-1 do
+    if i < takenCount then
+      if taken[i].op != Read & taken[i].address = SharedLine & Watched(taken[i].data) then
+        return true;
+      end;
+    end;
+  end;
+  for l: LineIndex do
+    if stage[l].state != Free & stage[l].kind = MergeRead & stage[l].address = SharedLine then
+      if stage[l].state != Sent & Watched(stage[l].first) then
+        return true;
+      end;
+      if stage[l].state = Full & Watched(stage[l].second) then
+        return true;
+      end;
+    end;
+  end;
+  for i := 0 to RESPONSE_QUEUE-1 do
+    if i < responseCount then
+      if !isundefined(responses[i].data.fill) & Watched(responses[i].data) then
+        return true;
+      end;
+    end;
+  end;
+  return Watched(memory[0]) | Watched(memory[1]);
+end;
+
+function CreditsInFlight(): boolean;
+begin
+  return requestCreditsOut > 0 | responseCreditsOut > 0;
+end;
+
+function LlcCanAct(): boolean;
+begin
+  return llc = Running & (takenCount > 0 | (responseCount > 0 & responseCredits > 0));
+end;
+
+-- Once traffic stops, credits move first, then the LLC side, then the
+-- block. One order is enough, because draining asks only that some path
+-- ends quiet, and every other order is also reached while traffic runs.
+function LlcMayAct(): boolean;
+begin
+  return !draining | !CreditsInFlight();
+end;
+
+function BlockMayAct(): boolean;
+begin
+  return !draining | (!CreditsInFlight() & !LlcCanAct());
+end;
+
 function BothRunning(): boolean;
 begin
   return !resetAsserted & block != InReset & llc = Running;
 end;
 
+function CanClose(): boolean;
+begin
+  return !draining & !resetAsserted & block = Running & outgoingCount < OUTGOING_LINES;
+end;
+
+-- STATUS.idle as the register map defines it
+function Idle(): boolean;
+begin
+  return block = Running & outgoingCount = 0 & !groupPending
+       & reserved = 0 & StagingEmpty();
+end;
+
 function Quiet(): boolean;
 begin
   return !resetAsserted & block = Running & llc = Running
-       & !closed.full & reserved = 0 & StagingEmpty()
+       & outgoingCount = 0 & !groupPending & reserved = 0 & StagingEmpty()
        & takenCount = 0 & responseCount = 0 & !expectSecond
        & requestCreditsOut = 0 & responseCreditsOut = 0;
 end;
@@ -270,99 +462,220 @@ begin
   ResetLlc();
   llc := Running;
   for h: HalfIndex do
-    memory[h] := ZeroHalf();
+    undefine memory[h];
+    memory[h].fill := Unwritten;
   end;
+  memoryWhole := false;
 end;
 
 -- Packer closes a group
 
-ruleset r: Region; s: Shape do
-  rule "group closes"
-    !draining & !resetAsserted & block = Running & !closed.full
-  ==>
-  begin
-    closed.full := true;
-    closed.started := false;
-    closed.region := r;
-    closed.second := SlotHalf(r);
-    if s = BothHalves then
-      closed.first := SlotHalf(r);
+-- A group that is not full probes the filter and is merged when the probe
+-- finds its region. The probe changes nothing. A full group is written
+-- without a probe or a read, and its half 0 is not watched, because only
+-- the newest half of a line is checked.
+procedure CloseGroup(r: Region; watched: boolean; found: boolean; full: boolean);
+var o: OutgoingLine;
+begin
+  undefine o;
+  o.address := SharedLine;
+  o.region := r;
+  o.watched := watched;
+  if found & !full then
+    o.state := MergeWait;
+  else
+    o.state := Plain;
+    if full then
+      o.first := SlotHalf(r, false);
     else
-      closed.first := ZeroHalf();
+      o.first := ZeroHalf(r);
     end;
   end;
+  outgoing[outgoingCount] := o;
+  outgoingCount := outgoingCount + 1;
+end;
+
+ruleset r: Region; watched: boolean; full: boolean do
+  rule "group closes"
+    CanClose() & !(watched & WatchedInUse())
+  ==>
+  begin
+    CloseGroup(r, watched, filter[r], full);
+  end;
+end;
+
+-- The probe can match the other region's partial tag.
+ruleset r: Region; other: Region; watched: boolean do
+  rule "group probe matches another region's partial tag"
+    CanClose() & !(watched & WatchedInUse()) & r != other & filter[other] & !filter[r]
+  ==>
+  begin
+    CloseGroup(r, watched, true, false);
+  end;
+end;
+
+rule "group of the separate line closes"
+  CanClose()
+  & forall i: OutgoingIndex do i < outgoingCount -> outgoing[i].address = SharedLine end
+==>
+var o: OutgoingLine;
+begin
+  undefine o;
+  o.address := SeparateLine;
+  o.state := MergeWait;
+  outgoing[outgoingCount] := o;
+  outgoingCount := outgoingCount + 1;
 end;
 
 -- Miss issues a group read
 
-procedure IssueRead(r: Region; line: LineIndex);
-begin
-  stage[line].state := Queued;
-  stage[line].region := r;
-  order[reserved] := line;
-  reserved := reserved + 1;
-end;
-
-ruleset r: Region; line: LineIndex do
+-- The filter raises one group read at a time, and the next miss is looked
+-- up only after it has gone.
+ruleset r: Region do
   rule "miss matches the filter"
-    !draining & !resetAsserted & block = Running & filter[r] & stage[line].state = Free
+    !draining & !resetAsserted & block = Running & !groupPending
+    & filter[r] & StagingFree()
   ==>
   begin
     filter[r] := false;
-    IssueRead(r, line);
+    groupPending := true;
+    groupRegion := r;
   end;
 end;
 
 -- A partial tag of another region can match, so a read goes out for a
 -- region that has no line of its own.
-ruleset r: Region; other: Region; line: LineIndex do
+ruleset r: Region; other: Region do
   rule "miss matches another region's partial tag"
-    !draining & !resetAsserted & block = Running & r != other
-    & filter[other] & !filter[r] & stage[line].state = Free
+    !draining & !resetAsserted & block = Running & !groupPending & r != other
+    & filter[other] & !filter[r] & StagingFree()
   ==>
   begin
     filter[other] := false;
-    IssueRead(r, line);
+    groupPending := true;
+    groupRegion := r;
   end;
 end;
 
 -- Request arbitration
 
-rule "read request sent"
-  block = Running & ReadWaiting() & !WriteHalfSent() & requestCredits >= 1
-  & (!closed.full | turn = ReadTurn)
-==>
+-- A read reserves its staging line when it wins the channel, so staging
+-- lines fill in the order of the reads at the pins.
+procedure SendRead(line: LineIndex; kind: ReadKind; address: LineNumber; var r: Region);
 var b: RequestBeat;
 begin
-  b.op := Read;
-  undefine b.data;
-  b.line := order[sent];
-  stage[b.line].state := Sent;
-  sent := sent + 1;
+  stage[line].state := Sent;
+  stage[line].kind := kind;
+  stage[line].address := address;
+  if address = SharedLine & kind = MergeRead then
+    stage[line].region := r;
+  end;
+  order[reserved] := line;
+  reserved := reserved + 1;
   requestCredits := requestCredits - 1;
   turn := WriteTurn;
 
   -- count overtakes
-  if closed.full then
+  if WriteWaiting() then
     writeOvertaken := writeOvertaken + 1;
   end;
   readOvertaken := 0;
 
+  undefine b;
+  b.op := Read;
+  b.address := address;
+  b.kind := kind;
+  b.line := line;
+  if address = SharedLine then
+    b.region := r;
+  end;
   DeliverRequest(b);
 end;
 
-rule "write first beat sent"
-  block = Running & closed.full & !closed.started & requestCredits >= 2
-  & (!ReadWaiting() | turn = WriteTurn)
-==>
+ruleset line: LineIndex do
+  rule "group read sent"
+    block = Running & BlockMayAct() & groupPending & stage[line].state = Free
+    & requestCredits >= 1 & (!WriteWaiting() | turn = ReadTurn)
+  ==>
+  var r: Region;
+  begin
+    r := groupRegion;
+    groupPending := false;
+    undefine groupRegion;
+    SendRead(line, GroupRead, SharedLine, r);
+  end;
+end;
+
+-- Group reads go ahead of merge reads.
+ruleset i: OutgoingIndex; line: LineIndex do
+  rule "merge read sent"
+    block = Running & BlockMayAct() & !groupPending & MergeSendable(i)
+    & stage[line].state = Free & requestCredits >= 1 & (!WriteWaiting() | turn = ReadTurn)
+  ==>
+  var r: Region;
+  begin
+    outgoing[i].state := MergeIssued;
+    if outgoing[i].address = SharedLine then
+      r := outgoing[i].region;
+    else
+      undefine r;
+    end;
+    SendRead(line, MergeRead, outgoing[i].address, r);
+  end;
+end;
+
+-- The block sends both beats of a line write in consecutive cycles, and
+-- nothing else can use the channel in between, so the model sends them in
+-- one step. A reset between the beats is the next rule.
+function FirstBeat(): RequestBeat;
 var b: RequestBeat;
 begin
+  undefine b;
   b.op := WriteFirst;
-  b.data := closed.first;
-  undefine b.line;
-  closed.started := true;
-  requestCredits := requestCredits - 1;
-  filter[closed.region] := true;
+  b.address := outgoing[0].address;
+  if b.address = SharedLine then
+    b.region := outgoing[0].region;
+    b.merged := outgoing[0].state = Merged;
+    b.data := outgoing[0].first;
+  end;
+  return b;
+end;
+
+function SecondBeat(): RequestBeat;
+var b: RequestBeat;
+begin
+  undefine b;
+  b.op := WriteSecond;
+  b.address := outgoing[0].address;
+  if b.address = SharedLine then
+    b.region := outgoing[0].region;
+    b.merged := outgoing[0].state = Merged;
+    b.data := SlotHalf(outgoing[0].region, outgoing[0].watched);
+  end;
+  return b;
+end;
+
+function WriteMayGo(): boolean;
+begin
+  return block = Running & BlockMayAct() & WriteWaiting() & requestCredits >= 2
+       & (!ReadWaiting() | turn = WriteTurn);
+end;
+
+rule "line write sent"
+  WriteMayGo()
+==>
+var first: RequestBeat;
+    second: RequestBeat;
+begin
+  first := FirstBeat();
+  second := SecondBeat();
+
+  -- the filter learns the region when the write issues
+  if outgoing[0].address = SharedLine then
+    filter[outgoing[0].region] := true;
+  end;
+
+  requestCredits := requestCredits - 2;
   turn := ReadTurn;
 
   -- count overtakes
@@ -371,42 +684,99 @@ begin
   end;
   writeOvertaken := 0;
 
-  DeliverRequest(b);
+  -- retire the line from the outgoing queue
+  for i: OutgoingIndex do
+    if i + 1 < outgoingCount then
+      outgoing[i] := outgoing[i+1];
+    else
+      undefine outgoing[i];
+    end;
+  end;
+  outgoingCount := outgoingCount - 1;
+
+  DeliverRequest(first);
+  DeliverRequest(second);
 end;
 
-rule "write second beat sent"
-  block = Running & WriteHalfSent()
+rule "line write torn by reset"
+  resetAsserted & WriteMayGo()
 ==>
-var b: RequestBeat;
+var first: RequestBeat;
 begin
-  b.op := WriteSecond;
-  b.data := closed.second;
-  undefine b.line;
-  requestCredits := requestCredits - 1;
-  undefine closed;
-  closed.full := false;
-  DeliverRequest(b);
+  first := FirstBeat();
+  DeliverRequest(first);
+  ResetBlock();
 end;
 
 -- LLC performs requests in order
 
+-- A merged write must keep the newest group of the line it replaces when
+-- that line is its region's own.
+procedure CheckMergedWrite(b: RequestBeat);
+begin
+  if LineMatches(memory[0], memory[1], b.region) then
+    if Watched(NewestHalf(memory[0], memory[1])) then
+      assert Watched(b.data) "merged write lost a group of its line";
+    end;
+  end;
+  assert !HoldsOther(b.data, b.region) "merged write holds another region's entries";
+end;
+
+-- Group reads return no data in the model. Their header check is decided
+-- here on the line that the LLC reads, and only the merge data is carried.
+procedure ReadLine(b: RequestBeat);
+var accepted: boolean;
+begin
+  assert memoryWhole "read of a torn or unwritten line";
+  if b.kind = GroupRead then
+    accepted := LineMatches(memory[0], memory[1], b.region);
+    if accepted then
+      assert !HoldsOther(memory[0], b.region) & !HoldsOther(memory[1], b.region)
+        "line installed with another region's entries";
+    end;
+    cover "line rejected" !accepted;
+    cover "line with an empty half installed"
+      accepted & (memory[0].fill = Zero | memory[1].fill = Zero);
+  end;
+end;
+
 rule "LLC performs the oldest request"
-  llc = Running & takenCount > 0
+  llc = Running & LlcMayAct() & takenCount > 0
 ==>
 var b: RequestBeat;
 begin
   b := taken[0];
-  if b.op = WriteFirst then
-    memory[0] := b.data;
-  elsif b.op = WriteSecond then
-    memory[1] := b.data;
-  else
+  if b.op = Read then
     assert responseCount + 2 <= RESPONSE_QUEUE "LLC response queue overflow";
+    if b.address = SharedLine then
+      ReadLine(b);
+    end;
     for h: HalfIndex do
       responses[responseCount].beat := h;
-      responses[responseCount].data := memory[h];
       responses[responseCount].line := b.line;
+      if b.address = SharedLine & b.kind = MergeRead then
+        responses[responseCount].data := memory[h];
+      else
+        undefine responses[responseCount].data;
+      end;
       responseCount := responseCount + 1;
+    end;
+  elsif b.address = SharedLine then
+    if b.op = WriteFirst then
+      if b.merged then
+        CheckMergedWrite(b);
+      end;
+      memory[0] := b.data;
+      memoryWhole := false;
+
+      -- Only the newest group of a line is checked, so a group that a merge
+      -- moved to half 0 is no longer watched.
+      if b.merged & memory[0].fill = Slots then
+        memory[0].watched := false;
+      end;
+    else
+      memory[1] := b.data;
+      memoryWhole := true;
     end;
   end;
 
@@ -423,7 +793,7 @@ begin
 end;
 
 rule "LLC sends a response beat"
-  llc = Running & responseCount > 0 & responseCredits > 0
+  llc = Running & LlcMayAct() & responseCount > 0 & responseCredits > 0
 ==>
 var b: ResponseBeat;
 begin
@@ -468,25 +838,58 @@ begin
   end;
 end;
 
--- Unpacker takes a full line
+-- Unpacker frees a group line
 
 ruleset l: LineIndex do
   rule "unpacker takes a line"
-    block = Running & stage[l].state = Full
+    block = Running & BlockMayAct() & stage[l].state = Full & stage[l].kind = GroupRead
   ==>
-  var r: Region;
-      accepted: boolean;
   begin
-    r := stage[l].region;
-    accepted := HeaderMatches(stage[l].first, r) & HeaderMatches(stage[l].second, r);
+    undefine stage[l];
+    stage[l].state := Free;
+  end;
+end;
 
-    if accepted then
-      assert !HoldsOther(stage[l].first, r) & !HoldsOther(stage[l].second, r)
-        "line installed with another region's entries";
-    else
-      assert HoldsOther(stage[l].first, r) | HoldsOther(stage[l].second, r)
-        "line rejected although it holds only this region's entries";
+-- Merge unit builds a line
+
+ruleset l: LineIndex do
+  rule "merge unit takes a line"
+    block = Running & BlockMayAct() & stage[l].state = Full & stage[l].kind = MergeRead
+    & MergeRegisterFree()
+  ==>
+  var i: OutgoingIndex;
+      found: boolean;
+      r: Region;
+  begin
+    -- find the oldest line waiting for merge data
+    found := false;
+    for j: OutgoingIndex do
+      if !found & j < outgoingCount then
+        if outgoing[j].state = MergeIssued then
+          i := j;
+          found := true;
+        end;
+      end;
     end;
+    assert found "merge data without a line waiting for it";
+    assert outgoing[i].address = stage[l].address "merge data of another line number";
+
+    if outgoing[i].address = SharedLine then
+      r := outgoing[i].region;
+      assert stage[l].region = r "merge data read for another region";
+
+      -- An old line that fails the check is discarded, and the group is
+      -- written alone.
+      if LineMatches(stage[l].first, stage[l].second, r) then
+        outgoing[i].first := NewestHalf(stage[l].first, stage[l].second);
+      else
+        outgoing[i].first := ZeroHalf(r);
+      end;
+      cover "merge of another region's line rejected"
+        !LineMatches(stage[l].first, stage[l].second, r);
+      assert !HoldsOther(outgoing[i].first, r) "merged line holds another region's entries";
+    end;
+    outgoing[i].state := Merged;
 
     undefine stage[l];
     stage[l].state := Free;
@@ -548,8 +951,10 @@ end;
 
 -- Traffic stops
 
+-- Every state reaches one with no credit in flight and nothing for the LLC
+-- side to do by LLC steps alone, so traffic stops only there.
 rule "traffic stops"
-  !draining
+  !draining & !CreditsInFlight() & !LlcCanAct()
 ==>
 begin
   draining := true;
@@ -587,33 +992,84 @@ invariant "waiting write overtaken at most once"
 invariant "waiting read overtaken at most once"
   readOvertaken <= 1;
 
+invariant "merge limit kept"
+  MergesOutstanding() <= MERGE_LIMIT;
+
+invariant "every outstanding merge read has its staging line"
+  block = Running ->
+    (MergesOutstanding() > 0)
+      = exists l: LineIndex do stage[l].state != Free & stage[l].kind = MergeRead end;
+
+invariant "idle only without merges"
+  Idle() ->
+    MergeReadsAtLlc() = 0 & responseCount = 0
+    & forall i: OutgoingIndex do i < outgoingCount -> outgoing[i].state = Plain end;
+
 invariant "clear walk starts clean"
   block = Clearing ->
     requestCredits = REQUEST_CREDITS & responseCreditsOut = 0
-    & reserved = 0 & StagingEmpty() & !closed.full
+    & reserved = 0 & StagingEmpty() & outgoingCount = 0 & !groupPending
     & (forall r: Region do !filter[r] end);
 
 liveness "drains to quiescent"
-  draining & Quiet();
-
-cover "line rejected"
-  exists l: LineIndex do
-    stage[l].state = Full
-    & (HoldsOther(stage[l].first, stage[l].region) | HoldsOther(stage[l].second, stage[l].region))
-  end;
-
-cover "line with an empty half installed"
-  exists l: LineIndex do
-    stage[l].state = Full
-    & (stage[l].first.fill = Zero | stage[l].second.fill = Zero)
-    & !HoldsOther(stage[l].first, stage[l].region) & !HoldsOther(stage[l].second, stage[l].region)
-  end;
+  !draining | Quiet();
 
 cover "reset with a write half taken"
   resetAsserted & expectSecond;
 
 cover "reset with both reads outstanding"
-  resetAsserted & block = Running & sent = STAGING_LINES;
+  resetAsserted & block = Running & reserved = STAGING_LINES;
 
 cover "torn line left in the LLC"
-  memory[0].fill = Slots & memory[1].fill = Slots & memory[0].region != memory[1].region;
+  !memoryWhole & memory[0].fill != Unwritten
+  & !(takenCount > 0 & taken[0].op = WriteSecond);
+
+cover "merged line keeps an old group"
+  exists i: OutgoingIndex do
+    i < outgoingCount & outgoing[i].state = Merged
+    & outgoing[i].address = SharedLine & outgoing[i].first.fill = Slots
+  end;
+
+cover "merge read, group read and merged write of one line in flight"
+  reserved = 2
+  & stage[order[0]].kind = MergeRead & stage[order[0]].address = SharedLine
+  & stage[order[1]].kind = GroupRead;
+
+cover "group read forgets a region whose merged line waits"
+  exists i: OutgoingIndex do
+    i < outgoingCount & outgoing[i].address = SharedLine
+    & outgoing[i].state = Merged & !filter[outgoing[i].region]
+  end;
+
+cover "second group of a line waits for the first write"
+  outgoingCount = 2 & outgoing[0].address = SharedLine & outgoing[1].address = SharedLine
+  & outgoing[1].state = MergeWait;
+
+cover "second group of a line closes without a merge"
+  outgoingCount = 2 & outgoing[0].address = SharedLine & outgoing[1].address = SharedLine
+  & outgoing[0].region = outgoing[1].region & outgoing[1].state = Plain
+  & outgoing[1].first.fill = Zero;
+
+cover "merge read waits at the limit"
+  outgoingCount = 2 & outgoing[0].state = MergeIssued & outgoing[1].state = MergeWait
+  & outgoing[0].address != outgoing[1].address;
+
+cover "merge data waits for the merge register"
+  exists l: LineIndex do stage[l].state = Full & stage[l].kind = MergeRead end
+  & !MergeRegisterFree();
+
+cover "outgoing queue full of merge lines"
+  outgoingCount = OUTGOING_LINES
+  & forall i: OutgoingIndex do outgoing[i].state != Plain end;
+
+cover "staging store full with merge data"
+  (forall l: LineIndex do stage[l].state != Free end)
+  & exists l: LineIndex do stage[l].kind = MergeRead end;
+
+cover "reset with a merge read outstanding"
+  resetAsserted & block = Running
+  & exists l: LineIndex do stage[l].state = Sent & stage[l].kind = MergeRead end;
+
+cover "reset with merge data half arrived"
+  resetAsserted & block = Running
+  & exists l: LineIndex do stage[l].state = HalfFull & stage[l].kind = MergeRead end;
