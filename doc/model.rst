@@ -18,10 +18,13 @@ LLC message model
 one LLC line, with different check values, and a third region on a separate
 line. The packer closes groups into an outgoing queue of two lines, and the
 lines leave in close order, each as a line write of two consecutive beats. A
-group that is not full probes the filter when it closes and becomes a merge
-when the probe finds its region, else it is written as it is. A full group is
-written without a probe. The filter learns a region when the line write for
-it issues.
+group that is not full probes the filter when it closes. It becomes a merge
+when the probe finds its region or when it closes behind a queued line of the
+same line number that is not yet written, and is written as it is otherwise.
+A full group is written without a probe. The filter learns a region when the
+line write for it issues. A probe is answered in the step that closes its
+group, so it sees every learn of a write that issued before it, as the
+filter's order of learns ahead of probes requires.
 
 A merge sends a merge read of its line. Merge reads go in close order, at most
 one at a time (the model's merge limit), and only after every earlier line of
@@ -59,6 +62,17 @@ newest group in half 0, which stands for a line that holds two groups. Only
 the newest group of a line is checked, so a group that a merge moves to half 0
 loses its mark.
 
+The model also notes whether the filter has held the watched group's region
+since the group's line write issued. A miss that makes the filter forget the
+region ends this hold, because its group read takes the line, and so does a
+miss of the other region that matches the region's partial tag. A reset ends
+it as well, because the filter is emptied and the line is never read again. A
+group that is still held is one that no read has taken. The hold ends when the
+miss forgets the region, not when the LLC performs its read, because the order
+of a line write and a group read of one line is free. A copy of the model that
+ends the hold only when the LLC performs a group read of the line also passes
+at this size.
+
 A core reset may start at any time. Each side then enters reset on its own,
 so that for a while one side still runs while the other is held. A beat or
 credit sent to a side in reset is lost, and a reset can fall between the two
@@ -81,6 +95,9 @@ The model checks the following.
 * A merged write keeps the newest group of the line that it replaces when that
   line passes the check for its region, and a merged line never holds another
   region's entries.
+* A plain write of a group that is not full never replaces the newest group of
+  its own region while that group is still held, that is while no read has
+  taken it.
 * No more lines than the merge limit have a merge read outstanding.
 * ``STATUS.idle`` is never claimed while a line is queued, a merge read is at
   the LLC or a response beat is on its way.
@@ -147,9 +164,9 @@ The figures come from ``make model`` with four threads.
      - Time
      - Result
    * - ``llc_messages``
-     - 5,987,323
-     - 25,450,787
-     - 61 s
+     - 5,104,303
+     - 21,785,405
+     - 52 s
      - No error, liveness proved
    * - ``bank_install``
      - 112,238
@@ -157,14 +174,16 @@ The figures come from ``make model`` with four threads.
      - 4 s
      - No error, liveness proved
 
-The whole of ``make model``, generation and compilation included, took 78 s.
+The whole of ``make model``, generation and compilation included, took 65 s.
 Every cover property of both models was reached. In the message model these
 are a rejected line, an installed line with an empty half, a reset between
 the beats of a write, a torn line left in the LLC, a merge that keeps an old
 group, a merge whose old line belongs to the other region, a merge read, a
 group read and a merged write of one line in flight, a group read that
 forgets a region whose merged line waits, a second group of a line that waits
-for the first write, a merge read that waits at the limit, merge data that
+for the first write, a group that merges only because it closes behind an
+unwritten line of its line number, a plain write over a held group of the
+other region, a merge read that waits at the limit, merge data that
 waits for the merge register, an outgoing queue full of merges, a staging
 store full with merge data, and a reset with a merge read outstanding or with
 its data half arrived. In the install model they are a reported victim and an
@@ -197,7 +216,14 @@ state those that it does not state yet.
   it is keeps the channel until it holds the credits it needs, and the other
   waits even when its own credits are in hand.
 * The filter learns a region when its line write issues, and a probe changes
-  nothing.
+  nothing. Learns go ahead of probes. A group that is not full is merged when
+  its probe finds its region or when it closes behind a queued line of its
+  line number that is not yet written.
+* A miss that matches another region's partial tag clears that tag as well.
+  That region's next group that is not full is then written without a merge
+  and replaces the region's line, whose entries no read has installed. Like a
+  lost learn, this costs capacity only. A copy of the model in which only a
+  miss in the region itself ends the hold fails in 19 steps this way.
 * The header check compares the check bits of both halves, an empty half
   included.
 * For the order of merge reads, a line counts as written once its write has
@@ -247,9 +273,9 @@ mark, and a line holds at most two groups. Slot counts, far pairs, targets,
 the merge unit's comparison of ``pc`` values (evictions, victims and repeated
 entries), the count and first-bit checks of the header, and installs are not
 modelled. Group reads carry no data. A probe is answered when its group
-closes, and the filter learns in the step that issues the write, so the learn
-queue, a learn lost from a full queue and a probe served ahead of a waiting
-learn are left out. The separate line always merges, at most one of its lines
+closes and the filter learns in the step that issues the write, which keeps
+learns ahead of probes. The learn queue and a learn lost from a full queue are
+left out. The separate line always merges, at most one of its lines
 is queued, and its contents are not checked. Regions that agree in their check
 value, the filter's capacity and replacement, the drop of one-entry groups
 above the outgoing threshold, ``CTRL`` and ``BASE`` writes and dropped misses
@@ -403,21 +429,24 @@ counterexamples are short.
      - A group read's first beat has arrived when a merge read goes ahead of
        it in the staging order (17 steps).
      - Every beat the LLC owes has a staging line
+   * - A group that is not full merges only when its probe finds its region
+     - Two groups of R close after the start, the second with free slots,
+       before the first is written. The probe of the second does not find R.
+       The first write issues and the filter learns R, and the second write
+       replaces the first group (9 steps).
+     - A plain write never replaces a group that no read has taken
 
-The model also reaches a case that the specification allows but does not
-intend. A second group of a region that closes before the first group's line
-write has issued probes a filter that does not hold the region yet, the first
-time after a fill, a reset or at start. It is written without a merge and
-replaces the first group's entries, which no read has taken. The Requests
-that meet section of *Ruff-BTB interface* says that the second group keeps
-the first group's entries, and that holds only when the filter held the
-region at both probes. A copy of the model with a check that a plain write
-never replaces a watched group that the filter still holds fails in ten steps.
-Two groups of R close, the first is written and the filter learns R, and the
-second is written over it. A probe that passes a waiting learn, or a learn
-lost from a full queue, has the same outcome. The specification has to choose
-between this outcome and a probe that also matches the unwritten lines of the
-outgoing queue.
+The last row was a finding of the model under the earlier rule. A second
+group of a region that closed before the first group's line write had issued
+probed a filter that did not hold the region yet, which happens the first
+time after a fill, after a reset and at start. It was written without a merge
+and replaced the first group's entries, which no read had taken. The
+specification now merges a group that closes behind a queued line of its line
+number that is not yet written, whatever its probe finds, and the filter
+serves learns ahead of probes, so a probe sees every line write that issued
+before it. With the model at that rule, the property holds. A learn lost from
+a full queue can still let a later group replace a line unmerged, which costs
+capacity only.
 
 Write the merge cases as follows.
 
@@ -464,6 +493,10 @@ Turn held by a line without merge data
    follows, the merged write goes and ``STATUS.idle`` reads 1.
 
 Second group before the first write
-   After a core reset, spill two groups of region R so that both close before
-   the first write issues. Check the second write against the outcome that the
-   specification chooses.
+   After a core reset, withhold every request credit and close two groups of
+   region R with free slots. Return the credits one at a time. Check that the
+   first write, then the second group's merge read and then its merged write
+   reach the pins, that ``LINES_MERGED`` rises by 1, and that a miss in R
+   installs the entries of both groups. Repeat with the second group in region
+   S of the same ``region[13:0]``, and check that its merge read is rejected
+   (``LINES_REJECTED`` rises by 1) and its write holds S's group alone.

@@ -106,6 +106,11 @@ var
   writeOvertaken: 0..2;
   readOvertaken: 0..2;
 
+  -- The filter has held the watched group's region since the group's write
+  -- issued. A miss that forgets the region stands for the read that takes
+  -- the group, also when it matched by partial tag, and a reset ends the hold.
+  watchedHeld: boolean;
+
 -- Reset helpers
 
 procedure ResetBlock();
@@ -129,6 +134,7 @@ begin
   reserved := 0;
   writeOvertaken := 0;
   readOvertaken := 0;
+  watchedHeld := false;
 end;
 
 procedure ResetLlc();
@@ -405,6 +411,31 @@ begin
   return Watched(memory[0]) | Watched(memory[1]);
 end;
 
+-- The watched group is written or being written, in region r
+function WatchedWrittenIn(r: Region): boolean;
+begin
+  for i := 0 to REQUEST_CREDITS-1 do
+    if i < takenCount then
+      if taken[i].op = WriteSecond & taken[i].address = SharedLine & Watched(taken[i].data) then
+        return taken[i].data.region = r;
+      end;
+    end;
+  end;
+  for h: HalfIndex do
+    if Watched(memory[h]) then
+      return memory[h].region = r;
+    end;
+  end;
+  return false;
+end;
+
+function SharedLineQueued(): boolean;
+begin
+  return exists i: OutgoingIndex do
+    i < outgoingCount & outgoing[i].address = SharedLine
+  end;
+end;
+
 function CreditsInFlight(): boolean;
 begin
   return requestCreditsOut > 0 | responseCreditsOut > 0;
@@ -471,17 +502,22 @@ end;
 -- Packer closes a group
 
 -- A group that is not full probes the filter and is merged when the probe
--- finds its region. The probe changes nothing. A full group is written
--- without a probe or a read, and its half 0 is not watched, because only
--- the newest half of a line is checked.
+-- finds its region or when it closes behind an unwritten line of its line
+-- number. The probe changes nothing, and it is answered after every learn
+-- of a write that issued before the close. A full group is written without
+-- a probe or a read, and its half 0 is not watched, because only the newest
+-- half of a line is checked.
 procedure CloseGroup(r: Region; watched: boolean; found: boolean; full: boolean);
 var o: OutgoingLine;
+    behind: boolean;
 begin
   undefine o;
   o.address := SharedLine;
   o.region := r;
   o.watched := watched;
-  if found & !full then
+  behind := SharedLineQueued();
+  cover "group merged behind an unwritten line of its number" behind & !found & !full;
+  if (found | behind) & !full then
     o.state := MergeWait;
   else
     o.state := Plain;
@@ -538,6 +574,9 @@ ruleset r: Region do
   ==>
   begin
     filter[r] := false;
+    if WatchedWrittenIn(r) then
+      watchedHeld := false;
+    end;
     groupPending := true;
     groupRegion := r;
   end;
@@ -552,6 +591,9 @@ ruleset r: Region; other: Region do
   ==>
   begin
     filter[other] := false;
+    if WatchedWrittenIn(other) then
+      watchedHeld := false;
+    end;
     groupPending := true;
     groupRegion := r;
   end;
@@ -673,6 +715,9 @@ begin
   -- the filter learns the region when the write issues
   if outgoing[0].address = SharedLine then
     filter[outgoing[0].region] := true;
+    if outgoing[0].watched then
+      watchedHeld := true;
+    end;
   end;
 
   requestCredits := requestCredits - 2;
@@ -722,6 +767,18 @@ begin
   assert !HoldsOther(b.data, b.region) "merged write holds another region's entries";
 end;
 
+-- A plain write of a group that is not full must not replace the newest
+-- group of its own region while the filter still holds that group.
+procedure CheckPlainWrite(b: RequestBeat);
+var newest: Half;
+begin
+  newest := NewestHalf(memory[0], memory[1]);
+  if b.data.fill = Zero & watchedHeld & Watched(newest) then
+    assert newest.region != b.region "plain write replaced a group that no read has taken";
+    cover "plain write replaces a held group of the other region" newest.region != b.region;
+  end;
+end;
+
 -- Group reads return no data in the model. Their header check is decided
 -- here on the line that the LLC reads, and only the merge data is carried.
 procedure ReadLine(b: RequestBeat);
@@ -765,6 +822,8 @@ begin
     if b.op = WriteFirst then
       if b.merged then
         CheckMergedWrite(b);
+      else
+        CheckPlainWrite(b);
       end;
       memory[0] := b.data;
       memoryWhole := false;
@@ -777,6 +836,11 @@ begin
     else
       memory[1] := b.data;
       memoryWhole := true;
+    end;
+
+    -- drop the hold once the watched group has left
+    if !WatchedInUse() then
+      watchedHeld := false;
     end;
   end;
 
@@ -1044,11 +1108,6 @@ cover "group read forgets a region whose merged line waits"
 cover "second group of a line waits for the first write"
   outgoingCount = 2 & outgoing[0].address = SharedLine & outgoing[1].address = SharedLine
   & outgoing[1].state = MergeWait;
-
-cover "second group of a line closes without a merge"
-  outgoingCount = 2 & outgoing[0].address = SharedLine & outgoing[1].address = SharedLine
-  & outgoing[0].region = outgoing[1].region & outgoing[1].state = Plain
-  & outgoing[1].first.fill = Zero;
 
 cover "merge read waits at the limit"
   outgoingCount = 2 & outgoing[0].state = MergeIssued & outgoing[1].state = MergeWait
