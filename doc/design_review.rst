@@ -3,11 +3,14 @@ Ruff-BTB design review
 
 The plan was reviewed before any design work, from the requirements and the
 plan alone. Each finding below is a concrete failing case, and the plan was
-corrected for all of them except DR-10 and SR-4, which are accepted for the
-reason given. Cases SR-1 to SR-4 come from a later reading of the plan against
-*Ruff-BTB interface* and were handled in the same way. Bench figures in the
-last column come from the bench runs under sign-off at commit ``1f560dc``, and
-the flow runs are those listed in *Runs*.
+corrected for all of them. DR-10 was first accepted and is now fixed by the
+line merge of SR-4. Cases SR-1 to SR-4 come from a later reading of the plan
+against *Ruff-BTB interface* and were handled in the same way. The line merge
+was then reviewed against the requirements and the plan (MR-1 to MR-5), and
+once more by a reviewer who had no part in it and read only the requirements,
+the plan and the change (MRR-1 to MRR-11). Bench figures in the last column
+come from the bench runs of the commit that each row names, and the flow runs
+are those listed in *Runs*.
 
 .. list-table::
    :header-rows: 1
@@ -127,13 +130,13 @@ the flow runs are those listed in *Runs*.
        that replaces the region's line, and the LLC copy shrinks to the last
        small group.
      - Medium
-     - Accepted. A merge needs a read of the line before each partial write,
-       which doubles the request traffic that DR-1 shows to be binding. The
-       loss costs capacity and is not a functional error. The plan states
-       that the newest group replaces the line, and ``LINES_REPLACED``
-       counts such writes.
-     - Bench run ``installs``, the second miss installs the newest group
-       and nothing else
+     - First accepted, now fixed by the line merge of SR-4. A partial group
+       is merged with the region's line before it is written, and the
+       request traffic that this adds is counted in the plan's budgets.
+     - Bench run ``installs``. The DR-10 case now expects the first victim
+       group after the fill to be written unmerged, because the fill
+       consumed the line (MR-1), and the SR-4 case expects later groups to
+       merge
    * - SR-1
      - The 34-bit base takes two 32-bit writes. A line issued between them,
        or a closed line that drains after the block is disabled, is written
@@ -171,10 +174,155 @@ the flow runs are those listed in *Runs*.
        show survive.
    * - SR-4
      - Single victims of one region each close a one-entry group that
-       replaces the region's full line, and the LLC copy shrinks.
+       replaces the region's full line, and after twelve displacements the
+       LLC copy holds one entry of twelve.
+     - High
+     - Fixed. A group that does not fill its twelve slots, for a region that
+       the filter holds, reads the line, keeps its own slots and appends the
+       old entries in slot order until the line is full (the Line merge
+       section of the plan).
+     - Bench run ``installs``, ``region_entries_restored`` = 12 (a full
+       line read back, its twelve entries displaced one at a time, and a
+       second miss). Protocol model ``llc_messages`` with merge reads
+   * - MR-1
+     - The filter forgets a region when its group read issues, so the first
+       victim after a fill writes a one-entry line, and entries dropped at
+       install were only in the old line.
      - Medium
-     - Accepted for now and kept open, as DR-10. A merge needs a line read
-       before each partial write, which adds to the request traffic that
-       DR-1 shows to be binding. A later change will be judged against the
-       workload figures.
-     - Bench run ``installs``, the DR-10 case
+     - Stated as the design. A group read consumes its line, later groups
+       merge back into it, and an install dropped after 32 cycles is a
+       counted capacity cost.
+     - Bench run ``fetchloop``, the SR-4 case with one install dropped by
+       a fetch loop, ``INSTALLS_DROPPED`` + 1, eleven entries restored and
+       the dropped one absent
+   * - MR-2
+     - Two groups of one line close 32 cycles apart, and the second merge
+       read is performed before the first write, so its write erases the
+       first group's entries.
+     - High
+     - Merge reads issue in close order and wait while an earlier line of
+       the same line number is unwritten. A group that closes behind such a
+       line merges whatever the filter holds, and learns go ahead of probes.
+     - Bench runs ``collisions`` (two groups closing back to back) and
+       ``model_cases`` (a second group before the first write, requests
+       W W R W W). Protocol model ``llc_messages``, which fails when the
+       ordering rule is removed
+   * - MR-3
+     - An eviction's new target and the line's old one are both kept for
+       one ``pc``, and the fill installs the stale one last, or a victim's
+       stale copy overrides the line's newer one.
+     - Medium
+     - Merge by ``pc``. An old entry whose ``pc`` the group holds is not
+       appended. An eviction's slot keeps its fields, and a victim's slot
+       takes the old entry's fields when both have the same size.
+     - Bench run ``collisions``, an updated target evicted while the old one
+       is in the line and in a bank, and the stale copy displaced later
+   * - MR-4
+     - In the 32-region overload, lines waiting for merge data count against
+       the eight-line threshold, and drops rise while the channel is idle.
+     - Medium
+     - Lines with a merge read outstanding count only against the merge
+       limit of twelve, and the threshold counts the other queued lines
+       (more than six). A group that fills twelve slots skips the read.
+     - Bench run ``regions32``, figures before and after in run
+       ``merge_rtl``, and run ``limits`` (threshold with and without merges)
+   * - MR-5
+     - Regions 2\ :sup:`21` regions apart share a line and its seven check
+       bits, so a merge carries one region's entries into the other's line.
+     - Medium
+     - Each half carries seven bits of a 14-bit check value,
+       ``region[27:14] ^ {6'b0, region[35:28]}``, an empty half included,
+       and a failed check discards the old line. Pairs whose differences
+       cancel in the fold are still not told apart (Requests that meet in
+       *Ruff-BTB interface*), because the 32-bit header has no room for all
+       22 bits.
+     - Bench run ``collisions``, two regions 2\ :sup:`21` apart,
+       ``LINES_REJECTED`` counted and nothing installed at the other
+       region's addresses
+   * - MRR-1
+     - An empty half still went out as zeros while the check needs its bits,
+       so every line with an empty half would be rejected.
+     - High
+     - An empty half carries a header with count 0 and its check bits.
+     - Bench run ``model_cases`` (empty half), and every run with regions
+       whose check value is not zero
+   * - MRR-2
+     - The overload rule read two ways, and one reading never drops, so the
+       queue fills and ``evict_ready`` falls in ``regions32``.
+     - High
+     - The states of a closed line are named, only merge-read-outstanding
+       is exempt, and the drop is decided at close, before any probe.
+     - Bench runs ``regions32`` (``evictions_per_cycle`` 1.0) and ``limits``
+   * - MRR-3
+     - Six merges at a time and a slow merge unit cap the spill rate below
+       what the request channel allows, and the budgets were not recomputed.
+     - Medium
+     - Merge limit 12, a 24-line queue, a merge unit that takes a line every
+       four cycles, and the budget table recomputed.
+     - Bench run ``regions32``, figures in run ``merge_rtl``
+   * - MRR-4
+     - A group read between a probe and the merged write forgets the region,
+       and the merged line is then never filled.
+     - Medium
+     - The probe only reads, and the filter learns at write issue as before,
+       so the merged write teaches the region again.
+     - Bench run ``collisions`` (a merge read, a group read and a write of
+       one line in flight, then a second miss)
+   * - MRR-5
+     - Merge data waits in the staging store behind group reads whose
+       installs are held by a fetch loop, and the spill path stalls.
+     - Medium
+     - The merge unit reads a merge line from the staging store as soon as
+       its beats are in, and the unpacker passes over merge lines.
+     - Bench run ``fetchloop``, the MR-1 case, in which victim groups merge
+       while the loop holds installs back. No run measures ``evict_ready``
+       during such a stall
+   * - MRR-6
+     - A merge unit that reads the line store directly misses a slot still
+       held in an engine's row register.
+     - Medium
+     - The merge unit reads through the outgoing path, row registers
+       included.
+     - Bench run ``installs``, the SR-4 case, whose one-entry victim groups
+       leave their slot in an engine's row register and are each checked as
+       a merged line bit for bit. No directed case forces it alone
+   * - MRR-7
+     - The order of group reads and merge reads, and whether a read without a
+       staging line holds the turn, were open.
+     - Low
+     - Group reads go first, and a read without a free staging line does not
+       hold the turn.
+     - Bench run ``credits`` (read priority)
+   * - MRR-8
+     - Ties in the merge (the old line holding a ``pc`` twice, a line with no
+       or two first bits, a ``pc`` held by an eviction and a victim) were
+       open.
+     - Low
+     - The later old copy leaves its fields, a line with entries needs
+       exactly one first bit, and with an eviction present every group slot
+       keeps its fields.
+     - Bench run ``limits``, merge rules
+   * - MRR-9
+     - A dropped one-entry group might probe and teach the filter a region
+       with no write.
+     - Low
+     - The drop is decided at close, and a dropped group never probes.
+     - Bench run ``regions32``, counters against the pins
+   * - MRR-10
+     - Back-to-back operations on one filter set might overlap their read
+       and write-back.
+     - Low
+     - The filter performs one operation at a time from its read to its
+       write-back.
+     - Bench run ``credits`` (filter sets, regions in turn into one set).
+       No directed case forces two operations on one set in back-to-back
+       cycles
+   * - MRR-11
+     - Plan text on ``fill_en``, the units and the filter was not brought in
+       line, and no run covered resets and enable clears with merges.
+     - Low
+     - Plan corrected.
+     - Bench runs ``core_reset`` (reset with a merge read outstanding, and
+       with its first beat returned, then a miss right after the walk) and
+       ``collisions`` (``spill_en`` and ``fill_en`` cleared with merges
+       outstanding, a ``BASE`` write ignored with ``STATUS.idle`` low)
