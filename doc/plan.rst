@@ -1208,10 +1208,12 @@ supply pins, and M7 straps at the mesh pitch carry the vias from M6 up to the
 mesh. M8 and M9 are reserved for power, and signals use M1 to M7. The block's
 supply pins are the M9 straps of the mesh.
 
-The parent core feeds the block through its bump array, which lies over the
-block and lands a bump of each rail every 43.2 um in both directions: over
-every second M9 strap of that rail, where every second M8 strap of the rail
-crosses it. Sign-off is given one feed point at each of those positions
+The requirements do not say how the parent core feeds the block. The block
+assumes a bump array over it that lands a bump of each rail every 43.2 um in
+both directions, over every second M9 strap of that rail where every second M8
+strap of the rail crosses it, and *Ruff-BTB integration* states this as a
+requirement on the parent, with the drop at half that density (run
+``ir_half_feed``). Sign-off is given one feed point at each of those positions
 (``signoff/ruff_btb.power.toml``, generated from the routed DEF by
 ``scripts/power_sources.py``) instead of the whole length of every strap, which
 would hide most of the drop in the mesh. The frozen outline gets 50 feed points
