@@ -191,8 +191,8 @@ entry dropped at the bound.
 
 Some larger sizes were run once and are not part of ``make model``. With three
 request credits, so that a read can also wait at the LLC ahead of a whole
-write, the message model has 12,521,559 states and takes 128 s without error.
-With three outgoing lines instead, it has 52,186,463 states and takes 719 s
+write, the message model has 10,435,369 states and takes 110 s without error.
+With three outgoing lines instead, it has 31,760,179 states and takes 382 s
 without error. The install model without error has 212,606 states (7 s) at a
 bound of 5 and 724,958 states (19 s) at a bound of 8. At both bounds an entry was dropped
 only after lookups took at least ``bound - 3`` of its cycles.
