@@ -29,13 +29,22 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 	@mkdir -p $(BUILD)/logs
 	DESIGN_INPUT=$(BUILD)/cts.odb STAGE_DIR=$(BUILD) $(PNR) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
+# Extract the routed design with the open extractor that sign-off uses, for the ECO's timing
+$(BUILD)/route_open.inputs: $(BUILD)/route.def scripts/extract_rc.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(BUILD)/route_open.spef: $(BUILD)/route_open.inputs
+	@mkdir -p $(BUILD)/logs
+	DEF=$(BUILD)/route.def SPEF=$@ $(RCX) scripts/extract_rc.tcl 2>&1 | tee $(BUILD)/logs/route_open.log
+
 # Repair what routing left on the routed database, or write it through unchanged
-$(BUILD)/eco.inputs: $(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FILES) $(ECO_SCRIPTS) tools/tools.mk FORCE
+$(BUILD)/eco.inputs: $(BUILD)/route.odb $(BUILD)/route_open.spef $(SDC_FILES) $(ECO_SCRIPTS) tools/tools.mk FORCE
 	$(stamp)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	@mkdir -p $(BUILD)/logs
-	DESIGN_INPUT=$(BUILD)/route.odb STAGE_DIR=$(BUILD) $(PNR) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
+	DESIGN_INPUT=$(BUILD)/route.odb ECO_SPEF=$(BUILD)/route_open.spef STAGE_DIR=$(BUILD) \
+	    $(PNR) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
 
 $(BUILD)/final.inputs: $(BUILD)/eco.odb $(SDC_FILES) $(FINAL_SCRIPTS) tools/tools.mk FORCE
 	$(stamp)

@@ -7,17 +7,23 @@ set_propagated_clock [all_clocks]
 set stage_dir $::env(STAGE_DIR)
 set block [ord::get_db_block]
 
-# Time the routed design on the parasitics extracted after routing
-set spef [file rootname $::env(DESIGN_INPUT)].spef
+# Time the routed design on the open extractor's parasitics, which sign-off's timing uses. The
+# router's own extraction gave about 12% more capacitance, and hold at FF read up to 7 ps better
+# than at sign-off.
+set spef $::env(ECO_SPEF)
 read_spef -corner ss $spef
 read_spef -corner ff $spef
 read_sdc $::env(SDC_FILE)
 
-# Count what is left to repair
+# Hold is repaired up to 10 ps, which keeps the hold slack of the last sign-off (+7.6 ps at FF)
+# with room for the estimated wires of the changed nets
+set hold_target 10
+
+# Count what is left to repair, hold below its target
 proc violations {} {
     dict create \
         setup [llength [find_timing_paths -path_delay max -scenes ss -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]] \
-        hold [llength [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]] \
+        hold [llength [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $::hold_target]] \
         slew [sta::max_slew_violation_count] \
         capacitance [sta::max_capacitance_violation_count] \
         fanout [sta::max_fanout_violation_count]
@@ -53,22 +59,31 @@ if {[dict get $found slew] + [dict get $found capacitance] + [dict get $found fa
     repair_design
 }
 
-# Repair setup 10 ps and hold 5 ps past zero, because the changed nets are timed on estimates until
-# they are routed again. Hold at FF read 3 ps better on global routes than once extracted.
+# Repair setup 10 ps past zero, because the changed nets are timed on estimates until they are
+# routed again
 set setup_margin 10
-set hold_margin 5
 if {[dict get $found setup]} {
     repair_timing -setup -setup_margin $setup_margin
 }
 
-# Repair hold only where it fails after the setup repair. Run on a design that meets hold, the repair
-# still pads the ends that meet it narrowly (2,164 buffers on this block when tried).
-set hold_missed [dict get [violations] hold]
-puts "ECO: $hold_missed hold violations before hold repair"
-if {$hold_missed} {
-    unset_dont_use [get_lib_cells */HB*xp67*]
-    repair_timing -hold -hold_margin $hold_margin
+# Put a delay cell in front of each end that is still under the hold target. One cell adds more than
+# the target at FF, and the repair's own hold margin buffered far more than the ends under it
+# (3,911 buffers for 44 ends).
+set hold_cell HB1xp67_ASAP7_75t_R
+unset_dont_use [get_lib_cells */$hold_cell]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set ends [find_timing_paths -path_delay min -scenes ff -group_path_count 1000000 -endpoint_path_count 1 -slack_max $hold_target]
+puts "ECO: [llength $ends] ends under the hold target of $hold_target ps"
+set hold_added 0
+foreach path $ends {
+    set pin [get_property $path endpoint]
+    lassign [[$block findInst [get_full_name [get_property $pin instance]]] getLocation] x y
+    insert_buffer -buffer_cell $hold_cell -load_pins [list [get_full_name $pin]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_hold_$hold_added -net_name eco_hold_net_$hold_added
+    incr hold_added
 }
+puts "ECO: $hold_added delay cells added for hold"
 
 # Find the new, resized and moved cells
 set changed {}
