@@ -12,6 +12,10 @@ export CTS_SKEW_OPTION = -max_skew
 # Layout pictures, from a DEF
 VIEW = openroad -exit
 
+# Extraction of a routed DEF for the ECO's timing, with the open extractor that sign-off uses, since
+# the router's own extraction read hold at FF up to 7 ps better than sign-off
+RCX = openroad -exit
+
 # Equivalence check
 include tools/equiv.mk
 
