@@ -19,7 +19,7 @@ PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 export NUM_THREADS PLATFORM_DIR
 export SDC_FILE := constraints/ruff_btb_flow.sdc
 
-.PHONY: synth synth-trial floorplan place ci ci-bench ci-tests own-checks signoff ci-flow check-flow check-floorplan check-vt-mix equiv early picture lookup-slack cell-census FORCE
+.PHONY: synth synth-trial floorplan place ci ci-bench ci-tests own-checks signoff ci-flow check-flow check-floorplan check-vt-mix equiv early picture lookup-slack cell-census doc-picture FORCE
 
 synth: $(BUILD)/synth/ruff_btb.v
 floorplan: $(BUILD)/floorplan.odb
@@ -103,6 +103,10 @@ $(BUILD)/%.png: $(BUILD)/%.def scripts/picture.tcl
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(VIEW) scripts/picture.tcl 2>&1 | tee $(BUILD)/logs/picture_$*.log
 
 picture: $(BUILD)/place.png $(if $(wildcard $(BUILD)/final.def),$(BUILD)/final.png)
+
+# Shrink the final picture for the documents
+doc-picture: $(BUILD)/final.png
+	python3 scripts/shrink_png.py $< doc/images/ruff_btb_final.png 900
 
 # Check the configuration and run the testbench under sign-off
 ci-bench:

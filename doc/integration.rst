@@ -19,7 +19,7 @@ pin order. The block's origin is the south-west corner of the die.
 
 .. begin figures outline
 
-.. list-table:: Outline, run ``route_record``
+.. list-table:: Outline, run ``merge_signoff``
    :header-rows: 1
    :widths: 40 30 30
 
@@ -125,7 +125,7 @@ position below is larger by the core offset of the outline table.
 
 .. begin figures pin_groups
 
-.. list-table:: Signal pins by group, run ``route_record``
+.. list-table:: Signal pins by group, run ``merge_signoff``
    :header-rows: 1
    :widths: 10 38 8 28 10
 
@@ -217,7 +217,7 @@ supply down to the rails and to the SRAMs' M4 supply bars.
 
 .. begin figures supply_pins
 
-.. list-table:: Supply pins, run ``route_record``
+.. list-table:: Supply pins, run ``merge_signoff``
    :header-rows: 1
    :widths: 12 10 10 14 14 20 20
 
@@ -333,7 +333,7 @@ the SRAMs, whose views are typical only, so it is an estimate.
 
 .. begin figures model_figures
 
-.. list-table:: Timing model figures (ps), run ``route_record``
+.. list-table:: Timing model figures (ps), run ``merge_signoff``
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -342,35 +342,35 @@ the SRAMs, whose views are typical only, so it is an estimate.
      - TT
      - FF
    * - ``core_clk`` minimum period
-     - 1089
-     - 853
-     - 725
+     - 979
+     - 747
+     - 658
    * - ``core_clk`` insertion delay, earliest to latest
-     - 302 to 409
-     - 232 to 312
-     - 190 to 259
+     - 298 to 429
+     - 232 to 324
+     - 194 to 263
    * - ``cfg_clk`` insertion delay, earliest to latest
-     - 126 to 137
-     - 92 to 103
-     - 74 to 83
+     - 76 to 89
+     - 58 to 65
+     - 46 to 51
    * - ``pred_valid`` clock-to-output, early and late
-     - 516, 548
-     - 375, 395
-     - 296, 309
+     - 592, 622
+     - 432, 450
+     - 340, 352
    * - Latest clock-to-output of the prediction pins
-     - 621
-     - 443
-     - 343
+     - 628
+     - 456
+     - 358
    * - Largest setup time at the fetch pins
-     - -83
+     - -55
+     - -81
      - -90
-     - -89
    * - Largest hold time at any input
-     - 309
-     - 237
-     - 195
+     - 343
+     - 257
+     - 210
 
-The model's cell area is 34815 um2. The outline is in the abstract.
+The model's cell area is 36819 um2. The outline is in the abstract.
 
 .. end figures model_figures
 
@@ -399,7 +399,7 @@ fails when any figure is outside its bound, and ``make own-checks`` runs it.
 
 .. begin figures model_check_ss
 
-.. list-table:: Timing model against the flat design at SS (ps), run ``route_record``
+.. list-table:: Timing model against the flat design at SS (ps), run ``merge_signoff``
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -409,51 +409,51 @@ fails when any figure is outside its bound, and ``make own-checks`` runs it.
      - Difference
      - Bound
    * - ``pred_valid`` clock-to-output, late
-     - 615.6
-     - 616.9
-     - +1.2
-     - 12.3
-   * - ``pred_valid`` clock-to-output, early
-     - 524.3
-     - 524.8
-     - +0.5
-     - 10.5
-   * - Setup time at ``fetch_addr[16]``
-     - -89.2
-     - -89.3
-     - -0.1
-     - 5.0
-   * - Hold time at ``llc_rsp_data[224]``
-     - 312.9
-     - 313.7
-     - +0.8
-     - 6.3
-   * - ``core_clk`` insertion delay, earliest
-     - 326.9
-     - 327.7
-     - +0.8
-     - 6.5
-   * - ``core_clk`` insertion delay, latest
-     - 433.9
-     - 434.9
+     - 690.2
+     - 691.1
      - +0.9
-     - 8.7
+     - 13.8
+   * - ``pred_valid`` clock-to-output, early
+     - 593.5
+     - 593.9
+     - +0.4
+     - 11.9
+   * - Setup time at ``fetch_addr[36]``
+     - -64.9
+     - -65.2
+     - -0.3
+     - 5.0
+   * - Hold time at ``llc_rsp_data[93]``
+     - 339.7
+     - 338.5
+     - -1.2
+     - 6.8
+   * - ``core_clk`` insertion delay, earliest
+     - 319.4
+     - 320.1
+     - +0.7
+     - 6.4
+   * - ``core_clk`` insertion delay, latest
+     - 451.1
+     - 451.8
+     - +0.7
+     - 9.0
    * - ``cfg_clk`` insertion delay, earliest
-     - 141.1
-     - 141.6
-     - +0.5
+     - 85.4
+     - 85.7
+     - +0.3
      - 5.0
    * - ``cfg_clk`` insertion delay, latest
-     - 153.4
-     - 153.9
-     - +0.5
+     - 99.5
+     - 99.8
+     - +0.3
      - 5.0
 
 .. end figures model_check_ss
 
 .. begin figures model_check_ff
 
-.. list-table:: Timing model against the flat design at FF (ps), run ``route_record``
+.. list-table:: Timing model against the flat design at FF (ps), run ``merge_signoff``
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -463,44 +463,44 @@ fails when any figure is outside its bound, and ``make own-checks`` runs it.
      - Difference
      - Bound
    * - ``pred_valid`` clock-to-output, late
-     - 341.1
-     - 342.2
-     - +1.1
-     - 6.8
+     - 385.7
+     - 386.5
+     - +0.8
+     - 7.7
    * - ``pred_valid`` clock-to-output, early
-     - 295.5
-     - 296.0
-     - +0.5
-     - 5.9
-   * - Setup time at ``fetch_addr[16]``
-     - -91.7
-     - -92.0
+     - 336.6
+     - 336.9
+     - +0.3
+     - 6.7
+   * - Setup time at ``fetch_addr[36]``
+     - -94.0
+     - -94.3
      - -0.3
      - 5.0
-   * - Hold time at ``evict_entry0[80]``
-     - 195.8
-     - 194.1
-     - -1.7
+   * - Hold time at ``llc_rsp_data[83]``
+     - 208.7
+     - 207.3
+     - -1.5
      - 5.0
    * - ``core_clk`` insertion delay, earliest
-     - 199.3
-     - 200.1
-     - +0.8
+     - 202.2
+     - 202.8
+     - +0.6
      - 5.0
    * - ``core_clk`` insertion delay, latest
-     - 268.4
-     - 269.3
-     - +0.9
+     - 272.0
+     - 272.6
+     - +0.6
      - 5.4
    * - ``cfg_clk`` insertion delay, earliest
-     - 80.0
-     - 80.4
-     - +0.4
+     - 49.8
+     - 50.0
+     - +0.2
      - 5.0
    * - ``cfg_clk`` insertion delay, latest
-     - 90.0
-     - 90.4
-     - +0.4
+     - 55.0
+     - 55.3
+     - +0.2
      - 5.0
 
 .. end figures model_check_ff

@@ -14,7 +14,7 @@ regions.
 .. figure:: images/ruff_btb_final.png
    :width: 100%
 
-   The routed block of run ``route_record``, north up. The eight bank
+   The routed block of run ``merge_signoff``, north up. The eight bank
    columns stand along the north edge, the line-store pair, the staging pair
    and the filter in the east, the routing channel under the array, and the
    south strip along the edge that carries every wide interface.
@@ -28,7 +28,7 @@ macro's outline, measured from the die's south-west corner.
 
 .. begin figures macros
 
-.. list-table:: Macro placement, run ``route_record``
+.. list-table:: Macro placement, run ``merge_signoff``
    :header-rows: 1
    :widths: 36 18 22 10 14
 
@@ -195,7 +195,7 @@ Channels
 
 .. begin figures channels
 
-.. list-table:: Channels, run ``route_record``
+.. list-table:: Channels, run ``merge_signoff``
    :header-rows: 1
    :widths: 34 46 20
 
@@ -283,7 +283,7 @@ The hold column gives the least of the bank's own three legs.
 
 .. begin figures lookup
 
-.. list-table:: Lookup slack by bank (ps), run ``route_record``
+.. list-table:: Lookup slack by bank (ps), run ``merge_signoff``
    :header-rows: 1
    :widths: 10 18 18 18 18 18
 
@@ -294,57 +294,57 @@ The hold column gives the least of the bank's own three legs.
      - Worst setup
      - Worst hold at FF
    * - 0
-     - 322.7
-     - 267.4
-     - 398.8
-     - 267.4
-     - 66.9
+     - 282.1
+     - 353.1
+     - 362.5
+     - 282.1
+     - 78.1
    * - 1
-     - 251.0
-     - 286.8
-     - 361.6
-     - 251.0
-     - 70.5
+     - 248.8
+     - 380.9
+     - 414.3
+     - 248.8
+     - 88.0
    * - 2
-     - 251.2
-     - 259.8
-     - 382.0
-     - 251.2
-     - 32.6
+     - 286.1
+     - 349.2
+     - 486.8
+     - 286.1
+     - 82.1
    * - 3
-     - 315.3
-     - 377.3
-     - 412.9
-     - 315.3
-     - 67.0
+     - 359.7
+     - 366.5
+     - 384.6
+     - 359.7
+     - 88.5
    * - 4
-     - 381.8
-     - 284.4
-     - 466.0
-     - 284.4
-     - 52.2
+     - 349.4
+     - 395.6
+     - 534.9
+     - 349.4
+     - 49.8
    * - 5
-     - 223.0
-     - 202.8
-     - 473.1
-     - 202.8
-     - 66.5
+     - 302.2
+     - 372.8
+     - 538.0
+     - 302.2
+     - 55.2
    * - 6
-     - 232.6
-     - 242.4
-     - 458.2
-     - 232.6
-     - 63.0
+     - 298.5
+     - 349.1
+     - 465.7
+     - 298.5
+     - 74.9
    * - 7
-     - 237.6
-     - 306.6
-     - 416.6
-     - 237.6
-     - 60.6
+     - 301.3
+     - 393.5
+     - 483.2
+     - 301.3
+     - 75.5
 
 Setup is timed at SS and hold at FF, with extracted parasitics and propagated clocks.
 The prediction leg, from the combined register to the output register, is the same for
-every bank and has 835.3 ps of setup slack and 24.1 ps of hold slack.
+every bank and has 857.3 ps of setup slack and 28.3 ps of hold slack.
 
 .. end figures lookup
 

@@ -65,7 +65,7 @@ contract-views: $(addprefix $(VIEWS)/,$(CONTRACT_VIEWS))
 MODEL_CHECK := $(BUILD)/model_check
 MODEL_CHECK_CORNERS := ss ff
 NOTES := $(BUILD)/notes
-NOTES_RUN ?= route_record
+NOTES_RUN ?= merge_signoff
 
 .PHONY: model-check notes
 
