@@ -161,6 +161,8 @@ own-checks: $(BUILD)/final.odb
 	$(MAKE) --no-print-directory scan-shift reset-x
 
 # Whole sign-off: layout to GDS and the hand-off views, the sign-off command, then the own checks
+# SIGNOFF_FLAGS can add --record, to renew runs/signoff.csv after the main figures move.
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final.gds views
-	signoff run signoff/ruff_btb.toml -j $(NUM_THREADS) --out build/signoff/ruff_btb
+	signoff run signoff/ruff_btb.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ruff_btb
 	$(MAKE) --no-print-directory own-checks
