@@ -9,8 +9,8 @@ that the block displaces itself, are packed by 4 KB code region into 64-byte
 lines and written to the LLC. An instruction-cache miss in a region that was
 spilled reads its line back, and its entries are installed into the banks.
 
-The block is one flat level in ASAP7 with 21 SRAM macros and about 53,600
-cells, clocked by ``core_clk`` at 900 MHz. A 32-bit register port on
+The block is one flat level in ASAP7 with 21 SRAM macros, about 65,300 cells
+from synthesis and about 85,300 as placed, clocked by ``core_clk`` at 900 MHz. A 32-bit register port on
 ``cfg_clk`` holds the reserved-way base, the enables and the event counters.
 The pins, formats, registers, collision outcomes and reset behaviour are
 specified in *Ruff-BTB interface*, and this plan refers to its sections instead
@@ -1004,8 +1004,8 @@ The timing exceptions are few, and each has its reason:
   is not checked between the two clocks, because they have no phase
   relation.
 
-Other budgets are the cell count (about 53,600 planned, with a ceiling of
-100,000 in the limits) and the threshold-voltage mix (SLVT at most 28% of
+Other budgets are the cell count (about 65,300 synthesized since the line
+merge, with a ceiling of 100,000 in the limits) and the threshold-voltage mix (SLVT at most 28% of
 cells, LVT without limit).
 
 Floorplan
@@ -1064,8 +1064,8 @@ Utilization is the placed cells, taps and macros over the core area. The block
 is wire-bound at its crossbars, which is why 48% is planned. The cells came out
 about 4,500 um2 above the estimate, because the packer's slot-write engine
 queues and the staging store's region table hold about 5,700 flops more than
-planned, and because hold repair adds about 10,000 buffers at the macro
-inputs. At RTL freeze the outline was therefore fixed from the routed area of
+planned, and because hold repair adds buffers on the scan links between flops
+behind different clock gates and at the macro inputs. At RTL freeze the outline was therefore fixed from the routed area of
 run ``route_first`` at 48%. The core is 403.0 x 183.1 um and the die
 405.2 x 188.5 um (76,357 um2). The outline and the pin order do not change
 after RTL freeze.
@@ -1073,11 +1073,69 @@ after RTL freeze.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``aa33060``, the last RTL change, which keeps a
-bank's install ready flag high while it has room for one entry. The outline
-above was fixed at the same time. From then on an RTL change needs a reason
-from a sign-off report, a review finding or a failing test, and the outline
-and pin order do not change.
+The RTL was frozen at commit ``aa33060``, the last RTL change before it, which
+keeps a bank's install ready flag high while it has room for one entry. The
+outline above was fixed at the same time. From then on an RTL change needs a
+reason from a sign-off report, a review finding or a failing test, and the
+outline and pin order do not change. Review case SR-4 was such a reason, and
+the line merge changed the RTL at commit ``4391ccd`` on the same outline and
+pin order. It added about 13,000 synthesized cells (8,400 of them in the merge
+unit) and raised the routed utilization from 48.2% to 51.0%, which the
+floorplan check allows up to 52%.
+
+Placed cell estimate
+~~~~~~~~~~~~~~~~~~~~
+
+The requirements size the block at about 50,000 cells as placed. Synthesis
+gives 65,277 cells since the line merge, and layout adds buffers for hold,
+long wires, setup, the clock tree and the ports, so the routed block of run
+``merge_signoff`` holds 85,280 cells, taps and fill not counted. Hold is the
+largest addition. Most of it sits on scan links between flops behind
+different clock gates, where the chain crosses from one leaf of the tree to
+another, and the rest at the SRAM inputs, whose hold time is 50 ps, and at
+the ports. Three causes that settings could remove were removed (run
+``cells_as_placed``): the buffers that placement kept from its repairs while
+cells still overlapped, the ``scan_en`` tree sized for a ``core_clk`` cycle,
+and hold buffers at the SRAM inputs that an earlier clock at the macros
+avoids. The scan-link hold buffers need a stitch order that keeps each clock
+gate's flops together, which is a change of the scan stitching and was not
+made. ``make cell-census`` gives the count from any stage's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 16 38
+
+   * - Part
+     - Cells
+     - Cause
+   * - Synthesized logic
+     - 65,277
+     - RTL, with 19,178 scan flops
+   * - Hold buffers
+     - 10,027
+     - scan links 7,426, SRAM inputs 934, input ports 857, between flops 809,
+       one output port
+   * - Slew and load buffers
+     - 4,663
+     - long wires and the ``scan_en`` tree
+   * - Setup buffers and rebuilt logic
+     - 2,129
+     - paths that synthesis leaves short
+   * - Clock tree
+     - 2,068
+     - 2,047 buffers and 21 SRAM clock buffers
+   * - Port buffers
+     - 1,084
+     - one on almost every signal port
+   * - Tie cells
+     - 32
+     - tied register and macro inputs
+   * - Placed and routed
+     - 85,280
+     -
+   * - Taps and end caps, not counted
+     - 9,068
+     -
 
 Placement
 ~~~~~~~~~

@@ -140,10 +140,55 @@ The rebuilt layout fails the utilization floor of
 
 The outline is unchanged, and synthesis wrote the same netlist as before. The
 cells shrank by about 200 um2 in the layout's repairs once ``scan_en`` no
-longer had to reach the register port within a ``core_clk`` cycle. The miss is
-listed in ``signoff/pending``.
+longer had to reach the register port within a ``core_clk`` cycle. This build
+was not signed off, and the line merge later raised the utilization to 51.0%,
+inside the window of 48 to 52% that the check now holds.
 
 Only the ``slack`` and ``electrical`` checks of sign-off ran. DRC, LVS, IR
 drop, equivalence and the bench on the ECO netlist were not run. In these runs
 the stage used only its setup repair and its write-through, so its hold and
 slew repairs have not yet been seen to work on this block.
+
+On the merged design
+--------------------
+
+The first layout of the line merge (commit ``39daeee``) passed the sign-off
+checks ``slack`` and ``electrical``, but with 4.0 ps of hold at FF, under the
++7.6 ps of run ``route_freeze``, at a scan input::
+
+    Endpoint: u_bank_5.head_stored[44]$_DFF_P_ (SI)
+    0.0040   slack (MET)
+    figures: period_ns=1.111 setup_slack_ns=0.12706 hold_slack_ns=0.003981
+
+The flow's own report gave the same end 10.6 ps. Timed in the router with
+sign-off's parasitics the end read 4.0 ps, and with the router's own
+extraction 10.6 ps, so the gap lay in the extraction: the router's gave about
+12% more capacitance than the open extractor that sign-off runs (median over
+88,845 nets), which makes data paths slower and hold look better. The stage
+now times the routed database on parasitics from the open extractor
+(``scripts/extract_rc.tcl``, about 80 s), which reproduced sign-off's figures
+exactly at this end and in the count of ends under each bound.
+
+With the router's hold repair and a margin of 10 ps, the 44 ends under 10 ps
+took 3,911 hold buffers and 7,511 nets to route again, because the repair
+buffered many ends that met the margin. That run was stopped. The stage now
+puts one delay cell (``HB1xp67``) before each end under the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (open extraction)
+     - Before the ECO
+     - After the ECO
+   * - Hold at FF, worst
+     - +4.0 ps
+     - +10.0 ps
+   * - Ends under 10 ps of hold
+     - 44
+     - 0
+   * - Setup at SS, worst
+     - +127 ps
+     - unchanged (the cells sit on scan inputs)
+   * - Cells added, nets routed again
+     -
+     - 44, 88
