@@ -615,7 +615,8 @@ moves for evictions and victims together. At that rate the line store, at
 most two accesses an entry, is still within its two accesses a cycle, and in
 ``regions32`` the extra entries leave as dropped one-entry groups.
 
-The bench runs under sign-off at commit ``1f560dc`` gave the following.
+The bench runs under sign-off at commit ``d36d2ec`` (run ``merge_signoff``)
+gave the following.
 
 .. list-table::
    :header-rows: 1
@@ -631,19 +632,27 @@ The bench runs under sign-off at commit ``1f560dc`` gave the following.
      - ``workload``
    * - ``evictions_per_cycle``
      - at least 0.5
-     - 0.952
+     - 0.960
      - ``workload``
    * - ``lookup_latency_cycles``
      - at most 5
      - 5
      - ``workload``
+   * - ``region_entries_restored``
+     - 12
+     - 12
+     - ``installs``
    * - ``regions32_evictions_per_cycle``
      - at least 0.5
      - 1.0
      - ``regions32``
    * - ``regions32_entries_dropped`` (``ENTRIES_DROPPED``)
      - reported only
-     - 2,702
+     - 3,335 (2,702 before the line merge)
+     - ``regions32``
+   * - ``regions32_lines_written`` and ``regions32_lines_merged``
+     - reported only
+     - 449 and 269
      - ``regions32``
 
 Fill path
