@@ -1,28 +1,31 @@
 name,figure,value
 ruff_btb,bench_burst_first_install_cycles,11
 ruff_btb,bench_clear_walk_edges,258
-ruff_btb,bench_evictions_per_cycle,0.968
+ruff_btb,bench_evictions_per_cycle,0.96
 ruff_btb,bench_install_crowded_cycles,30
 ruff_btb,bench_install_crowded_last_write_cycle,24
 ruff_btb,bench_install_last_write_cycle,7
 ruff_btb,bench_install_spread_cycles,8
 ruff_btb,bench_lookup_latency_cycles,5
 ruff_btb,bench_lookups_per_cycle,1
-ruff_btb,bench_regions32_entries_dropped,2702
+ruff_btb,bench_region_entries_restored,12
+ruff_btb,bench_regions32_entries_dropped,3335
 ruff_btb,bench_regions32_evictions_per_cycle,1
+ruff_btb,bench_regions32_lines_merged,269
+ruff_btb,bench_regions32_lines_written,449
 ruff_btb,bench_regions32_lookups_per_cycle,1
 ruff_btb,bench_reset_after_ack_captured,3
 ruff_btb,bench_staging_reads_outstanding,64
-ruff_btb,cell_area_um2,11889.7
+ruff_btb,cell_area_um2,13893.6
 ruff_btb,core_area_um2,73773.5
 ruff_btb,die_area_um2,76356.8
 ruff_btb,excepted_endpoints,2284
 ruff_btb,exceptions,18
-ruff_btb,hold_slack_ns,0.007591
+ruff_btb,hold_slack_ns,0.009972
 ruff_btb,max_delays_ns,1.111
 ruff_btb,period_ns,1.111
-ruff_btb,power_mw,112.592
-ruff_btb,setup_slack_ns,0.028327
-ruff_btb,synth_cells,52268
-ruff_btb,timed_endpoints,74034
-ruff_btb,wire_length_um,1.05954e+06
+ruff_btb,power_mw,113.55
+ruff_btb,setup_slack_ns,0.127058
+ruff_btb,synth_cells,65615
+ruff_btb,timed_endpoints,83748
+ruff_btb,wire_length_um,1.24332e+06
