@@ -258,11 +258,12 @@ strap of the rail crosses it. These are the 50 ``VDD`` and 36 ``VSS`` points
 of ``signoff/ruff_btb.power.toml``. The block sets no bump pitch of its own,
 so this is a requirement on the core: you must land the rails on the block's
 M9 straps at these positions or more densely. At that density the worst
-static drop is 1.60% of 0.7 V on ``VDD`` and 2.07% on ``VSS``, against the
-block's 3% (21 mV). With every second site left out, on staggered diagonals
-(25 and 18 points), it rises to 2.42% and 2.51%, so the block still meets
-its limit with half the assumed bumps and 3.4 mV to spare on ``VSS`` (run
-``ir_half_feed``). The drop in your grid down to the M9 pins adds to these
+static drop is 1.60% of 0.7 V on ``VDD`` and 2.08% on ``VSS`` (run
+``merge_signoff``), against the block's 3% (21 mV). With every second site
+left out, on staggered diagonals (25 and 18 points), it rises to 2.42% and
+2.54% on the same layout, so the block still meets its limit with half the
+assumed bumps and 3.2 mV to spare on ``VSS`` (run ``ir_half_merge``, recorded
+with run ``ir_half_feed``). The drop in your grid down to the M9 pins adds to these
 figures and must be budgeted at the core level. If your bumps are sparser
 than half this array, run the block's IR check again with your own positions
 as the feed points.

@@ -107,3 +107,30 @@ The figures are estimates, because the SRAM powers are the limits' figures
 and not a model's, and the activity comes from a run without cell delays.
 The layout with fewer cells (run ``cells_as_placed``) was not judged for IR
 drop.
+
+On the merged layout
+--------------------
+
+The same comparison was run again on the layout of run ``merge_signoff``
+(commit ``d36d2ec``), whose grid is unchanged and whose logic holds the line
+merge (run ``ir_half_merge``, ``signoff run`` with ``--only power,ir`` and a
+configuration in ``build/`` that includes the half-density power file written
+by ``scripts/power_sources.py --density 0.5``). The full density comes from
+the whole sign-off run itself. Power on the ``workload`` run is 113.6 mW at
+TT, of which 103.2 mW are the SRAMs' estimated powers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail, of 0.7 V
+     - Full density (50 and 36 points)
+     - Half density (25 and 18 points)
+     - Limit
+   * - VDD
+     - 1.5973%, 11.2 mV at ``u_bank_4`` tag macro
+     - 2.4234%, 17.0 mV, same place
+     - 3%
+   * - VSS
+     - 2.0814%, 14.6 mV at the filter macro
+     - 2.5444%, 17.8 mV, same place
+     - 3%
