@@ -101,3 +101,43 @@ on its typical-only view, so it is an estimate.
      - as ``route_freeze``
      - as ``route_freeze``
      - 11,890
+   * - `merge_rtl <merge_rtl.rst>`_
+     - ``05ffccc``
+     - bench, coverage and mutants under sign-off, synthesis and placement
+     - +39.8 (placement)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - not routed
+   * - `merge_layout <eco_stage.rst>`_
+     - ``39daeee``
+     - routed, GDS, sign-off ``slack`` and ``electrical``; hold under the
+       target of ``route_freeze``
+     - +127.1 (sign-off, SS)
+     - 0
+     - +4.0 (FF)
+     - 8 edges before repair
+     - 0
+     - as ``merge_signoff`` without its 44 delay cells
+   * - `merge_signoff <merge_signoff.rst>`_
+     - ``d36d2ec``
+     - clean checkout, ``make signoff`` with ``--record``, SIGNOFF PASS,
+       own checks pass
+     - +127.1 (sign-off, SS)
+     - 0
+     - +10.0 (FF)
+     - 8 edges before repair
+     - 0
+     - 13,894
+   * - `ir_half_merge <ir_half_feed.rst>`_
+     - ``d36d2ec``
+     - sign-off ``power`` and ``ir`` with half the feed points on the
+       ``merge_signoff`` layout
+     - not timed
+     - not timed
+     - not timed
+     - as ``merge_signoff``
+     - as ``merge_signoff``
+     - 13,894
+
