@@ -141,3 +141,6 @@ on its typical-only view, so it is an estimate.
      - as ``merge_signoff``
      - 13,894
 
+
+The checks added with the line merge and the closure were each seen to fail
+once on a bad input, as `checks_fail_once <checks_fail_once.rst>`_ records.

@@ -1,0 +1,42 @@
+New checks seen to fail once
+============================
+
+Each check added in this revision was run once on an input that it must
+reject, and the failing line was kept. The inputs were scratch copies outside
+the repository, and each check passes on the real build (run
+``merge_signoff``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Check
+     - Bad input
+     - Failing line
+   * - Floorplan check, frozen outline (``scripts/check_floorplan.tcl``)
+     - A copy of ``final.def`` with ``DIEAREA ( 0 0 ) ( 405216 188460 )``
+     - ``FAIL die_size 405216 x 188460 DBU (405.216 x 188.460 um), frozen
+       at 405162 x 188460``
+   * - Floorplan check, utilization window
+     - The layout of run ``eco_rebuild``, before the line merge, against the
+       window of 48.0 to 50.5% then in force
+     - ``FAIL utilization 47.96% of 73774 um2, routed design, window 48.0
+       to 50.5%``
+   * - SLVT share (``scripts/check_vt_mix.tcl``)
+     - The limit lowered to 4% through ``SLVT_LIMIT=4 make check-vt-mix``
+     - ``FAIL slvt_all SLVT 58312, 4.6% of all 1274908 placed cells, fill
+       and taps counted, at most 4.0%``
+   * - Contract views (``rebuilt`` of sign-off)
+     - The committed pin order with ``fetch_addr[0]`` and ``[1]`` swapped,
+       run with ``--only rebuilt`` and an output folder of its own
+     - ``FAIL rebuilt 4 of 5 items passed``, ``fail views/ruff_btb.pins:
+       differs from build/ruff_btb/views/ruff_btb.pins``
+   * - Timing models against the flat design (``scripts/model_check.tcl``)
+     - The SS model checked at the FF corner
+     - All eight figures failed, about 260 ps apart
+   * - Message model, merge order (``make model``)
+     - A merge read that ignores earlier unwritten lines of its number, and
+       the merge at close behind such a line removed
+     - Merged write lost a group of its line (21 steps), and a plain write
+       replaced a group that no read had taken (9 steps); ``doc/model.rst``
+       lists every broken rule
