@@ -1344,23 +1344,28 @@ end.
        this run.
    * - ``regions32``
      - The same traffic over 32 rotating regions, measured over 3,000
-       cycles, with ``ENTRIES_DROPPED`` read back and reported.
+       cycles, with ``ENTRIES_DROPPED``, ``LINES_WRITTEN`` and
+       ``LINES_MERGED`` read back and reported.
    * - ``installs``
      - A group spread over all banks and a group crowded into bank 0, each
        timed by sweeps of lookups after its last beat. Eight back-to-back
        responses. A third entry into a full set, whose victim closes a
-       one-entry group that replaces its region's line, and a second miss
-       in that region that installs this group alone.
+       one-entry group written unmerged after the fill consumed the line. A
+       region's full line read back, its twelve entries displaced one at a
+       time and each victim group merged, and a second miss that installs
+       all twelve (``region_entries_restored``).
    * - ``fetchloop``
      - One fetch address held in each cycle while two groups install, the
        entries of the looped bank dropped at the bound, then another region
-       filling normally.
+       filling normally. The restore case with one install dropped by the
+       loop (review case MR-1).
    * - ``core_reset``
      - Core reset in mid-traffic and between the beats of a line write,
        with a register read waiting through the walk. Core reset with two
        group reads outstanding and a line write waiting for credits. Core
        resets at eight offsets after a register request. A transfer on each
-       port in the first cycle after the clear walk.
+       port in the first cycle after the clear walk. Core reset with a merge
+       read outstanding, and with its first beat returned.
    * - ``cfg_reset``
      - Register-port reset during reads and writes, an access in the first
        ``cfg_clk`` cycle after it ends, and the counters kept through it.
@@ -1368,17 +1373,26 @@ end.
      - Each case of the Requests that meet section of the interface, base
        writes while busy, a performed base write that clears the filter,
        reserved eviction bits, disabled spilling and filling, and unmapped
-       addresses.
+       addresses. Groups of one line closing back to back, an updated target
+       against the line, aliasing regions, a merge read, group read and write
+       of one line in flight, enables cleared and a base write with a merge
+       outstanding.
    * - ``limits``
      - Far targets at the end of a half and beyond the group, request
-       credits withheld under full traffic until ``evict_ready`` falls, and
-       more matching misses than staging lines.
+       credits withheld under full traffic until ``evict_ready`` falls, more
+       matching misses than staging lines, the overload threshold with and
+       without merges outstanding, and the merge rules on crafted old lines.
+   * - ``credits``
+     - Credit counts from the end of reset, alternation of writes and reads,
+       the miss and learn queues, a probe that teaches nothing, group reads
+       ahead of merge reads, the line store filled to its 40 lines, and the
+       filter's sets and fold.
    * - ``random``
      - Constrained-random traffic with core and register-port resets and
        configuration changes, seeds 1 and 2.
    * - ``model_cases``
-     - The six cases of the Bench cases from earlier drafts section of
-       *Protocol models*.
+     - The cases of the Bench cases from earlier drafts and Merge cases
+       sections of *Protocol models*.
 
 Every run checks the credits at the pins and fails on a beat sent without a
 credit, on a line write started with fewer than two, and on a lookup whose
