@@ -140,7 +140,15 @@ on its typical-only view, so it is an estimate.
      - as ``merge_signoff``
      - as ``merge_signoff``
      - 13,894
-
+   * - `release_1_0 <release_1_0.rst>`_
+     - ``a527592`` (``v1.0``)
+     - ``signoff run --release`` on the ``merge_signoff`` build, SIGNOFF PASS
+     - +127.1 (sign-off, SS)
+     - 0
+     - +10.0 (FF)
+     - as ``merge_signoff``
+     - 0
+     - 13,894
 
 The checks added with the line merge and the closure were each seen to fail
 once on a bad input, as `checks_fail_once <checks_fail_once.rst>`_ records.
