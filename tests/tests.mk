@@ -25,13 +25,16 @@ $(TEST_DIR)/cells/flavours.v: $(CELL_MODELS) tests/tests.mk
 # Check that a netlist exists, without running the flow that writes it
 need_netlist = @test -f $(1) || { echo "FAIL no netlist $(1): run the layout flow first"; exit 1; }
 
-# Shift a pattern through every chain of a netlist, with the chain lengths read from its database
+# Hold the chains of a database to the released table, then shift a pattern through every chain of its
+# netlist with the released lengths and inversions
+SCAN_TABLE ?= flow/scan_chains.txt
 scan-shift: $(TEST_DIR)/cells/flavours.v
 	$(call need_netlist,$(SCAN_NETLIST))
 	@mkdir -p $(TEST_DIR)/scan
-	DESIGN_INPUT=$(SCAN_DATABASE) SCAN_DIR=$(TEST_DIR)/scan $(PNR) scripts/scan_chains.tcl 2>&1 | tee $(TEST_DIR)/scan/chains.log
+	DESIGN_INPUT=$(SCAN_DATABASE) SCAN_DIR=$(TEST_DIR)/scan SCAN_TABLE=$(SCAN_TABLE) $(PNR) scripts/scan_chains.tcl \
+	    2>&1 | tee $(TEST_DIR)/scan/chains.log
 	@printf '%s\n' $(NETLIST_MODELS) $(SCAN_NETLIST) tests/scan_shift_tb.sv > $(TEST_DIR)/scan/files.f
-	$(call sim_netlist_run,$(TEST_DIR)/scan/files.f,scan_shift_tb) +chains=$(TEST_DIR)/scan/chains.txt \
+	$(call sim_netlist_run,$(TEST_DIR)/scan/files.f,scan_shift_tb) +chains=$(SCAN_TABLE) \
 	    2>&1 | tee $(TEST_DIR)/scan/shift.log
 	@grep -q '^SCAN SHIFT PASS' $(TEST_DIR)/scan/shift.log
 
