@@ -14,7 +14,7 @@ include tools/tools.mk
 RTL_FILES := $(shell grep -v '^[[:space:]]*\(\#\|//\|$$\)' $(RTL_LIST))
 SDC_FILES := constraints/ruff_btb_flow.sdc constraints/ruff_btb_func.sdc
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/power.tcl flow/pins.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/scan_chains.txt
 
 export NUM_THREADS PLATFORM_DIR
 export SDC_FILE := constraints/ruff_btb_flow.sdc

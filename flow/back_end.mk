@@ -1,6 +1,6 @@
 # Clock tree, routing, ECO and final views
 
-CTS_SCRIPTS := flow/setup.tcl flow/report.tcl flow/cts.tcl
+CTS_SCRIPTS := flow/setup.tcl flow/report.tcl flow/cts.tcl flow/scan_order.tcl flow/scan_procs.tcl flow/scan_chains.txt
 ROUTE_SCRIPTS := flow/setup.tcl flow/report.tcl flow/route.tcl
 ECO_SCRIPTS := flow/setup.tcl flow/report.tcl flow/eco.tcl
 FINAL_SCRIPTS := flow/setup.tcl flow/report.tcl flow/final.tcl

@@ -115,6 +115,12 @@ report_clock_skew -hold >> $::env(STAGE_DIR)/cts_skew.rpt
 report_clock_latency >> $::env(STAGE_DIR)/cts_skew.rpt
 report_corners "Before repair:" $::env(STAGE_DIR)/cts_before_repair.rpt
 
+write_db $::env(STAGE_DIR)/cts_tree.odb
+
+# Order the scan chains along the built tree, before hold repair sees their links
+source [file join [file dirname [info script]] scan_order.tcl]
+report_corners "After the scan order:" $::env(STAGE_DIR)/cts_scan_order.rpt
+
 # Repair limits and setup at SS, then hold at both corners
 repair_design
 repair_timing -setup

@@ -48,7 +48,7 @@ load_ff = 3.97
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched by location during layout"
+reason = "scan flops are swapped in and the chains stitched during layout, by location after placement and along the clock tree after it is built"
 
 # scan ports, 40% of their chain clock's period outside
 [[timing.port]]
