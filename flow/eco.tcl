@@ -15,9 +15,9 @@ read_spef -corner ss $spef
 read_spef -corner ff $spef
 read_sdc $::env(SDC_FILE)
 
-# Hold is repaired up to 10 ps, which keeps the hold slack of the last sign-off (+7.6 ps at FF)
-# with room for the estimated wires of the changed nets
-set hold_target 10
+# Repair hold up to 6 ps: the 5 ps that flat timing at the parent takes from a block's hold, and
+# 1 ps for the estimated wires of the changed nets
+set hold_target 6
 
 # Count what is left to repair, hold below its target
 proc violations {} {

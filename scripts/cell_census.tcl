@@ -19,6 +19,9 @@ proc added_kind {inst} {
     if {[string match TIE* $master]} {
         return tie
     }
+    if {[string match eco_hold_* $name]} {
+        return hold
+    }
     if {[regexp {^(hold|rebuffer|load_slew|max_cap|fanout|wire|split|input|output|remap|clkbuf_sram|clkbuf_leaf|clkbuf|clkinv)[0-9_]} $name -> kind]} {
         return $kind
     }
