@@ -562,6 +562,10 @@ model. In each session, load one corner:
 #. Time with propagated clocks. The block's tree then hangs below your clock
    tree, and its port budgets follow from your tree and the block's together.
 
-Hold inside a hardened block can read a few picoseconds worse in flat timing
-at the top than at the block's own level, so check hold at FF on the
-instance's port registers and SRAM inputs as part of the chip's run.
+Hold inside a hardened block has read 4 to 6 ps worse in flat timing at a
+parent than in the block alone. The block therefore keeps hold at FF at least
+5 ps beyond zero slack in both modes, ``func`` and ``shift``, where zero slack
+already includes the 10 ps hold uncertainty. The routed ECO repairs hold up to
+6 ps, with 1 ps for the estimated wires of the nets it changes. Still check
+hold at FF on the instance's port registers and SRAM inputs as part of the
+chip's run.

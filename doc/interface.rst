@@ -545,11 +545,87 @@ Scan
        ``cfg_clk``.
    * - ``scan_out[8:0]``
      - out
-     - Chain outputs. The chains invert, because the scan flops have only
-       an inverted output.
+     - Chain outputs. A chain inverts when it holds an odd number of flops,
+       because the scan flops have only an inverted output.
 
-``scan_en`` must be low in functional mode. In the RTL the chains are not yet
-stitched, and ``scan_out`` is zero.
+``scan_en`` must be low in functional mode. The chains are stitched in layout,
+and in the RTL ``scan_out`` is zero.
+
+The chains of release 1.0 (commit ``a527592``) are listed below. The length
+counts the scan flops from ``scan_in`` to ``scan_out``, the first flop is the
+one that ``scan_in`` drives, and the last flop drives ``scan_out``. A chain that
+inverts returns the complement of each bit shifted in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 11 8 8 33 33
+
+   * - Chain
+     - Clock
+     - Length
+     - Inverts
+     - First flop
+     - Last flop
+   * - 0
+     - ``core_clk``
+     - 2,387
+     - yes
+     - ``u_regs.g_counter[2].count[17]$_SDFF_PP0_``
+     - ``u_pack.u_evict_queue.g_entry[2].stored[41]$_DFF_P_``
+   * - 1
+     - ``core_clk``
+     - 2,388
+     - no
+     - ``u_pack.u_victim_queue.g_entry[3].stored[27]$_SDFF_PP0_``
+     - ``u_pack.u_outgoing.head[4]$_SDFFE_PP0P_``
+   * - 2
+     - ``core_clk``
+     - 2,387
+     - yes
+     - ``u_pack.u_outgoing.g_entry[19].stored[42]$_DFF_P_``
+     - ``u_bank_5.lookup_tag[10]$_DFF_P_``
+   * - 3
+     - ``core_clk``
+     - 2,388
+     - no
+     - ``u_bank_5.tag_rows[8]$_DFF_P_``
+     - ``u_pack.g_half[1].u_engine.row_data[119]$_DFFE_PP_``
+   * - 4
+     - ``core_clk``
+     - 2,388
+     - no
+     - ``u_pack.g_half[1].u_engine.row_data[104]$_DFFE_PP_``
+     - ``u_unpack.g_region[27].line_region[24]$_DFF_P_``
+   * - 5
+     - ``core_clk``
+     - 2,387
+     - yes
+     - ``u_unpack.g_region[44].line_region[24]$_DFF_P_``
+     - ``u_bank_4.data_rows[73]$_DFF_P_``
+   * - 6
+     - ``core_clk``
+     - 2,388
+     - no
+     - ``u_bank_4.head_stored[55]$_DFF_P_``
+     - ``u_bank_6.data_rows[51]$_DFF_P_``
+   * - 7
+     - ``core_clk``
+     - 2,388
+     - no
+     - ``u_bank_6.data_rows[49]$_DFF_P_``
+     - ``u_unpack.u_issue.g_lane[1].fields[34]$_DFF_P_``
+   * - 8
+     - ``cfg_clk``
+     - 77
+     - yes
+     - ``u_regs.request_data[4]$_DFF_P_``
+     - ``u_regs.cfg_rdata[29]$_DFF_P_``
+
+The parent's test patterns are built from this table, so it is fixed. The
+shift test (``make scan-shift``) fails when a chain's length, inversion or end
+flops differ from it. The order of the flops inside a chain can change from
+one release to the next, while the lengths, the end flops and the inversion
+stay as listed.
 
 Requests that meet
 ------------------

@@ -929,14 +929,28 @@ a core reset therefore completes with the data it captured.
 Each register bank with a load enable is clocked through a ``btb_clock_gate``,
 whose test enable is ``scan_en``. The gated banks are therefore clocked while
 they shift in mode ``shift``. All flops are ASAP7 scan flops (SDFH), which have
-only an inverted output, and each chain inverts. Chains 0 to 7 are on
-``core_clk`` and chain 8 is on ``cfg_clk``, and no chain crosses a domain. The
-netlist of run ``place_first`` has 16,762 flops, so the core chains hold about
-2,085 each and the ``cfg_clk`` chain 77. The flops are swapped
-for scan flops after the floorplan, and the chain order follows the cell
-locations of the first global placement. No chain ends on the first stage of a
-synchronizer, to keep a flop that can go metastable in functional mode from
-driving a ``scan_out`` pin.
+only an inverted output, so a chain inverts when it holds an odd number of
+flops. Chains 0 to 7 are on ``core_clk`` and chain 8 is on ``cfg_clk``, and no
+chain crosses a domain. The parent's test patterns depend on each chain's
+length, inversion and first and last flop, so these are fixed at those of
+release 1.0 (commit ``a527592``). ``flow/scan_chains.txt`` holds them, and the
+Scan section of *Ruff-BTB interface* lists them.
+
+The flops are swapped for scan flops after the floorplan, and the chains are
+stitched in two steps. After the first global placement, the flops of each
+clock other than the chain ends are ordered along a snake of 10 um bands and
+cut into the released lengths between the released ends. After the clock tree
+is built, and before hold repair, the interior flops of each clock are ordered
+again along the built tree. The flops of one clock net stay together, and
+sibling branches are chained from the latest mean clock arrival at FF to the
+earliest, the nearest first among those within 10 ps of the latest. A link
+between branches then launches late and captures early, so the skew adds to
+its hold slack instead of taking from it. The order is cut into the released
+lengths, and each piece goes to the chain whose released ends lie nearest.
+Only the links between interior flops change. The scan ports, their buffers
+and the end flops keep their connections. The two stages of a synchronizer
+stay adjacent and no chain ends on a first stage, to keep a flop that can go
+metastable in functional mode from driving a ``scan_out`` pin.
 
 Timing budgets
 --------------
@@ -1407,8 +1421,9 @@ miss in the first cycle after the clear walk. Sign-off runs the bench on the
 netlists as well, from random and all-ones contents of flops and memories.
 Beside the bench, the project's own scripts cover the following:
 
-* Scan shift simulation through each chain in mode ``shift``, allowing for
-  the inversion of each chain.
+* Scan shift simulation through each chain in mode ``shift``, with the
+  released lengths and inversions. It fails when a chain's length, inversion
+  or end flops differ from the released table.
 * Utilization, the threshold-voltage mix, the lookup slack of each bank and
   the pin order, measured on the placed and routed design.
 

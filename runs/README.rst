@@ -141,7 +141,7 @@ on its typical-only view, so it is an estimate.
      - as ``merge_signoff``
      - 13,894
    * - `release_1_0 <release_1_0.rst>`_
-     - ``a527592`` (``v1.0``)
+     - ``a527592``
      - ``signoff run --release`` on the ``merge_signoff`` build, SIGNOFF PASS
      - +127.1 (sign-off, SS)
      - 0

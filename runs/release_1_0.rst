@@ -25,7 +25,7 @@ It took 63 minutes. With ``--release`` an open item fails, and
 ``record`` compared the run's figures with those of ``merge_signoff`` and
 found all 32 within 2%, so every figure of the README's targets table holds
 for the release. The own checks ran after ``merge_signoff`` on the same build
-and passed. The commit is tagged ``v1.0``.
+and passed.
 
 .. list-table::
    :header-rows: 1

@@ -25,7 +25,7 @@ The design is **signed off**. `make signoff` from a clean checkout of commit
 checks passed, the goal on the frozen die area among them, and `frozen`,
 `antenna`, `levels`, `faults` and `record` (whose figures that run wrote to
 `runs/signoff.csv`) had nothing to judge. The project's own checks passed on
-the same build. Release 1.0 is commit `a527592`, tagged `v1.0`: `signoff run --release` on
+the same build. Release 1.0 is commit `a527592`: `signoff run --release` on
 the same build gave SIGNOFF PASS with nothing open, and every recorded figure
 within 2% of the table below ([runs/release_1_0.rst](runs/release_1_0.rst)). `signoff/pending` is empty.
 
