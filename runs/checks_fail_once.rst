@@ -40,3 +40,27 @@ the repository, and each check passes on the real build (run
      - Merged write lost a group of its line (21 steps), and a plain write
        replaced a group that no read had taken (9 steps); ``doc/model.rst``
        lists every broken rule
+
+Release 1.1 added two checks, both on the placed netlist of the tree-ordered
+layout (commit ``754aade``, 8 threads) and passing there against the real
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Check
+     - Bad input
+     - Failing line
+   * - Chain table, database walk (``scripts/scan_chains.tcl``)
+     - A copy of ``flow/scan_chains.txt`` with chain 3 marked as inverting
+       and chain 5's last flop renamed to ``u_bank_4.data_rows[72]$_DFF_P_``,
+       through ``make scan-shift SCAN_TABLE=...``
+     - ``FAIL chain 3: inverts is 0, released 1`` and ``FAIL chain 5: last
+       is u_bank_4.data_rows\[73\]$_DFF_P_, released
+       u_bank_4.data_rows\[72\]$_DFF_P_``, then ``2 faults in the scan
+       chains``
+   * - Chain table, shift bench (``tests/scan_shift_tb.sv``)
+     - The same copy given to the bench alone, with the database walk
+       skipped
+     - ``8 passed, 1 failed`` and ``SCAN SHIFT FAIL`` (chain 3)
