@@ -19,7 +19,7 @@ pin order. The block's origin is the south-west corner of the die.
 
 .. begin figures outline
 
-.. list-table:: Outline, run ``merge_signoff``
+.. list-table:: Outline, run ``scan_signoff``
    :header-rows: 1
    :widths: 40 30 30
 
@@ -125,7 +125,7 @@ position below is larger by the core offset of the outline table.
 
 .. begin figures pin_groups
 
-.. list-table:: Signal pins by group, run ``merge_signoff``
+.. list-table:: Signal pins by group, run ``scan_signoff``
    :header-rows: 1
    :widths: 10 38 8 28 10
 
@@ -217,7 +217,7 @@ supply down to the rails and to the SRAMs' M4 supply bars.
 
 .. begin figures supply_pins
 
-.. list-table:: Supply pins, run ``merge_signoff``
+.. list-table:: Supply pins, run ``scan_signoff``
    :header-rows: 1
    :widths: 12 10 10 14 14 20 20
 
@@ -334,7 +334,7 @@ the SRAMs, whose views are typical only, so it is an estimate.
 
 .. begin figures model_figures
 
-.. list-table:: Timing model figures (ps), run ``merge_signoff``
+.. list-table:: Timing model figures (ps), run ``scan_signoff``
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -343,35 +343,35 @@ the SRAMs, whose views are typical only, so it is an estimate.
      - TT
      - FF
    * - ``core_clk`` minimum period
-     - 979
-     - 747
-     - 658
+     - 992
+     - 769
+     - 667
    * - ``core_clk`` insertion delay, earliest to latest
-     - 298 to 429
-     - 232 to 324
-     - 194 to 263
+     - 297 to 425
+     - 231 to 321
+     - 193 to 262
    * - ``cfg_clk`` insertion delay, earliest to latest
      - 76 to 89
-     - 58 to 65
+     - 58 to 64
      - 46 to 51
    * - ``pred_valid`` clock-to-output, early and late
-     - 592, 622
-     - 432, 450
-     - 340, 352
+     - 586, 615
+     - 428, 445
+     - 337, 349
    * - Latest clock-to-output of the prediction pins
-     - 628
-     - 456
-     - 358
+     - 636
+     - 457
+     - 359
    * - Largest setup time at the fetch pins
-     - -55
-     - -81
-     - -90
+     - -85
+     - -100
+     - -104
    * - Largest hold time at any input
-     - 343
-     - 257
-     - 210
+     - 330
+     - 251
+     - 207
 
-The model's cell area is 36819 um2. The outline is in the abstract.
+The model's cell area is 36397 um2. The outline is in the abstract.
 
 .. end figures model_figures
 
@@ -400,7 +400,7 @@ fails when any figure is outside its bound, and ``make own-checks`` runs it.
 
 .. begin figures model_check_ss
 
-.. list-table:: Timing model against the flat design at SS (ps), run ``merge_signoff``
+.. list-table:: Timing model against the flat design at SS (ps), run ``scan_signoff``
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -410,43 +410,43 @@ fails when any figure is outside its bound, and ``make own-checks`` runs it.
      - Difference
      - Bound
    * - ``pred_valid`` clock-to-output, late
-     - 690.2
-     - 691.1
+     - 682.7
+     - 683.6
      - +0.9
-     - 13.8
+     - 13.7
    * - ``pred_valid`` clock-to-output, early
-     - 593.5
-     - 593.9
-     - +0.4
-     - 11.9
-   * - Setup time at ``fetch_addr[36]``
-     - -64.9
-     - -65.2
-     - -0.3
+     - 587.7
+     - 587.9
+     - +0.2
+     - 11.8
+   * - Setup time at ``fetch_addr[10]``
+     - -85.4
+     - -84.4
+     - +1.0
      - 5.0
-   * - Hold time at ``llc_rsp_data[93]``
-     - 339.7
-     - 338.5
-     - -1.2
-     - 6.8
+   * - Hold time at ``llc_rsp_data[7]``
+     - 328.0
+     - 326.9
+     - -1.1
+     - 6.6
    * - ``core_clk`` insertion delay, earliest
-     - 319.4
-     - 320.1
+     - 318.0
+     - 318.7
      - +0.7
      - 6.4
    * - ``core_clk`` insertion delay, latest
-     - 451.1
-     - 451.8
+     - 447.3
+     - 448.0
      - +0.7
-     - 9.0
+     - 8.9
    * - ``cfg_clk`` insertion delay, earliest
      - 85.4
      - 85.7
      - +0.3
      - 5.0
    * - ``cfg_clk`` insertion delay, latest
-     - 99.5
-     - 99.8
+     - 99.2
+     - 99.6
      - +0.3
      - 5.0
 
@@ -454,7 +454,7 @@ fails when any figure is outside its bound, and ``make own-checks`` runs it.
 
 .. begin figures model_check_ff
 
-.. list-table:: Timing model against the flat design at FF (ps), run ``merge_signoff``
+.. list-table:: Timing model against the flat design at FF (ps), run ``scan_signoff``
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -464,43 +464,43 @@ fails when any figure is outside its bound, and ``make own-checks`` runs it.
      - Difference
      - Bound
    * - ``pred_valid`` clock-to-output, late
-     - 385.7
-     - 386.5
-     - +0.8
-     - 7.7
+     - 382.2
+     - 382.9
+     - +0.7
+     - 7.6
    * - ``pred_valid`` clock-to-output, early
-     - 336.6
-     - 336.9
-     - +0.3
+     - 333.6
+     - 333.8
+     - +0.2
      - 6.7
-   * - Setup time at ``fetch_addr[36]``
-     - -94.0
-     - -94.3
-     - -0.3
+   * - Setup time at ``fetch_addr[10]``
+     - -102.2
+     - -101.2
+     - +1.0
      - 5.0
-   * - Hold time at ``llc_rsp_data[83]``
-     - 208.7
-     - 207.3
-     - -1.5
+   * - Hold time at ``evict_entry0[87]``
+     - 206.1
+     - 205.4
+     - -0.7
      - 5.0
    * - ``core_clk`` insertion delay, earliest
+     - 201.6
      - 202.2
-     - 202.8
      - +0.6
      - 5.0
    * - ``core_clk`` insertion delay, latest
-     - 272.0
-     - 272.6
+     - 270.4
+     - 271.0
      - +0.6
      - 5.4
    * - ``cfg_clk`` insertion delay, earliest
+     - 49.6
      - 49.8
-     - 50.0
      - +0.2
      - 5.0
    * - ``cfg_clk`` insertion delay, latest
-     - 55.0
-     - 55.3
+     - 54.9
+     - 55.1
      - +0.2
      - 5.0
 

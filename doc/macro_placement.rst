@@ -14,7 +14,7 @@ regions.
 .. figure:: images/ruff_btb_final.png
    :width: 100%
 
-   The routed block of run ``merge_signoff``, north up. The eight bank
+   The routed block of run ``scan_signoff``, north up. The eight bank
    columns stand along the north edge, the line-store pair, the staging pair
    and the filter in the east, the routing channel under the array, and the
    south strip along the edge that carries every wide interface.
@@ -28,7 +28,7 @@ macro's outline, measured from the die's south-west corner.
 
 .. begin figures macros
 
-.. list-table:: Macro placement, run ``merge_signoff``
+.. list-table:: Macro placement, run ``scan_signoff``
    :header-rows: 1
    :widths: 36 18 22 10 14
 
@@ -195,7 +195,7 @@ Channels
 
 .. begin figures channels
 
-.. list-table:: Channels, run ``merge_signoff``
+.. list-table:: Channels, run ``scan_signoff``
    :header-rows: 1
    :widths: 34 46 20
 
@@ -283,7 +283,7 @@ The hold column gives the least of the bank's own three legs.
 
 .. begin figures lookup
 
-.. list-table:: Lookup slack by bank (ps), run ``merge_signoff``
+.. list-table:: Lookup slack by bank (ps), run ``scan_signoff``
    :header-rows: 1
    :widths: 10 18 18 18 18 18
 
@@ -294,57 +294,57 @@ The hold column gives the least of the bank's own three legs.
      - Worst setup
      - Worst hold at FF
    * - 0
-     - 282.1
-     - 353.1
-     - 362.5
-     - 282.1
-     - 78.1
+     - 294.3
+     - 353.2
+     - 356.2
+     - 294.3
+     - 97.6
    * - 1
-     - 248.8
-     - 380.9
-     - 414.3
-     - 248.8
-     - 88.0
+     - 261.9
+     - 377.4
+     - 431.9
+     - 261.9
+     - 91.5
    * - 2
-     - 286.1
-     - 349.2
-     - 486.8
-     - 286.1
-     - 82.1
+     - 250.5
+     - 348.4
+     - 432.9
+     - 250.5
+     - 80.1
    * - 3
-     - 359.7
-     - 366.5
-     - 384.6
-     - 359.7
-     - 88.5
+     - 345.9
+     - 361.9
+     - 393.7
+     - 345.9
+     - 95.7
    * - 4
-     - 349.4
-     - 395.6
-     - 534.9
-     - 349.4
-     - 49.8
+     - 330.5
+     - 387.3
+     - 515.2
+     - 330.5
+     - 47.4
    * - 5
-     - 302.2
-     - 372.8
-     - 538.0
-     - 302.2
-     - 55.2
+     - 292.0
+     - 381.1
+     - 537.8
+     - 292.0
+     - 51.7
    * - 6
-     - 298.5
-     - 349.1
-     - 465.7
-     - 298.5
-     - 74.9
+     - 284.8
+     - 372.3
+     - 483.9
+     - 284.8
+     - 77.8
    * - 7
-     - 301.3
-     - 393.5
-     - 483.2
-     - 301.3
-     - 75.5
+     - 301.1
+     - 384.4
+     - 449.4
+     - 301.1
+     - 74.8
 
 Setup is timed at SS and hold at FF, with extracted parasitics and propagated clocks.
 The prediction leg, from the combined register to the output register, is the same for
-every bank and has 857.3 ps of setup slack and 28.3 ps of hold slack.
+every bank and has 853.3 ps of setup slack and 29.3 ps of hold slack.
 
 .. end figures lookup
 

@@ -1112,17 +1112,18 @@ Placed cell estimate
 The requirements size the block at about 50,000 cells as placed. Synthesis
 gives 65,277 cells since the line merge, and layout adds buffers for hold,
 long wires, setup, the clock tree and the ports, so the routed block of run
-``merge_signoff`` holds 85,280 cells, taps and fill not counted. Hold is the
-largest addition. Most of it sits on scan links between flops behind
-different clock gates, where the chain crosses from one leaf of the tree to
-another, and the rest at the SRAM inputs, whose hold time is 50 ps, and at
-the ports. Three causes that settings could remove were removed (run
+``scan_signoff`` (release 1.1) holds 78,568 cells, taps and fill not counted.
+Slew and load repair is now the largest addition, and hold the next. Hold sits
+at the SRAM inputs, whose hold time is 50 ps, between flops and at the ports.
+Three causes that settings could remove were removed in release 1.0 (run
 ``cells_as_placed``): the buffers that placement kept from its repairs while
 cells still overlapped, the ``scan_en`` tree sized for a ``core_clk`` cycle,
 and hold buffers at the SRAM inputs that an earlier clock at the macros
-avoids. The scan-link hold buffers need a stitch order that keeps each clock
-gate's flops together, which is a change of the scan stitching and was not
-made. ``make cell-census`` gives the count from any stage's database.
+avoids. Release 1.1 removed the fourth, the 7,426 hold buffers on scan links
+of release 1.0, by ordering the chains along the clock tree (run
+``scan_order``). That left 35 on scan links, and the layout added 732 cells
+elsewhere, most of them hold buffers between flops and at the SRAM inputs.
+``make cell-census`` gives the count from any stage's database.
 
 .. list-table::
    :header-rows: 1
@@ -1132,17 +1133,17 @@ made. ``make cell-census`` gives the count from any stage's database.
      - Cells
      - Cause
    * - Synthesized logic
-     - 65,277
-     - RTL, with 19,178 scan flops
-   * - Hold buffers
-     - 10,027
-     - scan links 7,426, SRAM inputs 934, input ports 857, between flops 809,
-       one output port
+     - 65,059
+     - RTL, with 19,178 scan flops, less the cones that setup repair rebuilt
    * - Slew and load buffers
-     - 4,663
+     - 4,730
      - long wires and the ``scan_en`` tree
+   * - Hold buffers
+     - 3,241
+     - SRAM inputs 1,236, between flops 1,160, input ports 805, scan links
+       35, output ports 5
    * - Setup buffers and rebuilt logic
-     - 2,129
+     - 2,354
      - paths that synthesis leaves short
    * - Clock tree
      - 2,068
@@ -1154,7 +1155,7 @@ made. ``make cell-census`` gives the count from any stage's database.
      - 32
      - tied register and macro inputs
    * - Placed and routed
-     - 85,280
+     - 78,568
      -
    * - Taps and end caps, not counted
      - 9,068
