@@ -19,7 +19,7 @@ PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_pr
 export NUM_THREADS PLATFORM_DIR
 export SDC_FILE := constraints/ruff_btb_flow.sdc
 
-.PHONY: synth synth-trial floorplan place ci ci-bench ci-tests own-checks signoff ci-flow check-flow check-floorplan check-vt-mix equiv early picture lookup-slack cell-census doc-picture FORCE
+.PHONY: synth synth-trial floorplan place ci ci-bench ci-tests own-checks signoff ci-flow check-flow check-floorplan check-vt-mix equiv early picture lookup-slack cell-census scan-links doc-picture FORCE
 
 synth: $(BUILD)/synth/ruff_btb.v
 floorplan: $(BUILD)/floorplan.odb
@@ -96,6 +96,13 @@ CENSUS_DATABASE ?= $(BUILD)/route.odb
 cell-census: $(CENSUS_DATABASE)
 	@mkdir -p $(BUILD)/logs
 	DESIGN_INPUT=$(CENSUS_DATABASE) $(PNR) scripts/cell_census.tcl 2>&1 | tee $(BUILD)/logs/cell_census.log
+
+# Sort a routed database's scan links by the clock nets and gates of their flops, with hold at FF
+SCAN_LINKS_DATABASE ?= $(BUILD)/final.odb
+scan-links: $(SCAN_LINKS_DATABASE)
+	@mkdir -p $(BUILD)/logs
+	DESIGN_INPUT=$(SCAN_LINKS_DATABASE) SPEF=$(SPEF) SCAN_LINKS_DIR=$(BUILD)/scan_links \
+	    $(PNR) scripts/scan_links.tcl 2>&1 | tee $(BUILD)/logs/scan_links.log
 
 # Draw the layout of each stage written as DEF
 $(BUILD)/%.png: $(BUILD)/%.def scripts/picture.tcl

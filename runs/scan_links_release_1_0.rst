@@ -190,13 +190,11 @@ and the early and late loads that the kit's pin capacitance ranges give)::
     0 to 4           4189   2237   2621      0.63     11.9     13.1
     8 to 12           271    248    410      1.51     -2.5     21.2
 
-The report was made by this command, with ``$(PNR)`` from ``tools/tools.mk``
-at four threads, on copies of the release build's ``final.odb`` and
-``final.spef``::
+The report was made at four threads on copies of the release build's
+``final.odb`` and ``final.spef``, by the script that ``make scan-links`` now
+runs::
 
-    DESIGN_INPUT=/var/cache/ruff_btb/rel10/final.odb \
-    SPEF=/var/cache/ruff_btb/rel10/final.spef \
-    SCAN_LINKS_DIR=/tmp/scan_links_rel10 $(PNR) scripts/scan_links.tcl
+    make scan-links SCAN_LINKS_DATABASE=rel10/final.odb SPEF=rel10/final.spef
 
 Observations
 ------------
