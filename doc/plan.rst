@@ -908,7 +908,10 @@ Clocks, resets and test
      - Scan shift, ``scan_en`` high
 
 Setup is checked at SS (0.63 V, 100 C) and hold at FF, with TT also analysed.
-The clock uncertainty is 35 ps for setup and 10 ps for hold.
+The clock uncertainty is 35 ps for setup and 10 ps for hold. Hold at FF is
+kept at least 5 ps above zero slack in both modes, because flat timing at the
+parent has read hold inside a block 4 to 6 ps worse than the block alone. The
+routed ECO repairs hold to 6 ps.
 
 The ASAP7 scan flops have no asynchronous reset. Each reset pin therefore
 passes through a ``btb_sync`` clocked by its domain, and the result is used as
