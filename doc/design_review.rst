@@ -8,7 +8,10 @@ line merge of SR-4. Cases SR-1 to SR-4 come from a later reading of the plan
 against *Ruff-BTB interface* and were handled in the same way. The line merge
 was then reviewed against the requirements and the plan (MR-1 to MR-5), and
 once more by a reviewer who had no part in it and read only the requirements,
-the plan and the change (MRR-1 to MRR-11). Bench figures in the last column
+the plan and the change (MRR-1 to MRR-11). The plan of release 1.1, which
+orders the scan chains along the clock tree, was read against the
+requirements and the released design's flow, constraints and run records
+(R11-1 to R11-5). Bench figures in the last column
 come from the bench runs of the commit that each row names, and the flow runs
 are those listed in *Runs*.
 
@@ -326,3 +329,56 @@ are those listed in *Runs*.
        with its first beat returned, then a miss right after the walk) and
        ``collisions`` (``spill_en`` and ``fill_en`` cleared with merges
        outstanding, a ``BASE`` write ignored with ``STATUS.idle`` low)
+   * - R11-1
+     - Crossings ordered by nominal clock arrival at FF still fail: two
+       branches that arrive together lose 15 to 20 ps to the derate below
+       their common point, the uncertainty and the repair margin, and a
+       gate's arrival moves with its subtree and the extracted wires.
+     - High
+     - The chains are ordered after the tree, before hold repair, by the
+       tree itself, so that most links have a low common point, and sibling
+       branches from the latest arrival at FF to the earliest. The stage
+       times every scan input at FF with derates, CRPR and uncertainty before
+       and after the order.
+     - Run ``scan_order``: scan inputs under 10 ps before hold repair 3,838
+       in location order and 20 in tree order (under 5 ps, 1,583 and 2);
+       ``make cell-census`` after the ECO, 35 scan-link hold cells against
+       7,426
+   * - R11-2
+     - Balancing gated branches in the tree would move the port budgets'
+       reference register, the port register skew, the SRAM feed and the
+       timing models.
+     - Medium
+     - The tree is kept as released. The diagnosis found the crossings, not
+       the balance, to be the cause (run ``scan_links_release_1_0``).
+     - Sign-off ``slack``, ``clocks`` and ``rebuilt`` in run
+       ``scan_signoff`` (port register skew 17 ps); lookup slack of every bank 250.5 to 345.9 ps
+   * - R11-3
+     - The shift test took each chain's length and inversion from the
+       database it checked, and the interface said every chain inverts.
+     - Medium
+     - ``flow/scan_chains.txt`` holds each chain's released length,
+       inversion and end flops. The shift test fails on any difference and
+       shifts with the table's figures. The interface lists the chains:
+       0, 2, 5 and 8 invert.
+     - ``make scan-shift`` against the table on the final netlist of run
+       ``scan_signoff``; seen to fail on a changed table
+       (``checks_fail_once``)
+   * - R11-4
+     - A hold bar of +10 ps at FF makes every scan link clear about 20 ps
+       with the uncertainty, and the ECO adds a cell for each end under it.
+     - Medium
+     - Hold at FF keeps at least +5 ps in both modes, the margin that flat
+       timing at the parent takes. The ECO repairs to 6 ps, and the
+       integration notes state the margin.
+     - Sign-off ``slack``, +9.8 ps at FF in both modes; ``--record`` in run ``scan_signoff``,
+       then ``--release`` in run ``release_1_1``
+   * - R11-5
+     - Stitching again after the port buffers would join ``scan_in`` to a
+       new first flop, leave its buffer on a dead net, and put a late first
+       flop behind an input with zero delay.
+     - Medium
+     - Each chain keeps its first and last flop, its port buffers and its
+       scan ports. Only interior links are ordered again.
+     - Sign-off ``electrical`` and ``slack`` in run ``scan_signoff``; the
+       chain table check on the final netlist

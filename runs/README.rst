@@ -149,6 +149,51 @@ on its typical-only view, so it is an estimate.
      - as ``merge_signoff``
      - 0
      - 13,894
+   * - `scan_links_release_1_0 <scan_links_release_1_0.rst>`_
+     - ``a527592``
+     - scan links of the release 1.0 layout sorted by clock net and gate
+     - as ``release_1_0``
+     - 0
+     - +9.8 (FF, least scan-link slack)
+     - as ``merge_signoff``
+     - as ``merge_signoff``
+     - 13,894
+   * - `scan_order_1 <scan_order.rst>`_
+     - working tree before ``adb325b``
+     - routed, ECO; chains in tree order, pieces to chains 0 to 7 in turn
+     - +138.7 (flow, SS, after the ECO)
+     - 0
+     - +10.4 (flow, FF)
+     - 0
+     - 0
+     - not measured
+   * - `scan_order_2 <scan_order.rst>`_
+     - ``754aade``
+     - routed, ECO; pieces to the nearest released ends, taken
+     - +116.5 (flow, SS, after the ECO)
+     - 0
+     - +10.1 (flow, FF)
+     - 0
+     - 0
+     - as ``scan_signoff``
+   * - `scan_order_3 <scan_order.rst>`_
+     - ``754aade`` and a hold margin of 5 ps in the tree stage
+     - routed, ECO; rejected
+     - +118.9 (flow, SS, after the ECO)
+     - 0
+     - +6.5 (flow, FF)
+     - 0
+     - 0
+     - not measured
+   * - `scan_signoff <scan_signoff.rst>`_
+     - ``49dedb5``
+     - clean checkout, ``make signoff`` with ``--record``, SIGNOFF PASS
+     - +115.6 (sign-off, SS)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 13,472
 
 The checks added with the line merge and the closure were each seen to fail
 once on a bad input, as `checks_fail_once <checks_fail_once.rst>`_ records.

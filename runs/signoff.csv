@@ -16,16 +16,16 @@ ruff_btb,bench_regions32_lines_written,449
 ruff_btb,bench_regions32_lookups_per_cycle,1
 ruff_btb,bench_reset_after_ack_captured,3
 ruff_btb,bench_staging_reads_outstanding,64
-ruff_btb,cell_area_um2,13893.6
+ruff_btb,cell_area_um2,13471.9
 ruff_btb,core_area_um2,73773.5
 ruff_btb,die_area_um2,76356.8
 ruff_btb,excepted_endpoints,2284
 ruff_btb,exceptions,18
-ruff_btb,hold_slack_ns,0.009972
+ruff_btb,hold_slack_ns,0.009804
 ruff_btb,max_delays_ns,1.111
 ruff_btb,period_ns,1.111
-ruff_btb,power_mw,113.55
-ruff_btb,setup_slack_ns,0.127058
+ruff_btb,power_mw,113.508
+ruff_btb,setup_slack_ns,0.115625
 ruff_btb,synth_cells,65615
 ruff_btb,timed_endpoints,83748
-ruff_btb,wire_length_um,1.24332e+06
+ruff_btb,wire_length_um,1.27166e+06
