@@ -551,7 +551,7 @@ Scan
 ``scan_en`` must be low in functional mode. The chains are stitched in layout,
 and in the RTL ``scan_out`` is zero.
 
-The chains of release 1.0 (commit ``a527592``) are listed below. The length
+The chains, fixed since release 1.0 (commit ``a527592``), are listed below. The length
 counts the scan flops from ``scan_in`` to ``scan_out``, the first flop is the
 one that ``scan_in`` drives, and the last flop drives ``scan_out``. A chain that
 inverts returns the complement of each bit shifted in.

@@ -194,6 +194,15 @@ on its typical-only view, so it is an estimate.
      - 0
      - 0
      - 13,472
+   * - `release_1_1 <release_1_1.rst>`_
+     - ``f1a7a12``
+     - ``signoff run --release`` on the ``scan_signoff`` build, SIGNOFF PASS
+     - +115.6 (sign-off, SS)
+     - 0
+     - +9.8 (FF)
+     - as ``scan_signoff``
+     - 0
+     - 13,472
 
 The checks added with the line merge and the closure were each seen to fail
 once on a bad input, as `checks_fail_once <checks_fail_once.rst>`_ records.

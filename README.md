@@ -27,8 +27,13 @@ checkout of commit `49dedb5`, with `build/` empty, gave SIGNOFF PASS in run
 and `frozen`, `antenna`, `levels`, `faults` and `record` (whose figures that
 run wrote to `runs/signoff.csv`) had nothing to judge. `lock` had nothing to
 judge there either, because that clone stood where the locked files are not
-found. The project's own checks passed on the same build. `signoff/pending`
-is empty. The testbench is that of release 1.0 and is now locked.
+found. The project's own checks passed on the same build. Release 1.1 is
+commit `f1a7a12`: `signoff run --release` on the same build, from a clone of
+that commit, gave SIGNOFF PASS with nothing open, `lock` passing and every
+recorded figure within 2% of the table below
+([runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.0 is commit
+`a527592`. `signoff/pending` is empty. The testbench is that of release 1.0
+and is now locked.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
