@@ -1,4 +1,5 @@
-# Equivalence of the placed netlist with the RTL
+# Equivalence of a layout netlist with the RTL, the placed one unless EQUIV_NETLIST names another
+EQUIV_NETLIST ?= $(BUILD)/place.v
 
 EQUIV_DIR = $(BUILD)/equiv
 EQUIV_LOG = $(BUILD)/logs/equiv.log
@@ -21,10 +22,10 @@ define run_equiv
 	gatesyn ref --top ruff_btb $(addprefix --lib ,$(EQUIV_LIBRARY)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(EQUIV_SRAM_LIBERTY)) \
 	    --remove-port scan_out -o $(EQUIV_DIR)/inputs/ref.v --findings $(EQUIV_DIR)/inputs/ref.findings \
 	    $(RTL_FILES) 2>&1 | tee -a $(EQUIV_LOG)
-	@echo "Equivalence: placed netlist without scan outputs, and the synthesis stages" | tee -a $(EQUIV_LOG)
+	@echo "Equivalence: $(EQUIV_NETLIST) without scan outputs, and the synthesis stages" | tee -a $(EQUIV_LOG)
 	perl -0pe 's/\bscan_out\s*,\s*//; s/,\s*scan_out\s*\)/)/; s/\boutput(\s+\[[^]]+\])?\s+scan_out\s*;/wire$$1 scan_out;/' \
-	    $(BUILD)/place.v > $(EQUIV_DIR)/inputs/netlist.v
-	@grep -q '^ *wire.* scan_out;' $(EQUIV_DIR)/inputs/netlist.v || { echo "Equivalence: no scan_out port in $(BUILD)/place.v" | tee -a $(EQUIV_LOG); exit 1; }
+	    $(EQUIV_NETLIST) > $(EQUIV_DIR)/inputs/netlist.v
+	@grep -q '^ *wire.* scan_out;' $(EQUIV_DIR)/inputs/netlist.v || { echo "Equivalence: no scan_out port in $(EQUIV_NETLIST)" | tee -a $(EQUIV_LOG); exit 1; }
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/inputs/stages
 	@golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/inputs/ref.findings && echo dont_care || echo free); \
 	    echo "Equivalence: job with golden_x $$golden_x" | tee -a $(EQUIV_LOG); \
