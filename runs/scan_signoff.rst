@@ -122,6 +122,23 @@ Lookup slack
      - 284.8
      - 301.1
 
+Equivalence
+-----------
+
+Sign-off's ``equiv`` proved the final netlist equal to the synthesized one,
+and its ``rtl`` proved 19,175 of the 19,178 registers' next states equal to
+the RTL and left three CAM registers (``u_pack.u_cam.groups_high[1]``,
+``groups_high[2]`` and ``groups_low[1]``) to 64 random runs of 20,000 cycles,
+which found no difference. The project's own equivalence check then proved the
+final netlist of this build equal to the RTL, with ``scan_en`` held at 0 and
+the scan outputs removed::
+
+    make equiv EQUIV_NETLIST=<build>/ruff_btb/final.v
+    Verdict: EQUIVALENT (exit 0)
+
+The final DEF and netlist of this build are byte for byte those of the
+candidate laid out in the working tree at 8 threads before the commit.
+
 Scan links
 ----------
 

@@ -122,6 +122,10 @@ Open or weak, each with its reason:
   while a fetch loop holds merge data (review cases MRR-5, MRR-6, MRR-10).
 - SRAM timing, power and IR rest on typical-only views, so those figures
   are estimates.
+- Sign-off's `rtl` check proves all but three CAM registers against the RTL
+  and covers those by random runs alone. The project's own check,
+  `make equiv EQUIV_NETLIST=build/ruff_btb/final.v`, proves the whole final
+  netlist with `scan_en` held at 0 (`runs/scan_signoff.rst`).
 
 ## Using the repository
 
@@ -138,6 +142,7 @@ be a link to a larger disk.
 | `make place`, `make final gds` | Synthesis, floorplan, scan and placement; then clock tree, routing, fill and GDS |
 | `make signoff` | The layout to GDS with its ECO stage, the hand-off views, the whole sign-off run and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks` | The floorplan and scan targets, the SLVT share, the lookup slack of each bank, the timing models against the flat design, scan shift through every chain against the released chain table, and reset from X |
+| `make equiv` | Equivalence of the placed netlist with the RTL, scan held off; `EQUIV_NETLIST` names another netlist, such as the final one |
 | `make cell-census` | The cells of a stage's database by origin and by unit |
 | `make scan-links` | The scan links of a routed database by the clock nets and gates of their flops, with hold at FF |
 | `make views` | Hand-off views: LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC, GDS and the pin order |
