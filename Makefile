@@ -7,19 +7,40 @@ SHELL := /bin/bash
 NUM_THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_LIST ?= rtl/files.f
-BUILD := build/ruff_btb
+
+# Speed grade: unset for the released 900 MHz grade ruff_btb, 1g for the 1 GHz grade ruff_btb_1g. Each grade
+# has its own sign-off configuration, constraints, build folder and timing models; the 1 GHz grade's files
+# set its period and source the 900 MHz grade's.
+GRADE ?=
+ifeq ($(GRADE),)
+DESIGN_NAME := ruff_btb
+CORE_PERIOD_PS := 1111
+else ifeq ($(GRADE),1g)
+DESIGN_NAME := ruff_btb_1g
+CORE_PERIOD_PS := 1000
+else
+$(error GRADE is unset for ruff_btb or 1g for ruff_btb_1g, not $(GRADE))
+endif
+BUILD := build/$(DESIGN_NAME)
+SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+FLOW_SDC := constraints/$(DESIGN_NAME)_flow.sdc
+FUNC_SDC := constraints/$(DESIGN_NAME)_func.sdc
 
 include tools/tools.mk
 
 RTL_FILES := $(shell grep -v '^[[:space:]]*\(\#\|//\|$$\)' $(RTL_LIST))
-SDC_FILES := constraints/ruff_btb_flow.sdc constraints/ruff_btb_func.sdc
+SDC_FILES := $(sort constraints/ruff_btb_flow.sdc constraints/ruff_btb_func.sdc $(FLOW_SDC) $(FUNC_SDC))
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/power.tcl flow/pins.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/scan_chains.txt
 
-export NUM_THREADS PLATFORM_DIR
-export SDC_FILE := constraints/ruff_btb_flow.sdc
+export NUM_THREADS PLATFORM_DIR CORE_PERIOD_PS
+export SDC_FILE := $(FLOW_SDC)
+# Layout settings that only a faster grade takes read GRADE; ruff_btb leaves it out of the environment.
+ifneq ($(GRADE),)
+export GRADE
+endif
 
-.PHONY: synth synth-trial floorplan place ci ci-bench ci-tests own-checks signoff ci-flow check-flow check-floorplan check-vt-mix equiv early picture lookup-slack cell-census scan-links doc-picture FORCE
+.PHONY: synth synth-trial floorplan place ci ci-bench ci-tests own-checks signoff ci-flow check-flow check-floorplan check-vt-mix equiv early picture lookup-slack path-classes cell-census scan-links doc-picture FORCE
 
 synth: $(BUILD)/synth/ruff_btb.v
 floorplan: $(BUILD)/floorplan.odb
@@ -81,15 +102,25 @@ equiv: $(BUILD)/place.odb
 
 early: $(BUILD)/place.odb
 	@mkdir -p $(BUILD)/logs
-	signoff run signoff/ruff_btb.toml -j $(NUM_THREADS) --early $(BUILD)/place.def --out build/signoff/ruff_btb.early \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --early $(BUILD)/place.def --out build/signoff/$(DESIGN_NAME).early \
 	    2>&1 | tee $(BUILD)/logs/early.log
 
 # Report the setup slack at SS of each bank's lookup path; give SPEF for a routed database
 LOOKUP_DATABASE ?= $(BUILD)/place.odb
 lookup-slack: $(LOOKUP_DATABASE)
 	@mkdir -p $(BUILD)/logs
-	DESIGN_INPUT=$(LOOKUP_DATABASE) SDC_FILE=constraints/ruff_btb_func.sdc \
+	DESIGN_INPUT=$(LOOKUP_DATABASE) SDC_FILE=$(FUNC_SDC) \
 	    $(PNR) scripts/lookup_slack.tcl 2>&1 | tee $(BUILD)/logs/lookup_slack.log
+
+# Sort the setup endpoints of a routed database under SLACK_MAX (ps, 0 by default) into path classes, at SS under
+# the grade's functional constraints; CLASS_DATABASE and CLASS_SPEF may name another grade's layout
+CLASS_DATABASE ?= $(BUILD)/final.odb
+CLASS_SPEF ?= $(CLASS_DATABASE:.odb=.spef)
+SLACK_MAX ?= 0
+path-classes: $(CLASS_DATABASE)
+	@mkdir -p $(BUILD)/logs
+	DESIGN_INPUT=$(CLASS_DATABASE) SPEF=$(CLASS_SPEF) SDC_FILE=$(FUNC_SDC) SLACK_MAX=$(SLACK_MAX) \
+	    $(if $(CLASS_TABLE),CLASS_TABLE=$(CLASS_TABLE)) $(PNR) scripts/path_classes.tcl 2>&1 | tee $(BUILD)/logs/path_classes.log
 
 # Count a stage's cells by origin and by unit, from the names that synthesis and each layout step give them
 CENSUS_DATABASE ?= $(BUILD)/route.odb
@@ -113,11 +144,11 @@ picture: $(BUILD)/place.png $(if $(wildcard $(BUILD)/final.def),$(BUILD)/final.p
 
 # Shrink the final picture for the documents
 doc-picture: $(BUILD)/final.png
-	python3 scripts/shrink_png.py $< doc/images/ruff_btb_final.png 900
+	python3 scripts/shrink_png.py $< doc/images/$(DESIGN_NAME)_final.png 900
 
 # Check the configuration and run the testbench under sign-off
 ci-bench:
-	signoff run signoff/ruff_btb.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN_NAME).ci_bench
 
 # Run the landing checks in order, stopping at the first that fails
 # Scan shift and reset from X on the placed netlist, the last that CI builds
@@ -171,5 +202,5 @@ own-checks: $(BUILD)/final.odb
 # SIGNOFF_FLAGS can add --record, to renew runs/signoff.csv after the main figures move.
 SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final.gds views
-	signoff run signoff/ruff_btb.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ruff_btb
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_NAME)
 	$(MAKE) --no-print-directory own-checks

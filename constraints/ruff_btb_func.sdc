@@ -1,7 +1,10 @@
 # Ruff-BTB functional mode
 
 # Clocks
-set core_period 1111
+# A speed grade sets core_period (in ps) before it sources this file; the 900 MHz grade takes 1111.
+if {![info exists core_period]} {
+    set core_period 1111
+}
 set cfg_period 10000
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]

@@ -1,6 +1,11 @@
 # Ruff-BTB scan shift mode
 
 # Clocks
+# core_period is the functional core_clk period (in ps), which bounds the crossings and the resets here too.
+# A speed grade sets it before it sources this file; the 900 MHz grade takes 1111.
+if {![info exists core_period]} {
+    set core_period 1111
+}
 set shift_period 10000
 create_clock -name core_clk -period $shift_period [get_ports core_clk]
 create_clock -name cfg_clk -period $shift_period [get_ports cfg_clk]
@@ -75,11 +80,11 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports {cfg_ack cfg_rdata*}]
 
 # Clock crossing
 # Bound paths from cfg_clk to core_clk to one functional core_clk period, as in functional mode, since the clocks stay unrelated in shift.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # Drop hold from cfg_clk to core_clk, because the two clocks have no phase relation.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # Bound paths from core_clk to cfg_clk to one functional core_clk period, as in functional mode.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # Drop hold from core_clk to cfg_clk, because the two clocks have no phase relation.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
@@ -87,10 +92,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
 # Bound the core reset pin to its synchronizer to one functional core_clk period, since it changes at any time.
-set_max_delay -ignore_clock_latency 1111 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 # Drop hold on the core reset pin, since its synchronizer absorbs any arrival time.
 set_false_path -hold -from [get_ports core_rst_n]
 # Bound the register-port reset pin to its synchronizer to one functional core_clk period, since it changes at any time.
-set_max_delay -ignore_clock_latency 1111 -from [get_ports cfg_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports cfg_rst_n]
 # Drop hold on the register-port reset pin, since its synchronizer absorbs any arrival time.
 set_false_path -hold -from [get_ports cfg_rst_n]

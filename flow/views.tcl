@@ -58,7 +58,9 @@ if {$view eq "abstract"} {
     exit
 }
 
-puts "Views: [string toupper $view] timing model"
-write_timing_model -library_name ruff_btb_$view -cell_name ruff_btb $views_dir/ruff_btb_$view.lib
-mark_generated $views_dir/ruff_btb_$view.lib "/*" " */"
-puts "Views: wrote $views_dir/ruff_btb_$view.lib"
+# The model's cell is the block, ruff_btb, in every grade; its library and file carry the grade's name
+set name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : "ruff_btb"}]
+puts "Views: [string toupper $view] timing model of $name"
+write_timing_model -library_name ${name}_$view -cell_name ruff_btb $views_dir/${name}_$view.lib
+mark_generated $views_dir/${name}_$view.lib "/*" " */"
+puts "Views: wrote $views_dir/${name}_$view.lib"

@@ -50,7 +50,9 @@ set combined_registers [get_cells -quiet u_lookup.combined_*]
 set combined_data [get_pins -quiet u_lookup.combined_*/D]
 set prediction_registers [get_cells -quiet u_lookup.pred_*]
 set prediction_data [get_pins -quiet u_lookup.pred_*/D]
-puts "Lookup slack, setup at SS[expr {$hold_timed ? " and hold at FF" : ""}], $basis"
+# Name the period timed at, from the constraints read, since each speed grade has its own
+set core_period [get_property [get_clocks core_clk] period]
+puts "Lookup slack, setup at SS[expr {$hold_timed ? " and hold at FF" : ""}], $basis, core_clk at [format %.0f $core_period] ps"
 puts "Registers: [llength $fetch_registers] fetch, [llength $combined_registers] combined, [llength $prediction_registers] prediction"
 
 # The combined register feeds the prediction register for every bank alike
@@ -146,7 +148,7 @@ if {[info exists ::env(LOOKUP_TABLE)]} {
         puts $channel "     - [expr {$hold eq "" ? "not timed" : [format %.1f $hold]}]"
     }
     puts $channel ""
-    puts $channel "Setup is timed at SS and hold at FF, with $basis."
+    puts $channel "Setup is timed at SS and hold at FF, with $basis, and ``core_clk`` at [format %.0f $core_period] ps."
     puts $channel "The prediction leg, from the combined register to the output register, is the same for"
     puts $channel "every bank and has [format %.1f [lindex $prediction_leg 0]] ps of setup slack[expr {$hold_timed ? " and [format %.1f [lindex $prediction_hold 0]] ps of hold slack" : ""}]."
     close $channel

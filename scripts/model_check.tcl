@@ -60,7 +60,10 @@ if {$side eq "flat"} {
 }
 
 # Clocks, the sign-off configuration's port driver and load, and ports timed from the clock edge
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+# The grade's core_clk period in ps, from the build (CORE_PERIOD_PS); the 900 MHz grade's 1111 by default
+set period [expr {[info exists ::env(CORE_PERIOD_PS)] ? double($::env(CORE_PERIOD_PS)) : 1111.0}]
+puts "Model check: core_clk timed at [format %.0f $period] ps"
+create_clock -name core_clk -period $period [get_ports core_clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -119,7 +122,6 @@ if {$side eq "flat"} {
 
 # Measure clock-to-output, and setup and hold times at the pins from their slack, with the input at the
 # clock edge and the uncertainty taken back out
-set period 1111.0
 lassign [worst -to [get_ports pred_valid] -path_delay max] slack late_arrival
 lassign [worst -to [get_ports pred_valid] -path_delay min] slack early_arrival
 lassign [worst -from [get_ports $setup_pin] -path_delay max] setup_slack

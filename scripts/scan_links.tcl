@@ -33,7 +33,8 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 
 set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints ruff_btb_flow.sdc]
+# The grade's layout constraints, from the build
+read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Cells and loads that a scan net reaches through buffers and inverters
