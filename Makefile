@@ -40,7 +40,7 @@ ifneq ($(GRADE),)
 export GRADE
 endif
 
-.PHONY: synth synth-trial floorplan place ci ci-bench ci-tests own-checks signoff ci-flow check-flow check-floorplan check-vt-mix equiv early picture lookup-slack path-classes cell-census scan-links doc-picture FORCE
+.PHONY: synth synth-trial floorplan place ci ci-bench ci-tests ci-grade own-checks signoff ci-flow check-flow check-floorplan check-vt-mix equiv early picture lookup-slack path-classes cell-census scan-links doc-picture FORCE
 
 synth: $(BUILD)/synth/ruff_btb.v
 floorplan: $(BUILD)/floorplan.odb
@@ -156,7 +156,11 @@ ci-tests: $(BUILD)/place.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/place.v SCAN_DATABASE=$(BUILD)/place.odb
 	$(MAKE) --no-print-directory reset-x RESET_NETLIST=$(BUILD)/place.v
 
-CI_STEPS = ci-bench ci-flow equiv early check-floorplan ci-tests
+# The 1 GHz grade through placement, with its flow and floorplan checks and its early sign-off
+ci-grade:
+	$(MAKE) --no-print-directory GRADE=1g ci-flow early
+
+CI_STEPS = ci-bench ci-flow equiv early check-floorplan ci-tests ci-grade
 ci:
 	@mkdir -p $(BUILD)/logs
 	@passed=0; failed=0; index=0; total=$(words $(CI_STEPS)); left="$(CI_STEPS)"; \

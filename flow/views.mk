@@ -73,6 +73,9 @@ MODEL_CHECK := $(BUILD)/model_check
 MODEL_CHECK_CORNERS := ss ff
 NOTES := $(BUILD)/notes
 NOTES_RUN ?= merge_signoff
+# The 900 MHz grade's tables keep their names; a faster grade's carry its suffix, and the footprint's tables
+# (outline, pins, supply, macros, channels), which the grades share, come from ruff_btb alone
+NOTES_SUFFIX := $(if $(GRADE),_$(GRADE))
 
 .PHONY: model-check notes
 
@@ -84,7 +87,7 @@ model-check: $(BUILD)/final.odb $(BUILD)/final.spef $(VIEWS)/ruff_btb.lef $(fore
 	    SIDE=flat CORNER=$$corner CHECK_DIR=$(MODEL_CHECK) DESIGN_INPUT=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef \
 	        $(PNR) scripts/model_check.tcl > $(MODEL_CHECK)/logs/flat_$$corner.log 2>&1 || failed=1; \
 	    grep '^Model check' $(MODEL_CHECK)/logs/flat_$$corner.log; \
-	    SIDE=model CORNER=$$corner CHECK_DIR=$(MODEL_CHECK) NOTES_DIR=$(NOTES) RUN_NAME=$(NOTES_RUN) \
+	    SIDE=model CORNER=$$corner CHECK_DIR=$(MODEL_CHECK) NOTES_DIR=$(NOTES) RUN_NAME=$(NOTES_RUN) NOTES_SUFFIX=$(NOTES_SUFFIX) \
 	        MODEL=$(VIEWS)/$(DESIGN_NAME)_$$corner.lib ABSTRACT=$(VIEWS)/ruff_btb.lef \
 	        $(PNR) scripts/model_check.tcl > $(MODEL_CHECK)/logs/model_$$corner.log 2>&1 || failed=1; \
 	    grep '^Model check' $(MODEL_CHECK)/logs/model_$$corner.log; \
@@ -94,10 +97,11 @@ model-check: $(BUILD)/final.odb $(BUILD)/final.spef $(VIEWS)/ruff_btb.lef $(fore
 # Refresh the figures of the integration and macro placement notes from the routed build, naming the run
 # as NOTES_RUN
 notes: model-check $(BUILD)/final.def $(VIEWS)/ruff_btb.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib)
-	DEF=$(BUILD)/final.def NOTES_DIR=$(NOTES) RUN_NAME=$(NOTES_RUN) $(PNR) scripts/layout_tables.tcl 2>&1 \
-	    | tee $(NOTES)/layout_tables.log | grep '^Layout tables'
+	$(if $(GRADE),,DEF=$(BUILD)/final.def NOTES_DIR=$(NOTES) RUN_NAME=$(NOTES_RUN) $(PNR) scripts/layout_tables.tcl 2>&1 \
+	    | tee $(NOTES)/layout_tables.log | grep '^Layout tables')
 	$(MAKE) --no-print-directory lookup-slack LOOKUP_DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef \
-	    LOOKUP_TABLE=$(NOTES)/lookup.rst RUN_NAME=$(NOTES_RUN) > $(NOTES)/lookup_slack.log 2>&1
+	    LOOKUP_TABLE=$(NOTES)/lookup$(NOTES_SUFFIX).rst RUN_NAME=$(NOTES_RUN) > $(NOTES)/lookup_slack.log 2>&1
 	@grep '^Worst lookup\|^Lookup slack' $(NOTES)/lookup_slack.log
-	VIEWS_DIR=$(VIEWS) FIGURES=$(NOTES)/model_figures.rst RUN_NAME=$(NOTES_RUN) tclsh scripts/model_figures.tcl
+	VIEWS_DIR=$(VIEWS) VIEW_NAME=$(DESIGN_NAME) FIGURES=$(NOTES)/model_figures$(NOTES_SUFFIX).rst RUN_NAME=$(NOTES_RUN) \
+	    tclsh scripts/model_figures.tcl
 	tclsh scripts/splice_notes.tcl $(NOTES) doc/integration.rst doc/macro_placement.rst

@@ -168,8 +168,10 @@ dict for {name value} $figures {
 
 # Write the comparison in reStructuredText for the integration notes
 set run [expr {[info exists ::env(RUN_NAME)] ? $::env(RUN_NAME) : "unnamed"}]
-set channel [open $notes_dir/model_check_$corner.rst w]
-puts $channel ".. list-table:: Timing model against the flat design at $tag (ps), run ``$run``"
+# A faster grade's tables carry its suffix, such as model_check_ss_1g, beside the 900 MHz grade's
+set suffix [expr {[info exists ::env(NOTES_SUFFIX)] ? $::env(NOTES_SUFFIX) : ""}]
+set channel [open $notes_dir/model_check_$corner$suffix.rst w]
+puts $channel ".. list-table:: Timing model against the flat design at $tag (ps), ``core_clk`` at [format %.0f $period] ps, run ``$run``"
 puts $channel "   :header-rows: 1"
 puts $channel "   :widths: 40 15 15 15 15"
 puts $channel ""
@@ -181,7 +183,7 @@ foreach row $rows {
     puts $channel [format "     - %.1f\n     - %.1f\n     - %+.1f\n     - %.1f" $flat_value $value $difference $bound]
 }
 close $channel
-puts "Model check: table written to $notes_dir/model_check_$corner.rst"
+puts "Model check: table written to $notes_dir/model_check_$corner$suffix.rst"
 
 if {$failures} {
     puts "Model check: $failures figures at $tag outside their bound"

@@ -85,7 +85,7 @@ set rows {
 set columns {}
 set areas {}
 foreach corner $corners {
-    set path [file join $::env(VIEWS_DIR) ruff_btb_$corner.lib]
+    set path [file join $::env(VIEWS_DIR) [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : "ruff_btb"}]_$corner.lib]
     puts "Model figures: reading $path"
     set arcs [read_arcs $path]
     lappend columns [list \
