@@ -275,7 +275,8 @@ The clocks and resets are specified in the Clocks and resets and the Resets
 sections of *Ruff-BTB interface*. The points below are the ones that the core
 around the block must provide.
 
-* ``core_clk`` runs at 900 MHz (1.111 ns) and ``cfg_clk`` at 100 MHz. The two
+* ``core_clk`` runs at 900 MHz (1.111 ns), or 1 GHz (1.000 ns) in the grade
+  ``ruff_btb_1g`` (`The 1 GHz grade`_), and ``cfg_clk`` at 100 MHz. The two
   are asynchronous, and the block crosses between them itself.
 * Every port on ``core_clk`` is sampled and driven at the rising edge, and
   every output comes straight from a register.
@@ -537,6 +538,43 @@ estimate.
 
 The abstract has no antenna data on its pins. Check antennas on the nets that
 reach the block in the chip's own layout.
+
+The 1 GHz grade
+---------------
+
+``ruff_btb_1g`` is the same block with ``core_clk`` at 1 GHz (1.000 ns). It
+has the same outline, pins, pin order and abstract, so ``ruff_btb.lef`` and
+``ruff_btb.pins`` serve both grades, and a parent floorplan built for one
+takes the other. Its own views are the netlist, SPEF, GDS and SDC of its
+layout, which ``make GRADE=1g views`` writes into ``build/ruff_btb_1g/views/``,
+and its timing models, ``ruff_btb_1g_ss.lib``, ``ruff_btb_1g_tt.lib`` and
+``ruff_btb_1g_ff.lib``, whose cell is ``ruff_btb`` as in the 900 MHz models.
+Use one grade's netlist, SPEF and models together, never one grade's models
+with the other's netlist. ``cfg_clk`` and mode ``shift`` are the same in both
+grades.
+
+The port budgets are the requirements' in absolute time, as in the 900 MHz
+grade: 400 ps for the fetch inputs, 450 ps for the prediction outputs and the
+evictions, 500 ps for the I-cache miss inputs, 600 ps for the LLC request and
+response, and 4 ns on the register port, from the mean clock arrival of the
+port registers. Inside the block that leaves 565, 515, 465 and 365 ps less
+the 35 ps of setup uncertainty. Your side of each port keeps the same budget
+at both frequencies. The scan ports get 40% of the period outside in mode
+``func``, 400 ps.
+
+Hold is kept as in the 900 MHz grade: at least 5 ps beyond zero slack at FF
+in both modes, with the routed ECO repairing to 6 ps. The clock-to-output
+and the insertion delay of the grade's models differ from the 900 MHz
+models', because its layout is its own.
+
+.. begin figures model_figures_1g
+.. end figures model_figures_1g
+
+.. begin figures model_check_ss_1g
+.. end figures model_check_ss_1g
+
+.. begin figures model_check_ff_1g
+.. end figures model_check_ff_1g
 
 Reading the views into a chip's flat timing
 -------------------------------------------

@@ -26,8 +26,9 @@ Clocks and resets
      - Use
    * - ``core_clk``
      - in
-     - 900 MHz (1.111 ns). Clocks everything except the register port's
-       own side of the handshake.
+     - 900 MHz (1.111 ns), or 1 GHz (1.000 ns) in the speed grade
+       ``ruff_btb_1g``, which has the same pins and cycle behaviour. Clocks
+       everything except the register port's own side of the handshake.
    * - ``core_rst_n``
      - in
      - Core reset, active low, asynchronous at the pin. It is synchronized

@@ -348,6 +348,12 @@ every bank and has 853.3 ps of setup slack and 29.3 ps of hold slack.
 
 .. end figures lookup
 
+The 1 GHz grade, ``ruff_btb_1g``, has the same macro places and channels in
+a layout of its own, and the same legs timed with ``core_clk`` at 1.000 ns:
+
+.. begin figures lookup_1g
+.. end figures lookup_1g
+
 Every leg that passes through an SRAM rests on the macros' typical-only
 view with a 10% derate, so those figures are estimates. The script fails when
 a leg is missing or misses setup or hold, and ``make own-checks``, which

@@ -10,7 +10,8 @@ lines and written to the LLC. An instruction-cache miss in a region that was
 spilled reads its line back, and its entries are installed into the banks.
 
 The block is one flat level in ASAP7 with 21 SRAM macros, about 65,300 cells
-from synthesis and about 85,300 as placed, clocked by ``core_clk`` at 900 MHz. A 32-bit register port on
+from synthesis and about 85,300 as placed, clocked by ``core_clk`` at 900 MHz. A second speed grade,
+``ruff_btb_1g``, is the same block at 1 GHz (see `Speed grades`_). A 32-bit register port on
 ``cfg_clk`` holds the reserved-way base, the enables and the event counters.
 The pins, formats, registers, collision outcomes and reset behaviour are
 specified in *Ruff-BTB interface*, and this plan refers to its sections instead
@@ -902,10 +903,14 @@ Clocks, resets and test
      - 1.111 ns
      - 10 ns, asynchronous
      - Normal operation, ``scan_en`` low
+   * - ``func`` of the 1 GHz grade ``ruff_btb_1g``
+     - 1.000 ns
+     - 10 ns, asynchronous
+     - Normal operation, ``scan_en`` low
    * - ``shift``
      - 10 ns
      - 10 ns
-     - Scan shift, ``scan_en`` high
+     - Scan shift, ``scan_en`` high, in both grades
 
 Setup is checked at SS (0.63 V, 100 C) and hold at FF, with TT also analysed.
 The clock uncertainty is 35 ps for setup and 10 ps for hold. Hold at FF is
@@ -961,36 +966,51 @@ Timing budgets
 Each port on ``core_clk`` goes straight to or from a register in the south
 strip. The external delays leave these budgets inside the block, after 35 ps of
 uncertainty. The minimum external delay is zero on all ports, and the hold
-check at the ports has only the 10 ps uncertainty as margin.
+check at the ports has only the 10 ps uncertainty as margin. The external
+delays are the neighbours' logic and the wire past the predictor, which do not
+shrink with the clock, so the 1 GHz grade keeps them in absolute time and its
+budgets inside the block are 111 ps shorter.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 18 48
+   :widths: 28 14 29 29
 
    * - Path
      - External
-     - Budget inside the block
+     - Inside the block, 1.111 ns
+     - Inside the block, 1.000 ns
    * - Fetch pins to fetch register
      - 400 ps in
      - 1,111 - 400 - 35 = 676 ps
+     - 1,000 - 400 - 35 = 565 ps
    * - Prediction registers to pins
      - 450 ps out
      - 1,111 - 450 - 35 = 626 ps
+     - 1,000 - 450 - 35 = 515 ps
    * - Eviction pins to input registers, ``evict_ready`` to pin
      - 450 ps in and out
      - 1,111 - 450 - 35 = 626 ps
+     - 1,000 - 450 - 35 = 515 ps
    * - I-cache miss pins to input registers
      - 500 ps in
      - 1,111 - 500 - 35 = 576 ps
+     - 1,000 - 500 - 35 = 465 ps
    * - LLC request registers to pins, ``llc_req_credit`` to register
      - 600 ps out and in
      - 1,111 - 600 - 35 = 476 ps
+     - 1,000 - 600 - 35 = 365 ps
    * - LLC response pins to registers, ``llc_rsp_credit`` to pin
      - 600 ps in and out
      - 1,111 - 600 - 35 = 476 ps
+     - 1,000 - 600 - 35 = 365 ps
    * - Register port, on ``cfg_clk``
      - 4 ns in and out
      - 10,000 - 4,000 = 6,000 ps, less the clock uncertainty
+     - the same
+   * - Scan ports in mode ``func``
+     - 40% of the period
+     - 444 ps outside
+     - 400 ps outside
 
 The lookup's two long legs each get a full cycle. The address leg runs from the
 fetch register to the farthest macro address pins. The data macros' address
@@ -998,7 +1018,8 @@ pins lie near the top of the macros, about 166 um above the south edge, and the
 outer bank channels are about 86 um east or west of the array centre. With the
 wiring inside the channel, the leg is about 250 um. It must fit the
 clock-to-output, the buffered wire, the bank decode and the port select in
-1,111 - 35 - 50 = 1,026 ps, the 50 ps being the macro's setup. The return leg
+1,111 - 35 - 50 = 1,026 ps, the 50 ps being the macro's setup, and in
+1,000 - 35 - 50 = 915 ps in the 1 GHz grade. The return leg
 runs from the bank's return register down its channel to the OR in the strip,
 over a similar but shorter distance. In run ``place_first``, with ideal clocks,
 the lookup path of every bank has 242 ps or more to spare. The least is at
@@ -1007,8 +1028,8 @@ banks 6 and 7, the eastern end of the array, on the address leg.
 The read stage holds the macro read, 218 x 1.1 = 240 ps with the derate, and
 the compare of 30 tag bits, two offset bits and the valid bit, then the masking
 of the two entries. About 1,111 - 35 - 240 = 836 ps remain for the compare, the
-masking and the register setup, which leaves room for the 5% on-chip-variation
-derate at SS.
+masking and the register setup (1,000 - 35 - 240 = 725 ps in the 1 GHz grade),
+which leaves room for the 5% on-chip-variation derate at SS.
 
 At the macro inputs the 50 ps hold requirement, with the 10 ps uncertainty and
 the clock skew between the flop and the macro, calls for hold buffers. The 21
@@ -1024,7 +1045,7 @@ The timing exceptions are few, and each has its reason:
   arrival time.
 * The paths between ``cfg_clk`` and ``core_clk`` (the request and acknowledge
   into their synchronizers and the qualified data) are bounded by a maximum
-  delay of one ``core_clk`` period, 1,111 ps, without clock latency. A signal
+  delay of one ``core_clk`` period, 1,111 ps (1,000 ps in the 1 GHz grade), without clock latency. A signal
   takes at least two destination cycles to cross, and qualified data that
   settles within one ``core_clk`` period is stable before it is sampled. Hold
   is not checked between the two clocks, because they have no phase
@@ -1033,6 +1054,45 @@ The timing exceptions are few, and each has its reason:
 Other budgets are the cell count (about 65,300 synthesized since the line
 merge, with a ceiling of 100,000 in the limits) and the threshold-voltage mix (SLVT at most 28% of
 cells, LVT without limit).
+
+Speed grades
+------------
+
+The block is built in two grades from the same RTL. ``ruff_btb`` runs at
+900 MHz and is the design of release 1.1. ``ruff_btb_1g`` runs at 1 GHz, so
+that a faster part can use the same parent floorplan. Each grade is a sign-off
+configuration of its own (``signoff/ruff_btb.toml`` and
+``signoff/ruff_btb_1g.toml``), judged by its own locked limits.
+
+The 1 GHz grade keeps the RTL and its cycle behaviour, so the bench runs
+unchanged, and the outline, floorplan, macro places, pin order and LEF, so the
+parent sees one footprint for both grades. It keeps the clock tree's
+structure and the scan chain table (length, ends and inversion of each chain),
+both rebuilt by the same scripts on its own placement, the 5-cycle lookup
+latency and the throughput goals. It changes ``core_clk`` to 1.000 ns in mode
+``func``. The setup uncertainty stays 35 ps and the hold uncertainty 10 ps, and
+the 5% derate and the SRAMs' 10% stay. Mode ``shift`` and ``cfg_clk`` stay at
+10 ns. The crossings and the reset bounds follow the ``core_clk`` period, and
+the port budgets stay in absolute time (see `Timing budgets`_). The macro
+powers scale with the frequency (see `Power grid and IR drop`_), and the static
+drop keeps its limit of 3% per rail.
+
+The period is one variable. ``constraints/ruff_btb_func.sdc`` and
+``constraints/ruff_btb_shift.sdc`` take ``core_period`` from the file that
+sources them and 1,111 ps when none sets it. The grade's constraint files
+(``constraints/ruff_btb_1g_*.sdc``) set 1,000 ps and source the 900 MHz files.
+``make GRADE=1g`` builds the grade into ``build/ruff_btb_1g`` from its own
+synthesis at 1,000 ps, with its own design description (``design_1g.json``,
+which clocks the bench and the power workload at 1.000 ns). Its timing models
+carry its name (``views/ruff_btb_1g_ss.lib``, ``_tt`` and ``_ff``), while its
+LEF and pin order must equal the committed ``views/ruff_btb.lef`` and
+``views/ruff_btb.pins``, which sign-off's ``rebuilt`` holds them to. With
+``GRADE`` unset, every input of ``ruff_btb`` is as in release 1.1, and its
+rebuild gives release 1.1's final DEF and netlist byte for byte.
+
+The layout scripts see ``GRADE`` in their environment, so that a setting only
+the faster grade needs can sit behind it. Release 1.2 needed none: the same
+scripts at the grade's period closed it (run ``grade_1g_trial1``).
 
 Floorplan
 ---------
@@ -1306,28 +1366,41 @@ on VDD and 36 on VSS, because the rails' straps start at different offsets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 16 18 24 18 24
 
    * - Macro
      - Each, at 900 MHz
      - Total
+     - Each, at 1 GHz
+     - Total
    * - 256x128
      - 3.0 mW
      - 8 x 3.0 = 24.0 mW
+     - 3.334 mW
+     - 26.67 mW
    * - 256x64
      - 1.8 mW
      - 8 x 1.8 = 14.4 mW
+     - 2.0 mW
+     - 16.0 mW
    * - 64x256
      - 2.5 mW
      - 4 x 2.5 = 10.0 mW
+     - 2.778 mW
+     - 11.11 mW
    * - 256x32
      - 1.0 mW
      - 1 x 1.0 = 1.0 mW
+     - 1.112 mW
+     - 1.11 mW
    * - All macros
      -
      - 49.4 mW, 70.6 mA at 0.7 V
+     -
+     - 54.9 mW, 78.4 mA at 0.7 V
 
-These powers assume that all macros are active in each cycle. The static drop
+These powers assume that all macros are active in each cycle, and the 1 GHz
+grade's are the same figures scaled with the frequency. The static drop
 must stay within 3% of 0.7 V, 21 mV, on each rail. Because the block is one
 flat level, the whole 21 mV belongs to it, measured from the supply pins of the
 mesh to the cell and macro pins. The drop in the parent's grid down to those

@@ -104,4 +104,4 @@ notes: model-check $(BUILD)/final.def $(VIEWS)/ruff_btb.lef $(foreach corner,$(V
 	@grep '^Worst lookup\|^Lookup slack' $(NOTES)/lookup_slack.log
 	VIEWS_DIR=$(VIEWS) VIEW_NAME=$(DESIGN_NAME) FIGURES=$(NOTES)/model_figures$(NOTES_SUFFIX).rst RUN_NAME=$(NOTES_RUN) \
 	    tclsh scripts/model_figures.tcl
-	tclsh scripts/splice_notes.tcl $(NOTES) doc/integration.rst doc/macro_placement.rst
+	NOTES_SUFFIX=$(NOTES_SUFFIX) tclsh scripts/splice_notes.tcl $(NOTES) doc/integration.rst doc/macro_placement.rst

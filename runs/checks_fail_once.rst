@@ -64,3 +64,23 @@ table.
      - The same copy given to the bench alone, with the database walk
        skipped
      - ``8 passed, 1 failed`` and ``SCAN SHIFT FAIL`` (chain 3)
+
+Release 1.2 added one check of its own: ``make GRADE=1g contract-views``
+refuses to copy a pin order or abstract of the 1 GHz grade that differs from
+the committed one, which both grades share. It ran on the grade's first layout
+(working tree at commit ``7a73722``), where it passes against the committed
+views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Check
+     - Bad input
+     - Failing line
+   * - Shared views of the grade (``contract-views`` in ``flow/views.mk``)
+     - A line appended to the committed ``views/ruff_btb.pins``, then
+       restored
+     - ``Contract views: build/ruff_btb_1g/views/ruff_btb.pins differs from
+       views/ruff_btb.pins, which ruff_btb_1g must match`` and make's
+       ``Error 1``

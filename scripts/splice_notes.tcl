@@ -3,10 +3,18 @@
 # Replace the text between each pair of markers in the documents by the built table of that name:
 #   .. begin figures NAME
 #   .. end figures NAME
+# A speed grade's tables end in its suffix, such as _1g, which NOTES_SUFFIX names; a build refreshes only
+# the tables of its own grade, and leaves the others' as they stand.
 lassign $argv notes_dir
 set documents [lrange $argv 1 end]
 set used {}
 set failures 0
+set suffix [expr {[info exists ::env(NOTES_SUFFIX)] ? $::env(NOTES_SUFFIX) : ""}]
+proc own_table {name} {
+    global suffix
+    set grade [regexp {_[0-9]+g$} $name]
+    expr {$suffix eq "" ? !$grade : [string match *$suffix $name]}
+}
 
 foreach document $documents {
     set channel [open $document r]
@@ -24,7 +32,7 @@ foreach document $documents {
             continue
         }
         lappend output $line
-        if {[regexp {^\.\. begin figures (\S+)$} $line -> name]} {
+        if {[regexp {^\.\. begin figures (\S+)$} $line -> name] && [own_table $name]} {
             set fragment [file join $notes_dir $name.rst]
             if {![file exists $fragment]} {
                 puts "Notes: $document: no table $fragment"
