@@ -568,12 +568,154 @@ and the insertion delay of the grade's models differ from the 900 MHz
 models', because its layout is its own.
 
 .. begin figures model_figures_1g
+
+.. list-table:: Timing model figures (ps), run ``grade_1g_signoff``
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``core_clk`` minimum period
+     - 974
+     - 740
+     - 654
+   * - ``core_clk`` insertion delay, earliest to latest
+     - 263 to 403
+     - 203 to 305
+     - 168 to 249
+   * - ``cfg_clk`` insertion delay, earliest to latest
+     - 76 to 91
+     - 57 to 65
+     - 46 to 51
+   * - ``pred_valid`` clock-to-output, early and late
+     - 536, 570
+     - 387, 407
+     - 302, 316
+   * - Latest clock-to-output of the prediction pins
+     - 615
+     - 438
+     - 338
+   * - Largest setup time at the fetch pins
+     - -94
+     - -82
+     - -78
+   * - Largest hold time at any input
+     - 319
+     - 241
+     - 200
+
+The model's cell area is 36233 um2. The outline is in the abstract.
+
 .. end figures model_figures_1g
 
 .. begin figures model_check_ss_1g
+
+.. list-table:: Timing model against the flat design at SS (ps), ``core_clk`` at 1000 ps, run ``grade_1g_signoff``
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Flat
+     - Model
+     - Difference
+     - Bound
+   * - ``pred_valid`` clock-to-output, late
+     - 639.8
+     - 640.7
+     - +0.9
+     - 12.8
+   * - ``pred_valid`` clock-to-output, early
+     - 543.0
+     - 543.6
+     - +0.6
+     - 10.9
+   * - Setup time at ``fetch_addr[45]``
+     - -122.3
+     - -121.3
+     - +1.0
+     - 5.0
+   * - Hold time at ``llc_rsp_data[217]``
+     - 323.0
+     - 323.6
+     - +0.6
+     - 6.5
+   * - ``core_clk`` insertion delay, earliest
+     - 286.5
+     - 287.2
+     - +0.7
+     - 5.7
+   * - ``core_clk`` insertion delay, latest
+     - 427.7
+     - 428.5
+     - +0.8
+     - 8.6
+   * - ``cfg_clk`` insertion delay, earliest
+     - 85.5
+     - 85.8
+     - +0.3
+     - 5.0
+   * - ``cfg_clk`` insertion delay, latest
+     - 100.5
+     - 100.9
+     - +0.3
+     - 5.0
+
 .. end figures model_check_ss_1g
 
 .. begin figures model_check_ff_1g
+
+.. list-table:: Timing model against the flat design at FF (ps), ``core_clk`` at 1000 ps, run ``grade_1g_signoff``
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Flat
+     - Model
+     - Difference
+     - Bound
+   * - ``pred_valid`` clock-to-output, late
+     - 349.2
+     - 350.0
+     - +0.8
+     - 7.0
+   * - ``pred_valid`` clock-to-output, early
+     - 302.7
+     - 303.2
+     - +0.5
+     - 6.1
+   * - Setup time at ``fetch_addr[45]``
+     - -104.8
+     - -103.9
+     - +0.9
+     - 5.0
+   * - Hold time at ``llc_rsp_data[218]``
+     - 199.8
+     - 200.1
+     - +0.3
+     - 5.0
+   * - ``core_clk`` insertion delay, earliest
+     - 177.3
+     - 177.9
+     - +0.6
+     - 5.0
+   * - ``core_clk`` insertion delay, latest
+     - 258.6
+     - 259.2
+     - +0.7
+     - 5.2
+   * - ``cfg_clk`` insertion delay, earliest
+     - 50.0
+     - 50.1
+     - +0.2
+     - 5.0
+   * - ``cfg_clk`` insertion delay, latest
+     - 55.6
+     - 55.8
+     - +0.2
+     - 5.0
+
 .. end figures model_check_ff_1g
 
 Reading the views into a chip's flat timing

@@ -352,6 +352,70 @@ The 1 GHz grade, ``ruff_btb_1g``, has the same macro places and channels in
 a layout of its own, and the same legs timed with ``core_clk`` at 1.000 ns:
 
 .. begin figures lookup_1g
+
+.. list-table:: Lookup slack by bank (ps), run ``grade_1g_signoff``
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - Bank
+     - Address leg
+     - Compare
+     - Return leg
+     - Worst setup
+     - Worst hold at FF
+   * - 0
+     - 208.1
+     - 218.6
+     - 190.7
+     - 190.7
+     - 106.5
+   * - 1
+     - 233.9
+     - 270.2
+     - 243.5
+     - 233.9
+     - 120.0
+   * - 2
+     - 219.7
+     - 200.1
+     - 373.9
+     - 200.1
+     - 89.1
+   * - 3
+     - 215.7
+     - 228.1
+     - 282.5
+     - 215.7
+     - 97.2
+   * - 4
+     - 173.4
+     - 261.7
+     - 453.3
+     - 173.4
+     - 67.6
+   * - 5
+     - 196.5
+     - 314.1
+     - 473.8
+     - 196.5
+     - 69.9
+   * - 6
+     - 230.7
+     - 209.7
+     - 378.7
+     - 209.7
+     - 66.5
+   * - 7
+     - 222.5
+     - 280.6
+     - 357.2
+     - 222.5
+     - 70.0
+
+Setup is timed at SS and hold at FF, with extracted parasitics and propagated clocks, and ``core_clk`` at 1000 ps.
+The prediction leg, from the combined register to the output register, is the same for
+every bank and has 674.7 ps of setup slack and 19.4 ps of hold slack.
+
 .. end figures lookup_1g
 
 Every leg that passes through an SRAM rests on the macros' typical-only

@@ -1092,7 +1092,9 @@ rebuild gives release 1.1's final DEF and netlist byte for byte.
 
 The layout scripts see ``GRADE`` in their environment, so that a setting only
 the faster grade needs can sit behind it. Release 1.2 needed none: the same
-scripts at the grade's period closed it (run ``grade_1g_trial1``).
+scripts at the grade's period closed it in its first layout (run
+``grade_1g_trial1``), signed off in run ``grade_1g_signoff`` with +33.9 ps
+of setup at SS and +7.7 ps of hold at FF.
 
 Floorplan
 ---------

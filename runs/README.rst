@@ -203,6 +203,44 @@ on its typical-only view, so it is an estimate.
      - as ``scan_signoff``
      - 0
      - 13,472
+   * - `grade_1g_diagnosis <grade_1g_diagnosis.rst>`_
+     - ``e280539``
+     - release 1.1's routed layout timed at 1.000 ns, endpoints by class
+     - +5.5 (SS, 1.000 ns)
+     - 0
+     - +10.1 (FF)
+     - as ``scan_signoff``
+     - as ``scan_signoff``
+     - 13,472
+   * - `grade_1g_trial1 <grade_1g_trial1.rst>`_
+     - ``e280539``
+     - 1 GHz grade, routed, ECO, GDS in the working tree; own checks pass
+     - +26.3 (flow, SS); +0.5 at the clock tree
+     - 0
+     - +9.2 (flow, FF)
+     - 0
+     - 0
+     - as ``grade_1g_signoff``
+   * - `grade_1g_signoff <grade_1g_signoff.rst>`_
+     - ``7a73722``
+     - 1 GHz grade, clean checkout, ``make signoff GRADE=1g`` with
+       ``--record``, SIGNOFF PASS, own checks pass
+     - +33.9 (sign-off, SS, 1.000 ns)
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 13,308
+   * - `ir_half_1g <grade_1g_signoff.rst>`_
+     - ``7a73722``
+     - sign-off ``power`` and ``ir`` with half the feed points on the
+       ``grade_1g_signoff`` layout; 2.68% VDD, 2.81% VSS
+     - not timed
+     - not timed
+     - not timed
+     - as ``grade_1g_signoff``
+     - as ``grade_1g_signoff``
+     - 13,308
 
 The checks added with the line merge and the closure were each seen to fail
 once on a bad input, as `checks_fail_once <checks_fail_once.rst>`_ records.

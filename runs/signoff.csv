@@ -29,3 +29,33 @@ ruff_btb,setup_slack_ns,0.115625
 ruff_btb,synth_cells,65615
 ruff_btb,timed_endpoints,83748
 ruff_btb,wire_length_um,1.27166e+06
+ruff_btb_1g,bench_burst_first_install_cycles,11
+ruff_btb_1g,bench_clear_walk_edges,258
+ruff_btb_1g,bench_evictions_per_cycle,0.95
+ruff_btb_1g,bench_install_crowded_cycles,30
+ruff_btb_1g,bench_install_crowded_last_write_cycle,24
+ruff_btb_1g,bench_install_last_write_cycle,7
+ruff_btb_1g,bench_install_spread_cycles,8
+ruff_btb_1g,bench_lookup_latency_cycles,5
+ruff_btb_1g,bench_lookups_per_cycle,1
+ruff_btb_1g,bench_region_entries_restored,12
+ruff_btb_1g,bench_regions32_entries_dropped,3325
+ruff_btb_1g,bench_regions32_evictions_per_cycle,1
+ruff_btb_1g,bench_regions32_lines_merged,284
+ruff_btb_1g,bench_regions32_lines_written,459
+ruff_btb_1g,bench_regions32_lookups_per_cycle,1
+ruff_btb_1g,bench_reset_after_ack_captured,2
+ruff_btb_1g,bench_staging_reads_outstanding,64
+ruff_btb_1g,cell_area_um2,13307.6
+ruff_btb_1g,core_area_um2,73773.5
+ruff_btb_1g,die_area_um2,76356.8
+ruff_btb_1g,excepted_endpoints,2284
+ruff_btb_1g,exceptions,18
+ruff_btb_1g,hold_slack_ns,0.007662
+ruff_btb_1g,max_delays_ns,1
+ruff_btb_1g,period_ns,1
+ruff_btb_1g,power_mw,125.202
+ruff_btb_1g,setup_slack_ns,0.03386
+ruff_btb_1g,synth_cells,66329
+ruff_btb_1g,timed_endpoints,83748
+ruff_btb_1g,wire_length_um,1.28156e+06
