@@ -11,7 +11,8 @@ once more by a reviewer who had no part in it and read only the requirements,
 the plan and the change (MRR-1 to MRR-11). The plan of release 1.1, which
 orders the scan chains along the clock tree, was read against the
 requirements and the released design's flow, constraints and run records
-(R11-1 to R11-5). Bench figures in the last column
+(R11-1 to R11-5), and so was the plan of release 1.2, a 1 GHz speed grade on
+the same footprint (R12-1 to R12-3). Bench figures in the last column
 come from the bench runs of the commit that each row names, and the flow runs
 are those listed in *Runs*.
 
@@ -382,3 +383,50 @@ are those listed in *Runs*.
        scan ports. Only interior links are ordered again.
      - Sign-off ``electrical`` and ``slack`` in run ``scan_signoff``; the
        chain table check on the final netlist
+   * - R12-1
+     - Port budgets given as the same share of the period (360 ps fetch,
+       540 ps LLC at 1.000 ns) let the block use 605 ps on fetch, while the
+       neighbours' 400 ps of logic and wire does not shrink with the clock:
+       in the parent the path takes 400 + 605 + 35 = 1,040 ps and misses by
+       40 ps (60 ps on the LLC paths).
+     - High
+     - The grade's constraints keep the requirements' budgets in absolute
+       time (400, 450, 450, 500 and 600 ps, 4 ns on the register port); the
+       grade's files set only the period and source the 900 MHz files. Inside
+       the block that leaves 565, 515, 465 and 365 ps less the uncertainty
+       (plan, Timing budgets).
+     - Sign-off ``sdc`` (21 of 21 items) and ``slack`` of ``ruff_btb_1g`` in
+       run ``grade_1g_signoff``, +33.9 ps at SS; run ``grade_1g_diagnosis``,
+       release 1.1's database at 1.000 ns, worst LLC response input +5.5 ps
+       before any repair
+   * - R12-2
+     - A repair for the grade made in the shared RTL or flow scripts would
+       move the netlist and layout of ``ruff_btb``, its committed Liberty
+       views and recorded figures, and the 64 integrated instances.
+     - High
+     - ``ruff_btb`` keeps its RTL, and its constraints and scripts keep their
+       effect: the period is a variable whose default is 1,111 ps, and
+       ``GRADE`` stays out of its environment. The grade closed with the
+       released scripts, so no layout setting sits behind ``GRADE``. The RTL
+       does not change in this release.
+     - The rebuild of ``ruff_btb`` from synthesis at 8 threads gives release
+       1.1's final DEF and netlist byte for byte, in the working tree
+       (commit ``e280539``) and from the clean checkout of run
+       ``rebuild_1_1``, whose sign-off passes ``rebuilt`` and ``record``
+       against release 1.1's figures
+   * - R12-3
+     - The period was fixed at 1,111 ps in the functional and shift
+       constraints, the design description (bench and workload), the
+       timing-model check and the lookup-slack script; built from the same
+       sources, the grade's lookup slack and workload would be timed at
+       1.111 ns, and its views would overwrite ``views/ruff_btb_*.lib``.
+     - Medium
+     - The grade has its own design description (``design_1g.json``) and
+       constraint files at 1.000 ns; the model check takes the period from
+       the build and the lookup-slack script from the constraints, and both
+       report it; the grade's models are ``views/ruff_btb_1g_*.lib``, and its
+       LEF and pin order must equal the committed ones.
+     - Sign-off ``power`` (the workload runs ``core_clk`` at 1 ns, as mode
+       ``func`` signs off), ``bench`` and ``rebuilt`` of ``ruff_btb_1g`` in
+       run ``grade_1g_signoff``; ``make GRADE=1g lookup-slack`` and
+       ``make GRADE=1g model-check`` print ``core_clk`` at 1000 ps

@@ -241,6 +241,16 @@ on its typical-only view, so it is an estimate.
      - as ``grade_1g_signoff``
      - as ``grade_1g_signoff``
      - 13,308
+   * - `rebuild_1_1 <rebuild_1_1.rst>`_
+     - ``7a73722``
+     - ``ruff_btb``, clean checkout, ``make signoff``, SIGNOFF PASS with
+       ``record`` and ``rebuilt``; release 1.1's DEF and netlist byte for byte
+     - +115.6 (sign-off, SS)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 13,472
 
 The checks added with the line merge and the closure were each seen to fail
 once on a bad input, as `checks_fail_once <checks_fail_once.rst>`_ records.

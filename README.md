@@ -8,32 +8,47 @@ first-level buffer, and its own victims, are packed by 4 KB code region into
 with the region's older line there. An instruction-cache miss in a spilled
 region reads its line back and installs the entries again. The block is one
 flat level of about 65,300 synthesized cells and 21 SRAM macros, clocked at
-900 MHz (1.111 ns) by `core_clk`, with a register port on `cfg_clk`.
+900 MHz (1.111 ns) by `core_clk`, with a register port on `cfg_clk`. It comes
+in two speed grades on one footprint: `ruff_btb` at 900 MHz and `ruff_btb_1g`
+at 1 GHz (1.000 ns), with the same RTL, outline, pins and abstract.
 
 ![Routed layout](doc/images/ruff_btb_final.png)
 
-The picture is the routed design of run `scan_signoff`: the eight bank
+The picture is the routed design of `ruff_btb`, run `scan_signoff`: the eight bank
 columns along the north edge with their shared channels, the line-store and
 staging pairs and the filter in the east, the routing channel under the
 array, and the port strip along the south edge, where every wide interface
 has its pins.
 
+![Routed layout of the 1 GHz grade](doc/images/ruff_btb_1g_final.png)
+
+The 1 GHz grade, run `grade_1g_signoff`: the same macros, channels and pins,
+in a layout of its own.
+
 ## Status
 
-The design is **signed off** at release 1.1, which orders the scan chains
-along the clock tree. `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit `49dedb5`, with `build/` empty, gave SIGNOFF PASS in run
-`scan_signoff`: 28 checks passed, the goal on the frozen die area among them,
-and `frozen`, `antenna`, `levels`, `faults` and `record` (whose figures that
-run wrote to `runs/signoff.csv`) had nothing to judge. `lock` had nothing to
-judge there either, because that clone stood where the locked files are not
-found. The project's own checks passed on the same build. Release 1.1 is
-commit `f1a7a12`: `signoff run --release` on the same build, from a clone of
-that commit, gave SIGNOFF PASS with nothing open, `lock` passing and every
-recorded figure within 2% of the table below
-([runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.0 is commit
-`a527592`. `signoff/pending` is empty. The testbench is that of release 1.0
-and is now locked.
+Both grades are **signed off** at release 1.2, which adds the 1 GHz grade
+`ruff_btb_1g` beside the 900 MHz grade of release 1.1. From one clean checkout
+of commit `7a73722`, beside the locked files and with `build/` empty:
+
+- `make signoff GRADE=1g NUM_THREADS=8 SIGNOFF_FLAGS=--record` gave SIGNOFF
+  PASS for `ruff_btb_1g` in run `grade_1g_signoff`: 29 checks passed, `lock`,
+  `rebuilt` and the goals among them, and `frozen`, `antenna`, `levels`,
+  `faults` and `record` (whose figures that run wrote to `runs/signoff.csv`)
+  had nothing to judge. The own checks passed on the same build.
+- `make signoff NUM_THREADS=8` gave SIGNOFF PASS for `ruff_btb` in run
+  `rebuild_1_1`, with `rebuilt` and `record` passing against release 1.1's
+  figures. Its final DEF and netlist are release 1.1's byte for byte, and
+  the own checks passed.
+
+`signoff/pending` is empty. The testbench is that of release 1.0 and is
+locked. Release 1.1 (commit `f1a7a12`) and release 1.0 (commit `a527592`)
+stay as they were released.
+
+### `ruff_btb`, 900 MHz
+
+The figures are those of release 1.1, which the release 1.2 rebuild repeats
+(`rebuild_1_1`).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -62,42 +77,97 @@ estimates. Ruff-BTB is one flat level, so there is no flat-timing step across
 a hierarchy. The runs are recorded in [runs/](runs/README.rst), and
 [tools/README.rst](tools/README.rst) names the tools that run each step.
 
-### Release 1.1 against release 1.0
+### `ruff_btb_1g`, 1 GHz
 
-| Figure | Release 1.0 (`merge_signoff`, `d36d2ec`) | Release 1.1 (`scan_signoff`, `49dedb5`) |
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Setup at SS, func | 1.000 ns, slack >= 0, 35 ps uncertainty and the derates | +33.9 ps | `grade_1g_signoff` | `7a73722` |
+| Setup at SS, shift | slack >= 0 | +284.9 ps | `grade_1g_signoff` | `7a73722` |
+| Hold at FF, func and shift | at least +5 ps | +7.7 ps | `grade_1g_signoff` | `7a73722` |
+| Lookup slack at SS, every bank, 1.000 ns | >= 0, each bank stated | 190.7, 233.9, 200.1, 215.7, 173.4, 196.5, 209.7, 222.5 ps (banks 0 to 7) | `grade_1g_signoff`, `make GRADE=1g own-checks` | `7a73722` |
+| Lookup latency, lookups and evictions per cycle | 5, 1.0, at least 0.5 | 5, 1.0, 0.95 | bench `workload` in `grade_1g_signoff` | `7a73722` |
+| Outline, LEF, pin order | release 1.1's, die 405.16 x 188.46 um | equal (`rebuilt`), die 76,357 um2 | `grade_1g_signoff` | `7a73722` |
+| Placed cells without taps and fill | stated, against 1.1 | 78,040 (1.1: 78,568); 66,329 synthesized | `grade_1g_signoff`, `make cell-census` | `7a73722` |
+| Hold cells on scan links | at most 1,500 | 31 | `grade_1g_trial1` (the same layout), `make cell-census` | `e280539` |
+| SLVT share of logic cells | at most 28% | 2.7% | `grade_1g_signoff`, `make GRADE=1g own-checks` | `7a73722` |
+| Workload power at TT | stated, with leakage | 125.2 mW, of it 2.76 mW leakage and 114.4 mW in the macros | `grade_1g_signoff` | `7a73722` |
+| Static IR drop per rail | at most 3%, also at half the feed points | 1.77% VDD, 2.30% VSS; 2.68% and 2.81% at half | `grade_1g_signoff`, `ir_half_1g` | `7a73722` |
+| Port register skew | within sign-off's `clocks` bar (50 ps) | 26.6 ps at SS | `grade_1g_signoff` | `7a73722` |
+| Scan chains | lengths, ends and inversion as released | all nine equal `flow/scan_chains.txt` | `grade_1g_signoff`, `make scan-shift` | `7a73722` |
+| Equivalence with the RTL | final netlist | sign-off `equiv` and `rtl` pass; `make GRADE=1g equiv EQUIV_NETLIST=...final.v` EQUIVALENT | `grade_1g_signoff`; own check in `grade_1g_trial1` (the same netlist) | `7a73722`, `e280539` |
+| Routing layers, DRC, LVS | M7 and below, clean | M7 and below, 0 markers judged, LVS clean | `grade_1g_signoff` | `7a73722` |
+
+The records are [runs/grade_1g_diagnosis.rst](runs/grade_1g_diagnosis.rst)
+(release 1.1's layout timed at 1.000 ns before any change),
+[runs/grade_1g_trial1.rst](runs/grade_1g_trial1.rst) (the one layout trial)
+and [runs/grade_1g_signoff.rst](runs/grade_1g_signoff.rst).
+
+### The 1 GHz grade against release 1.1
+
+| Figure | `ruff_btb`, release 1.1 (`scan_signoff`, `49dedb5`) | `ruff_btb_1g` (`grade_1g_signoff`, `7a73722`) |
 |---|---|---|
-| Hold cells on scan links | 7,426 | 35 |
-| Placed cells without taps and fill | 85,280 | 78,568 |
-| Scan inputs under 10 ps of hold at FF before hold repair | 3,838 | 20 |
-| Distance between linked scan flops | 66.6 mm | 82.3 mm |
-| Workload power at TT | 113.55 mW | 113.51 mW |
-| Setup at SS, func | +127.1 ps | +115.6 ps |
-| Hold at FF, func and shift | +10.0 ps | +9.8 ps |
-| Lookup slack, worst bank | 248.8 ps (bank 1) | 250.5 ps (bank 2) |
-| Static IR drop, VDD and VSS | 1.60%, 2.08% | 1.60%, 2.08% |
-| Utilization | 50.95% | 50.38% |
-| SLVT share of logic cells | 2.9% | 3.5% |
+| `core_clk` period | 1.111 ns | 1.000 ns |
+| Setup at SS, func | +115.6 ps | +33.9 ps |
+| Setup at SS, shift | +330.3 ps | +284.9 ps |
+| Hold at FF, func and shift | +9.8 ps | +7.7 ps |
+| Lookup slack at SS, every bank | 250.5 to 345.9 ps | 173.4 to 233.9 ps |
+| Evictions per cycle | 0.960 | 0.95 |
+| Placed cells without taps and fill | 78,568 | 78,040 |
+| Hold cells on scan links | 35 | 31 |
+| SLVT share of logic cells | 3.5% | 2.7% |
+| Workload power at TT (leakage) | 113.5 mW (2.77 mW) | 125.2 mW (2.76 mW) |
+| Static IR drop, VDD and VSS | 1.60%, 2.08% | 1.77%, 2.30% |
+| Port register skew at SS | 17 ps | 26.6 ps |
+| Cell area, utilization | 13,472 um2, 50.38% | 13,308 um2, 50.16% |
 
-The RTL, testbench, outline, floorplan, macro places, pin order and clock
-tree are those of release 1.0. To rebuild release 1.0, check out commit
-`a527592`, empty `build/` and run `make signoff NUM_THREADS=8`. The layout
-repeats exactly at a fixed thread count, and `signoff run --release` then
-compares it with the figures of that commit's `runs/signoff.csv`.
+The grade closed in its first layout: synthesis and every repair at 1.000 ns
+with release 1.1's scripts, and no setting behind `GRADE`. The diagnosis had
+found no failing endpoint in release 1.1's own layout at 1.000 ns (worst
++5.5 ps on an LLC response input), so the sizing, Vt, channel buffering and
+south-strip levers of the plan were not needed.
+
+### Rebuilding a release
+
+The layout repeats exactly at a fixed thread count. To rebuild release 1.1 or
+1.0, check out its commit (`f1a7a12` or `a527592`), empty `build/` and run
+`make signoff NUM_THREADS=8`; `signoff run --release` then compares the build
+with the figures of that commit's `runs/signoff.csv`. At the release 1.2
+commit, `make signoff NUM_THREADS=8` rebuilds `ruff_btb` to release 1.1's
+final DEF and netlist, and `make signoff GRADE=1g NUM_THREADS=8` builds the
+1 GHz grade.
 
 ### Closed and open
 
-Closed in release 1.1: the hold buffers on scan links (7,426 to 35) by the
-chain order along the clock tree, with the tree kept (review cases R11-1,
-R11-2 and R11-5 in `doc/design_review.rst`, runs `scan_links_release_1_0`,
-`scan_order` and `scan_signoff`); the released length, ends and inversion of
-each chain held by the shift test, and the interface corrected on which
-chains invert (R11-3); the ECO's hold target of 6 ps for the +5 ps that the
-parent takes, stated in the integration notes (R11-4); the README's claim of
-a tag that the repository does not hold.
+Closed in release 1.2: the 1 GHz grade, signed off with the requirements'
+port budgets in absolute time (review case R12-1 in `doc/design_review.rst`,
+runs `grade_1g_diagnosis` and `grade_1g_signoff`); the 900 MHz grade kept
+byte for byte while the period became a variable (R12-2, runs
+`grade_1g_trial1` and `rebuild_1_1`); the grade's own design description,
+constraints, timing models, notes and CI step, with the period named by the
+model check and the lookup-slack script (R12-3).
 
 Open or weak, each with its reason:
 
-- The block holds 78,568 cells as placed against the requirements' 50,000.
+- The 1 GHz grade's setup slack is +33.9 ps and its hold slack +7.7 ps, so it
+  has less margin than release 1.1 (+115.6 and +9.8 ps). Its worst bank's
+  lookup slack is 173.4 ps.
+- The 1 GHz grade was judged only at the corners and derates of the
+  limits; no faster SRAM views exist, so its SRAM paths, like release 1.1's,
+  rest on typical-only views with a 10% derate.
+- Sign-off's `rtl` check leaves two CAM registers of the grade to random runs
+  (three in release 1.1); the project's own `make equiv` proves each grade's
+  whole final netlist.
+- Why the grade's clock tree and hold repair came out smaller (537 fewer tree
+  buffers, 1,181 fewer hold cells) was not investigated.
+- At 1.000 ns the bench reads 0.95 evictions per cycle against 0.960 at
+  1.111 ns, and a few other bench figures move too. The bench keeps
+  `cfg_clk` at 10 ns, so the register port's accesses fall on other core
+  cycles; that is the likely cause, and it was not traced further.
+
+Carried over from release 1.1:
+
+- The block holds 78,568 cells as placed (78,040 in the 1 GHz grade) against
+  the requirements' 50,000.
   Synthesis alone gives 65,277, and slew, hold, setup, clock and port buffers
   add the rest (`doc/plan.rst`, Placed cell estimate).
 - Removing the scan-link hold cells barely changed workload power (0.04 mW):
@@ -122,10 +192,10 @@ Open or weak, each with its reason:
   while a fetch loop holds merge data (review cases MRR-5, MRR-6, MRR-10).
 - SRAM timing, power and IR rest on typical-only views, so those figures
   are estimates.
-- Sign-off's `rtl` check proves all but three CAM registers against the RTL
-  and covers those by random runs alone. The project's own check,
-  `make equiv EQUIV_NETLIST=build/ruff_btb/final.v`, proves the whole final
-  netlist with `scan_en` held at 0 (`runs/scan_signoff.rst`).
+- Sign-off's `rtl` check proves all but three CAM registers of `ruff_btb`
+  against the RTL and covers those by random runs alone. The project's own
+  check, `make equiv EQUIV_NETLIST=build/ruff_btb/final.v`, proves the whole
+  final netlist with `scan_en` held at 0 (`runs/scan_signoff.rst`).
 
 ## Using the repository
 
@@ -135,9 +205,16 @@ named in [tools/README.rst](tools/README.rst), Verilator, OpenROAD (for
 pictures) and rumur (for `make model`). `build/` holds every result and may
 be a link to a larger disk.
 
+Every command builds the 900 MHz grade `ruff_btb` into `build/ruff_btb` by
+default. With `GRADE=1g` it builds the 1 GHz grade `ruff_btb_1g` into
+`build/ruff_btb_1g`, with `constraints/ruff_btb_1g_*.sdc`, `design_1g.json`
+and `signoff/ruff_btb_1g.toml`, such as `make signoff GRADE=1g`. CI lays out
+`ruff_btb` through placement, and places `ruff_btb_1g` too for its flow
+checks and early sign-off (`ci-grade`).
+
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench, coverage and mutants under `signoff`, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed DEF, the floorplan check, and the scan shift and reset tests on the placed netlist |
+| `make ci` | The test command: the bench, coverage and mutants under `signoff`, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed DEF, the floorplan check, and the scan shift and reset tests on the placed netlist; then the 1 GHz grade's placement, flow checks and early sign-off |
 | `bash tb/run_bench.sh` | Every bench run in Verilator and in the four-state simulator |
 | `make place`, `make final gds` | Synthesis, floorplan, scan and placement; then clock tree, routing, fill and GDS |
 | `make signoff` | The layout to GDS with its ECO stage, the hand-off views, the whole sign-off run and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
@@ -150,6 +227,7 @@ be a link to a larger disk.
 | `make model-check` | The timing models at SS and FF against the flat routed design |
 | `make notes` | The tables of the integration and macro placement notes, from the routed build (`NOTES_RUN` names the run) |
 | `make model` | The two protocol models |
+| `make path-classes` | The setup endpoints of a routed database under `SLACK_MAX` ps, by path class, at SS under the grade's functional constraints (`CLASS_DATABASE` and `CLASS_SPEF` may name another layout) |
 | `make picture`, `make lookup-slack` | The layout picture and the lookup slack of each bank |
 
 ## Documents
