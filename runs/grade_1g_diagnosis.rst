@@ -15,6 +15,12 @@ endpoints into path classes. It ran at commit ``e280539``::
     make GRADE=1g path-classes ... SLACK_MAX=60
     make GRADE=1g lookup-slack LOOKUP_DATABASE=<scan_signoff>/final.odb SPEF=<same SPEF>
 
+The plan asks for this record before the first trial. The timing runs above
+were made before trial 1's clock tree was built, while its synthesis and
+placement ran, but this file was written and committed only after trial 1 had
+been routed. Trial 1 changed nothing in the scripts, so it took no decision
+from this record.
+
 Result
 ------
 
