@@ -251,6 +251,18 @@ on its typical-only view, so it is an estimate.
      - 0
      - 0
      - 13,472
+   * - `release_1_2 <release_1_2.rst>`_
+     - ``ef4ccd7``
+     - both grades from one clean checkout: ``make signoff`` (``ruff_btb_1g``
+       with ``--record``), then ``signoff run --release`` on each build;
+       SIGNOFF PASS four times, own checks pass, layouts byte for byte those
+       of ``grade_1g_signoff`` and ``rebuild_1_1``
+     - +33.9 (``ruff_btb_1g``), +115.6 (``ruff_btb``)
+     - 0
+     - +7.7, +9.8 (FF)
+     - 0
+     - 0
+     - 13,308 and 13,472
 
 The checks added with the line merge and the closure were each seen to fail
 once on a bad input, as `checks_fail_once <checks_fail_once.rst>`_ records.

@@ -27,19 +27,29 @@ in a layout of its own.
 
 ## Status
 
-Both grades are **signed off** at release 1.2, which adds the 1 GHz grade
-`ruff_btb_1g` beside the 900 MHz grade of release 1.1. From one clean checkout
-of commit `7a73722`, beside the locked files and with `build/` empty:
+Release 1.2 is commit `ef4ccd7`, and both grades are **signed off** at it
+([runs/release_1_2.rst](runs/release_1_2.rst)). It adds the 1 GHz grade
+`ruff_btb_1g` beside the 900 MHz grade of release 1.1. From one clean
+checkout of that commit, beside the locked files and with `build/` empty
+(run `release_1_2`):
 
 - `make signoff GRADE=1g NUM_THREADS=8 SIGNOFF_FLAGS=--record` gave SIGNOFF
-  PASS for `ruff_btb_1g` in run `grade_1g_signoff`: 29 checks passed, `lock`,
-  `rebuilt` and the goals among them, and `frozen`, `antenna`, `levels`,
-  `faults` and `record` (whose figures that run wrote to `runs/signoff.csv`)
-  had nothing to judge. The own checks passed on the same build.
-- `make signoff NUM_THREADS=8` gave SIGNOFF PASS for `ruff_btb` in run
-  `rebuild_1_1`, with `rebuilt` and `record` passing against release 1.1's
-  figures. Its final DEF and netlist are release 1.1's byte for byte, and
-  the own checks passed.
+  PASS for `ruff_btb_1g`: 29 checks passed, `lock`, `rebuilt` and the goals
+  among them, and `frozen`, `antenna`, `levels`, `faults` and `record` had
+  nothing to judge (`record` wrote 30 figures to `runs/signoff.csv`, equal to
+  the rows there). The own checks passed on the same build.
+- `make signoff NUM_THREADS=8` gave SIGNOFF PASS for `ruff_btb`: 30 checks
+  passed, with `rebuilt` and `record` against release 1.1's figures. Its
+  final DEF and netlist are release 1.1's byte for byte, and the own checks
+  passed.
+- `signoff run --release` on each build gave SIGNOFF PASS with nothing open:
+  30 checks passed for each grade, `lock`, `rebuilt` and `record` among
+  them, and `record` found every figure equal to that grade's rows of
+  `runs/signoff.csv`.
+
+Both layouts equal byte for byte those of runs `grade_1g_signoff` and
+`rebuild_1_1` (commit `7a73722`, whose layout inputs are those of `ef4ccd7`),
+so the figures below, which name those runs, hold for the release.
 
 `signoff/pending` is empty. The testbench is that of release 1.0 and is
 locked. Release 1.1 (commit `f1a7a12`) and release 1.0 (commit `a527592`)
@@ -88,13 +98,13 @@ a hierarchy. The runs are recorded in [runs/](runs/README.rst), and
 | Lookup latency, lookups and evictions per cycle | 5, 1.0, at least 0.5 | 5, 1.0, 0.95 | bench `workload` in `grade_1g_signoff` | `7a73722` |
 | Outline, LEF, pin order | release 1.1's, die 405.16 x 188.46 um | equal (`rebuilt`), die 76,357 um2 | `grade_1g_signoff` | `7a73722` |
 | Placed cells without taps and fill | stated, against 1.1 | 78,040 (1.1: 78,568); 66,329 synthesized | `grade_1g_signoff`, `make cell-census` | `7a73722` |
-| Hold cells on scan links | at most 1,500 | 31 | `grade_1g_trial1` (the same layout), `make cell-census` | `e280539` |
+| Hold cells on scan links | at most 1,500 | 31 | `release_1_2`, `make GRADE=1g cell-census` on the final database | `ef4ccd7` |
 | SLVT share of logic cells | at most 28% | 2.7% | `grade_1g_signoff`, `make GRADE=1g own-checks` | `7a73722` |
 | Workload power at TT | stated, with leakage | 125.2 mW, of it 2.76 mW leakage and 114.4 mW in the macros | `grade_1g_signoff` | `7a73722` |
 | Static IR drop per rail | at most 3%, also at half the feed points | 1.77% VDD, 2.30% VSS; 2.68% and 2.81% at half | `grade_1g_signoff`, `ir_half_1g` | `7a73722` |
 | Port register skew | within sign-off's `clocks` bar (50 ps) | 26.6 ps at SS | `grade_1g_signoff` | `7a73722` |
 | Scan chains | lengths, ends and inversion as released | all nine equal `flow/scan_chains.txt` | `grade_1g_signoff`, `make scan-shift` | `7a73722` |
-| Equivalence with the RTL | final netlist | sign-off `equiv` and `rtl` pass; `make GRADE=1g equiv EQUIV_NETLIST=...final.v` EQUIVALENT | `grade_1g_signoff`; own check in `grade_1g_trial1` (the same netlist) | `7a73722`, `e280539` |
+| Equivalence with the RTL | final netlist | sign-off `equiv` and `rtl` pass; `make GRADE=1g equiv EQUIV_NETLIST=...final.v` EQUIVALENT | `grade_1g_signoff`; own check in `release_1_2` (the same netlist) | `7a73722`, `ef4ccd7` |
 | Routing layers, DRC, LVS | M7 and below, clean | M7 and below, 0 markers judged, LVS clean | `grade_1g_signoff` | `7a73722` |
 
 The records are [runs/grade_1g_diagnosis.rst](runs/grade_1g_diagnosis.rst)
@@ -132,9 +142,10 @@ The layout repeats exactly at a fixed thread count. To rebuild release 1.1 or
 1.0, check out its commit (`f1a7a12` or `a527592`), empty `build/` and run
 `make signoff NUM_THREADS=8`; `signoff run --release` then compares the build
 with the figures of that commit's `runs/signoff.csv`. At the release 1.2
-commit, `make signoff NUM_THREADS=8` rebuilds `ruff_btb` to release 1.1's
-final DEF and netlist, and `make signoff GRADE=1g NUM_THREADS=8` builds the
-1 GHz grade.
+commit, `ef4ccd7`, `make signoff NUM_THREADS=8` rebuilds `ruff_btb` to
+release 1.1's final DEF and netlist, and `make signoff GRADE=1g
+NUM_THREADS=8` rebuilds the 1 GHz grade to release 1.2's, with `--release`
+runs as in [runs/release_1_2.rst](runs/release_1_2.rst).
 
 ### Closed and open
 
@@ -163,6 +174,10 @@ Open or weak, each with its reason:
   1.111 ns, and a few other bench figures move too. The bench keeps
   `cfg_clk` at 10 ns, so the register port's accesses fall on other core
   cycles; that is the likely cause, and it was not traced further.
+- The diagnosis of release 1.1's layout at 1.000 ns ran while trial 1 was
+  being synthesized and placed, before its clock tree was built, but its
+  record was written and committed only after trial 1 had been routed, not
+  before the first trial as the plan asks (`runs/grade_1g_diagnosis.rst`).
 
 Carried over from release 1.1:
 
