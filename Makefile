@@ -13,22 +13,39 @@ RTL_LIST ?= rtl/files.f
 # set its period and source the 900 MHz grade's.
 GRADE ?=
 ifeq ($(GRADE),)
-DESIGN_NAME := ruff_btb
+GRADE_NAME := ruff_btb
 CORE_PERIOD_PS := 1111
 else ifeq ($(GRADE),1g)
-DESIGN_NAME := ruff_btb_1g
+GRADE_NAME := ruff_btb_1g
 CORE_PERIOD_PS := 1000
 else
 $(error GRADE is unset for ruff_btb or 1g for ruff_btb_1g, not $(GRADE))
 endif
+
+# Functional ECO: ECO=1 builds the grade's ECO 1 part (ruff_btb_eco1, ruff_btb_1g_eco1) from the grade's
+# released routed database, with the RTL as eco/ patches it. The grade's constraints stay.
+ECO ?=
+ifeq ($(ECO),)
+DESIGN_NAME := $(GRADE_NAME)
+else ifeq ($(ECO),1)
+DESIGN_NAME := $(GRADE_NAME)_eco1
+else
+$(error ECO is unset for a released grade or 1 for its ECO 1 part, not $(ECO))
+endif
 BUILD := build/$(DESIGN_NAME)
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
-FLOW_SDC := constraints/$(DESIGN_NAME)_flow.sdc
-FUNC_SDC := constraints/$(DESIGN_NAME)_func.sdc
+FLOW_SDC := constraints/$(GRADE_NAME)_flow.sdc
+FUNC_SDC := constraints/$(GRADE_NAME)_func.sdc
 
 include tools/tools.mk
 
 RTL_FILES := $(shell grep -v '^[[:space:]]*\(\#\|//\|$$\)' $(RTL_LIST))
+# An ECO part synthesizes the patched copy of every file
+ifneq ($(ECO),)
+ECO_SOURCES := $(BUILD)/src
+RELEASED_RTL_FILES := $(RTL_FILES)
+RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(RELEASED_RTL_FILES))
+endif
 SDC_FILES := $(sort constraints/ruff_btb_flow.sdc constraints/ruff_btb_func.sdc $(FLOW_SDC) $(FUNC_SDC))
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/power.tcl flow/pins.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/scan_chains.txt
@@ -184,7 +201,11 @@ ci:
 # Protocol models and the back end of the layout
 include model/model.mk
 include tests/tests.mk
+ifeq ($(ECO),)
 include flow/back_end.mk
+else
+include eco/eco.mk
+endif
 include flow/views.mk
 
 # Count the threshold flavours of the final layout against the SLVT limit

@@ -48,7 +48,7 @@ $(VIEWS)/ruff_btb.pins: $(VIEWS)/pins.inputs
 	DEF=$(BUILD)/final.def PIN_ORDER=$@ $(PNR) scripts/pin_order.tcl 2>&1 | tee $(VIEWS)/logs/pin_order.log
 
 # Contract views kept in the repository, which sign-off holds the rebuilt ones to
-# A faster grade shares the 900 MHz grade's abstract and pin order, which it may only match
+# A faster grade and an ECO part share the 900 MHz grade's abstract and pin order, which they may only match
 SHARED_VIEWS := ruff_btb.pins ruff_btb.lef
 GRADE_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(corner).lib)
 CONTRACT_VIEWS := $(SHARED_VIEWS) $(GRADE_VIEWS)
@@ -60,7 +60,7 @@ contract-views: $(addprefix $(VIEWS)/,$(CONTRACT_VIEWS))
 	@for file in $(CONTRACT_VIEWS); do \
 	    if cmp -s $(VIEWS)/$$file views/$$file; then \
 	        echo "Contract views: views/$$file unchanged"; \
-	    elif [ -n "$(GRADE)" ] && echo " $(SHARED_VIEWS) " | grep -q " $$file "; then \
+	    elif [ -n "$(GRADE)$(ECO)" ] && echo " $(SHARED_VIEWS) " | grep -q " $$file "; then \
 	        echo "Contract views: $(VIEWS)/$$file differs from views/$$file, which $(DESIGN_NAME) must match"; exit 1; \
 	    else \
 	        cp $(VIEWS)/$$file views/$$file; \

@@ -264,9 +264,16 @@ while {[set bterm [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     incr chained $length
     incr chain
 }
+# Count every scan flop but the spares of an ECO part, whose inputs are tied and which join no chain
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
         incr flops
     }
 }
@@ -277,7 +284,7 @@ if {$chained != $flops} {
     lappend problems "$chained of $flops scan flops on chains"
 }
 verdict chains [expr {![llength $problems]}] \
-    [expr {[llength $problems] ? [join [lrange $problems 0 4] {; }] : "9 chains of $lengths flops, chain 8 on cfg_clk alone, every flop chained"}]
+    [expr {[llength $problems] ? [join [lrange $problems 0 4] {; }] : "9 chains of $lengths flops, chain 8 on cfg_clk alone, every flop chained[expr {$spare_flops ? " but $spare_flops spares" : ""}]"}]
 
 # Routing layers: no signal pin or wire above M7
 set top_level [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
