@@ -269,8 +269,9 @@ lookup. A miss that does not match is ignored, and so is every miss while
 issues, so a run of misses in one region reads its line once.
 
 When a line write issues, the filter learns its region. Learns wait in a
-queue of four, and a learn that finds the queue full is lost without a
-count. The region's next miss then does not match, which costs a fill but
+queue of four, and a learn that finds the queue full is lost. Releases 1.0
+to 1.2 do not count it, and the ECO 1 parts count it in ``LEARNS_LOST``. The
+region's next miss then does not match, which costs a fill but
 never correctness. A group that closes with free slots first probes the
 filter, and a region that the filter holds makes the line a merge (see
 `Line merges`_).
@@ -443,11 +444,11 @@ is in reset or in the clear walk. It waits and completes afterwards.
      - ``BASE_HI``
      - RW
      - ``[1:0]`` line-number bits ``BASE[47:46]``. Reset 0.
-   * - 0x10 to 0x1D
+   * - 0x10 to 0x1F
      - counters
      - RW
      - 32-bit event counters, listed below. A write of any value clears the
-       counter.
+       counter. 0x1E and 0x1F are present in the ECO 1 parts only.
 
 Other addresses read as zero and ignore writes. Unused bits read as zero.
 
@@ -524,6 +525,19 @@ merge is outstanding the block is busy, so a ``BASE`` write is ignored.
    * - 0x1D
      - ``INSTALLS_DROPPED``
      - Entries dropped after waiting 32 cycles for their bank
+   * - 0x1E
+     - ``LEARNS_LOST``
+     - Learn requests that found the filter's learn queue full, whose regions
+       are not learned. Each line write makes one learn request, so
+       ``LINES_WRITTEN`` less ``LEARNS_LOST`` is the number of regions queued
+       for learning. Present in the ECO 1 parts (``ruff_btb_eco1`` and
+       ``ruff_btb_1g_eco1``). Reads zero in releases 1.0 to 1.2.
+   * - 0x1F
+     - ``REGIONS_REPLACED``
+     - Learned regions written over a live region, because all three ways of
+       their filter set were taken. A region that the set already holds is not
+       written and not counted. Present in the ECO 1 parts. Reads zero in
+       releases 1.0 to 1.2.
 
 Counters wrap. Several events in one cycle add together.
 
