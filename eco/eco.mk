@@ -51,6 +51,11 @@ $(BUILD)/start.odb: $(BUILD)/start.inputs
 start: $(BUILD)/start.odb
 $(BUILD)/start.def $(BUILD)/start.v $(BUILD)/start.spef $(BUILD)/start_synth.v: $(BUILD)/start.odb ;
 
+# The ECO stages run at 8 threads whatever the caller gives, as the start does, since the layout tools
+# repeat a result exactly only at a fixed count
+ECO_STAGES := $(BUILD)/eco1.odb $(BUILD)/eco1_repair.odb $(BUILD)/eco1_repair2.odb $(BUILD)/eco.odb $(BUILD)/final.odb
+$(ECO_STAGES): override NUM_THREADS := 8
+
 # The changed points between the released and the patched synthesis, and the cones that the ECO copies
 ECO_PATCH := $(BUILD)/eco1_patch.tcl
 
@@ -170,3 +175,10 @@ eco-pictures: $(BUILD)/final.def $(BUILD)/eco1_repair2.odb eco/picture.tcl
 .PHONY: frozen-table
 frozen-table: $(BUILD)/eco1.odb
 	python3 eco/frozen_except.py --config $(SIGNOFF_CONFIG) --removed $(BUILD)/eco1_removed.txt --start $(BUILD)/start.def
+
+# Prove the final netlist of the ECO part, scan chains included, equal to the patched RTL with scan held off
+EQUIV_NETLIST = $(BUILD)/final.v
+
+.PHONY: eco-equiv
+eco-equiv: $(BUILD)/final.odb
+	$(run_equiv)

@@ -25,25 +25,29 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
-# Highlight the spares in one group and the change in another
+# Highlight cells by name or pattern in a group
 proc highlight {names group} {
-    global block
     foreach name $names {
-        set inst [$block findInst $name]
-        if {$inst ne "NULL"} {
-            gui::highlight_inst $inst $group
-        }
+        select -type Inst -name $name -highlight $group
     }
 }
 
 # Frame the change: the cells that carry the new function, the repair and the tree
 set change [concat [dict get $added function] [dict get $added tree] [expr {[dict exists $added repair] ? [dict get $added repair] : {}}]]
-set boxes [lmap name $change {[[$block findInst $name] getBBox]}]
+# The register block lies in the west end of the south strip; the event stage beside the filter, in the
+# east, is left out of the frame
+set boxes {}
+foreach name $change {
+    set box [[$block findInst $name] getBBox]
+    if {[$box xMin] < 120 * $dbu} {
+        lappend boxes $box
+    }
+}
 set x_min [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
 set y_min [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
 set x_max [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
 set y_max [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-puts [format "ECO picture: the change spans %.1f to %.1f um in x and %.1f to %.1f um in y" \
+puts [format "ECO picture: the change in the register block spans %.1f to %.1f um in x and %.1f to %.1f um in y" \
     [expr {double($x_min) / $dbu}] [expr {double($x_max) / $dbu}] [expr {double($y_min) / $dbu}] [expr {double($y_max) / $dbu}]]
 
 file delete $::env(SPARE_IMAGE) $::env(ZOOM_IMAGE)
@@ -58,16 +62,15 @@ gui::show {
 
     # Map the spare clusters over the whole block
     gui::fit
-    highlight [dict get $added spare] 0
+    highlight {spare_*} 0
     save_image -width 1600 $::env(SPARE_IMAGE)
 
     # Zoom on the register block, where the counters, their gates and the read path went
     gui::clear_highlights -1
     highlight $change 1
-    highlight [dict get $added spare] 0
-    set zoom_x_max [expr {min($x_max, 120 * $dbu)}]
+    highlight {spare_*} 0
     save_image -area [list [expr {double($x_min) / $dbu - 5}] [expr {double($y_min) / $dbu - 5}] \
-        [expr {double($zoom_x_max) / $dbu + 5}] [expr {double($y_max) / $dbu + 5}]] -width 1200 $::env(ZOOM_IMAGE)
+        [expr {double($x_max) / $dbu + 5}] [expr {double($y_max) / $dbu + 5}]] -width 1200 $::env(ZOOM_IMAGE)
 } false
 
 foreach image [list $::env(SPARE_IMAGE) $::env(ZOOM_IMAGE)] {
