@@ -57,7 +57,7 @@ ifneq ($(GRADE),)
 export GRADE
 endif
 
-.PHONY: synth synth-trial floorplan place ci ci-bench ci-tests ci-grade own-checks signoff ci-flow check-flow check-floorplan check-vt-mix equiv early picture lookup-slack path-classes cell-census scan-links doc-picture FORCE
+.PHONY: synth synth-trial floorplan place ci ci-bench ci-eco ci-tests ci-grade own-checks signoff ci-flow check-flow check-floorplan check-vt-mix equiv early picture lookup-slack path-classes cell-census scan-links doc-picture FORCE
 
 synth: $(BUILD)/synth/ruff_btb.v
 floorplan: $(BUILD)/floorplan.odb
@@ -167,6 +167,21 @@ doc-picture: $(BUILD)/final.png
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN_NAME).ci_bench
 
+# The ECO parts' configurations, bench, coverage and mutants on their patched copies, both parts side by side
+ECO_PARTS := ruff_btb_eco1 ruff_btb_1g_eco1
+ci-eco:
+	@mkdir -p $(BUILD)/logs
+	$(MAKE) --no-print-directory ECO=1 eco-sources
+	$(MAKE) --no-print-directory ECO=1 GRADE=1g eco-sources
+	@failed=0; \
+	for part in $(ECO_PARTS); do \
+	    signoff run signoff/$$part.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/$$part.ci_bench \
+	        > $(BUILD)/logs/ci_eco_$$part.log 2>&1 & \
+	done; \
+	for part in $(ECO_PARTS); do wait -n || failed=1; done; \
+	for part in $(ECO_PARTS); do echo "== $$part"; cat $(BUILD)/logs/ci_eco_$$part.log; done; \
+	[ $$failed -eq 0 ]
+
 # Run the landing checks in order, stopping at the first that fails
 # Scan shift and reset from X on the placed netlist, the last that CI builds
 ci-tests: $(BUILD)/place.odb
@@ -177,24 +192,38 @@ ci-tests: $(BUILD)/place.odb
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=1g ci-flow early
 
-CI_STEPS = ci-bench ci-flow equiv early check-floorplan ci-tests ci-grade
+# The ECO parts' bench, coverage and mutants run beside the layout steps, which run in order; CI waits for both
+CI_BACKGROUND = ci-eco
+CI_STEPS = ci-flow equiv early check-floorplan ci-tests ci-grade
 ci:
 	@mkdir -p $(BUILD)/logs
-	@passed=0; failed=0; index=0; total=$(words $(CI_STEPS)); left="$(CI_STEPS)"; \
+	@start=$$(date +%s); background_log=$(BUILD)/logs/ci_eco.log; \
+	echo "CI: $(CI_BACKGROUND) in the background, log $$background_log"; \
+	$(MAKE) --no-print-directory $(CI_BACKGROUND) > $$background_log 2>&1 & background=$$!; \
+	passed=0; failed=0; index=0; total=$$(($(words $(CI_STEPS)) + 1)); left="$(CI_STEPS)"; \
 	for step in $(CI_STEPS); do \
-	    index=$$((index + 1)); left=$${left#*$$step}; start=$$(date +%s); log=$(BUILD)/logs/ci_$${step#ci-}.log; \
+	    index=$$((index + 1)); left=$${left#*$$step}; step_start=$$(date +%s); log=$(BUILD)/logs/ci_$${step#ci-}.log; \
 	    echo "CI $$index/$$total: $$step, log $$log"; \
 	    if $(MAKE) --no-print-directory $$step > $$log 2>&1; then \
 	        passed=$$((passed + 1)); \
-	        echo "CI $$index/$$total: $$step passed in $$(($$(date +%s) - start)) s"; \
+	        echo "CI $$index/$$total: $$step passed in $$(($$(date +%s) - step_start)) s"; \
 	    else \
 	        failed=$$((failed + 1)); \
-	        echo "CI $$index/$$total: $$step failed in $$(($$(date +%s) - start)) s, end of its log:"; \
+	        echo "CI $$index/$$total: $$step failed in $$(($$(date +%s) - step_start)) s, end of its log:"; \
 	        tail -n 25 $$log | sed 's/^/    /'; \
 	        if [ -n "$$(echo $$left)" ]; then echo "CI: not run:$$left"; fi; \
 	        break; \
 	    fi; \
 	done; \
+	echo "CI $$total/$$total: waiting for $(CI_BACKGROUND)"; \
+	if wait $$background; then \
+	    passed=$$((passed + 1)); \
+	    echo "CI $$total/$$total: $(CI_BACKGROUND) passed, $$(($$(date +%s) - start)) s after CI started"; \
+	else \
+	    failed=$$((failed + 1)); \
+	    echo "CI $$total/$$total: $(CI_BACKGROUND) failed, end of its log:"; \
+	    tail -n 40 $$background_log | sed 's/^/    /'; \
+	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
