@@ -545,19 +545,29 @@ foreach line [split [read [open $::env(SCAN_TABLE)]] \n] {
         }
     }
 }
-# Take the ungated flops first, so that only one link passes from the ungated tree to a new gate
+# Order the new flops: the ungated ones far from the chain's scan-out port first, then the gated ones,
+# then the ungated ones nearest the port. Only one link then passes from the ungated tree to a new gate,
+# and the chain ends on an ungated flop, since the last flop is a port register of scan_out, whose clock
+# must arrive with the other port registers'.
+set port_box [[$block findBTerm scan_out\[$chain_chosen\]] getBBox]
+set port_x [$port_box xMin]
+set port_y [$port_box yMin]
 set ungated {}
 set gated {}
 foreach inst $new_flops {
     if {[trace_root [[$inst findITerm CLK] getNet]] eq "core_clk"} {
-        lappend ungated $inst
+        lassign [$inst getLocation] x y
+        lappend ungated [list $inst [expr {abs($x - $port_x) + abs($y - $port_y)}]]
     } else {
         lappend gated $inst
     }
 }
+set ungated [lmap entry [lsort -real -decreasing -index 1 $ungated] {lindex $entry 0}]
+set half [expr {[llength $ungated] / 2}]
+set groups [list [lrange $ungated 0 $half-1] $gated [lrange $ungated $half end]]
 set order {}
 lassign [$chain_last getLocation] x y
-foreach left [list $ungated $gated] {
+foreach left $groups {
     while {[llength $left]} {
         set best ""
         foreach inst $left {
