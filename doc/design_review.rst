@@ -12,7 +12,8 @@ the plan and the change (MRR-1 to MRR-11). The plan of release 1.1, which
 orders the scan chains along the clock tree, was read against the
 requirements and the released design's flow, constraints and run records
 (R11-1 to R11-5), and so was the plan of release 1.2, a 1 GHz speed grade on
-the same footprint (R12-1 to R12-3). Bench figures in the last column
+the same footprint (R12-1 to R12-3), and the plan of release 1.3, a
+functional ECO on both released layouts (R13-1 to R13-6). Bench figures in the last column
 come from the bench runs of the commit that each row names, and the flow runs
 are those listed in *Runs*.
 
@@ -430,3 +431,86 @@ are those listed in *Runs*.
        ``func`` signs off), ``bench`` and ``rebuilt`` of ``ruff_btb_1g`` in
        run ``grade_1g_signoff``; ``make GRADE=1g lookup-slack`` and
        ``make GRADE=1g model-check`` print ``core_clk`` at 1000 ps
+   * - R13-1
+     - A filter bypass bit in the first plan of release 1.3 made every
+       I-cache miss issue a group read. The requirements allow one only for a
+       miss that matches the filter: group reads rose from about 0.05 to 0.19
+       a cycle in the workload, a run of misses in one region read its line
+       once per miss, and a line write torn by a core reset could be read,
+       pass the check bits and install stale entries.
+     - High
+     - The bypass is dropped. ECO 1 adds only the two event counters
+       ``LEARNS_LOST`` and ``REGIONS_REPLACED``, which change no behaviour of
+       the requirements.
+     - Every released case of the bench runs unchanged on the patched RTL in
+       both ECO parts, under sign-off's ``bench`` and its throughput goals
+       (run ``eco1``)
+   * - R13-2
+     - Copying the cones of changed registers alone misses a register whose
+       D input is unchanged but whose clock-gate enable changed (in the
+       filter, ``read_request_region`` is clocked through a gate enabled by
+       ``miss_issue``): it keeps its old enable, holds a stale value, and
+       ``equiv`` finds it only after a whole ECO and sign-off run.
+     - High
+     - The changed points are every register D pin, clock-gate enable and
+       test enable and macro input whose function differs between the
+       released and the patched synthesis, and each released register's clock
+       source is compared too. Their cones are copied, and the list is
+       written to the build.
+     - The 104 changed points of run ``eco1``, none of them a released
+       register's enable or clock; the project's own proof of each final ECO
+       netlist against the patched RTL (EQUIVALENT); sign-off's ``equiv`` and
+       ``rtl`` in run ``eco1``
+   * - R13-3
+     - About 18,200 of the 19,178 flops sit behind 276 clock gates. A new
+       counter gate hung from the nearest leaf can sit below another counter's
+       gate and count only when that counter counts, losing events and clear
+       writes. One gate driving 32 flops breaks the clock slew limit, and a
+       buffer added under it is a tree cell that ``[frozen]`` does not expect.
+     - High
+     - Each new gate hangs from the nearest leaf net that the tree drives
+       from ``core_clk`` through no gate, and drives its 32 flops through one
+       buffer. The gates, buffers and new flops are named in ``except`` with
+       their reason, and no existing tree cell moves, changes size or goes.
+     - Sign-off's ``frozen`` (``clock_tree``, 180 changes, all excepted),
+       ``clocks`` and ``electrical`` in run ``eco1``; the bench case
+       ``learn_counters``, in which one new counter counts while the other's
+       gate is closed and a clear write meets its own events
+   * - R13-4
+     - The first plan changed ``rtl/`` and the bench in place. The bench is
+       locked, its model returns zero for 0x1E, and raising the last counter
+       address would change released loops, so no case of the new counters
+       could land, and the requirements ask an ECO to leave the frozen
+       design's RTL and scripts as they are.
+     - High
+     - ``rtl/``, ``tb/``, the flow scripts and the released configurations
+       stay, the RTL is locked too, and make applies ``eco/rtl.patch`` and
+       ``eco/tb.patch`` to a copy. The bench patch adds constants, model
+       state and cases, and edits no released case or loop bound.
+       ``ruff_btb_eco1`` and ``ruff_btb_1g_eco1`` have their grades' limits,
+       locked under their own names.
+     - Sign-off's ``lock`` in every configuration; the ECO record lists the
+       released lines that the bench patch changes: none
+   * - R13-5
+     - The release 1.2 layouts were made at 8 threads, and the Makefile's
+       default is 4. A plain ``make signoff`` from a clean checkout could
+       rebuild start databases that differ from the released ones, and the
+       ECO would start from a layout that was never signed off.
+     - Medium
+     - The rule that builds a start database pins 8 threads whatever the
+       caller gives, and fails unless the final DEF and netlist have the
+       checksums of the release 1.2 record. The ECO stages are pinned to 8
+       threads as well.
+     - The checksum step of each start database (``START PASS``); built at
+       4 threads, both grades came out byte for byte equal to the release
+       here, so the step passed, and it was seen to fail on a start that
+       differs (run ``eco1``)
+   * - R13-6
+     - The first plan counted learns lost during a clear as well. No learn is
+       lost to a clear in the RTL: line writes do not issue during the core
+       clear, and learns wait through a filter clear. A model that counts them
+       would disagree with the RTL.
+     - Low
+     - ``LEARNS_LOST`` counts learn requests that find the learn queue full.
+     - The bench case that fills the learn queue with a burst of line writes
+       and compares the count with the model

@@ -718,6 +718,103 @@ The model's cell area is 36233 um2. The outline is in the abstract.
 
 .. end figures model_check_ff_1g
 
+The ECO 1 parts
+---------------
+
+Release 1.3 adds the counters ``LEARNS_LOST`` and ``REGIONS_REPLACED`` to both
+grades as a functional ECO on their released layouts, which gives two more
+parts: ``ruff_btb_eco1`` at 900 MHz and ``ruff_btb_1g_eco1`` at 1 GHz.
+``make ECO=1 views`` and ``make ECO=1 GRADE=1g views`` write their views into
+``build/ruff_btb_eco1/views/`` and ``build/ruff_btb_1g_eco1/views/``.
+
+Nothing changes at the pins. The outline, the pins and their shapes, the pin
+order and ``ruff_btb.lef`` are release 1.2's byte for byte, so a parent
+floorplan built for either grade takes its ECO part unchanged. What you
+refresh is the part's netlist, SPEF, GDS and timing models
+(``ruff_btb_eco1_ss.lib``, ``_tt`` and ``_ff``, or ``ruff_btb_1g_eco1_*``,
+cell ``ruff_btb``). The port figures of the models move by less than 1 ps
+against the grade's. The latest ``core_clk`` insertion delay rises, from 447
+to 521 ps at SS in ``ruff_btb_eco1`` and from 428 to 557 ps in
+``ruff_btb_1g_eco1``, because the 64 counter flops sit under a new clock gate
+and buffer hung from a leaf of the tree. No port register is among them, and
+the earliest insertion delay and the port registers' arrivals are unchanged.
+
+Two things change for the chip's test and software:
+
+* Scan chain 3 of ``ruff_btb_eco1`` and chain 7 of ``ruff_btb_1g_eco1`` are
+  68 flops longer (2,456), with the new flops at their scan-out end. The chain
+  tables are ``eco/ruff_btb_eco1_chains.txt`` and
+  ``eco/ruff_btb_1g_eco1_chains.txt``. The other eight chains are as
+  released.
+* Registers 0x1E and 0x1F read the new counters (*Ruff-BTB interface*,
+  Event counters). In releases 1.0 to 1.2 they read zero.
+
+Spare cells
+~~~~~~~~~~~
+
+The ECO parts carry 54 clusters of spare cells, so that the next functional
+change can be made in the metal layers alone. Each cluster holds two
+inverters (``INVx2``), two buffers (``BUFx4``), two ``NAND2x1``, two
+``NOR2x1``, an ``AO21x1``, an ``OA21x2``, an ``XOR2x1``, an ``AO22x1`` that
+serves as a two-to-one mux with one of the inverters on its select, and two
+scan flops (``SDFHx1``), 14 cells in all. Every input is tied low through a
+tie cell of the spare's own, every output is open, and the cells are
+``dont_touch``. The spare flops' clocks are tied low too, so using one means
+moving its clock pin onto a clock net. A spare is named
+``spare_<cluster>_<kind>`` (``spare_12_mux``, ``spare_40_flop_1``) and its tie
+``spare_<cluster>_<kind>_tie``.
+
+The clusters sit on a grid over the logic area, so that every logic cell lies
+within 40 um of one (39.4 um at most in ``ruff_btb_eco1``, 39.1 um in
+``ruff_btb_1g_eco1``). The middles below are rounded to 1 um, and the same
+grid serves both parts. ``build/<part>/eco1_spares.txt`` lists each cluster's
+middle as placed.
+
+.. list-table:: Spare clusters along the south strip (um)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Row
+     - Clusters at x = 16, 47, 78, 109, 140, 171, 202, 233, 264, 295, 326, 357 and 388
+   * - y = 16
+     - clusters 0 to 12
+   * - y = 45
+     - clusters 13 to 25
+
+.. list-table:: Spare clusters in the channels between and beside the macros (um)
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Channel
+     - x
+     - Clusters at y = 75, 106, 138 and 169
+   * - Banks 0 and 1
+     - 29
+     - 26 to 29
+   * - Banks 2 and 3
+     - 87
+     - 30 to 33
+   * - Banks 4 and 5
+     - 144
+     - 34 to 37
+   * - Banks 6 and 7
+     - 201
+     - 38 to 41
+   * - Bank 7 and the line store
+     - 240
+     - 42 to 45
+   * - Between the line-store and staging halves
+     - 300
+     - 46 to 49
+   * - Between the east halves and the filter
+     - 373
+     - 50 to 53
+
+.. image:: images/ruff_btb_eco1_spares.png
+   :alt: Spare clusters of ruff_btb_eco1
+
+The spare clusters of ``ruff_btb_eco1`` in green over the routed layout.
+
 Reading the views into a chip's flat timing
 -------------------------------------------
 

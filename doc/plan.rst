@@ -687,8 +687,8 @@ The filter learns a region when a line write for it issues. It reads the set,
 and if the tag is absent it writes it into an empty way or the way that the
 pointer names, and advances the pointer. If the tag is present, the row is not
 written. Learn requests wait in a four-entry queue, and a learn that finds the
-queue full is lost without a count. A closed line that is not full probes the
-filter before it can be merged or written (see `Line merge`_). A probe reads
+queue full is lost (counted by ``LEARNS_LOST`` in the ECO 1 parts). A closed
+line that is not full probes the filter before it can be merged or written (see `Line merge`_). A probe reads
 the set, changes nothing and is answered in close order, and a closed line
 waits until its probe is answered. The filter performs one operation at a
 time from its read to its write-back, so two operations on one set never
@@ -1095,6 +1095,104 @@ the faster grade needs can sit behind it. Release 1.2 needed none: the same
 scripts at the grade's period closed it in its first layout (run
 ``grade_1g_trial1``), signed off in run ``grade_1g_signoff`` with +33.9 ps
 of setup at SS and +7.7 ps of hold at FF.
+
+ECO 1: learn event counters
+---------------------------
+
+Release 1.3 adds two event counters to both grades as a functional ECO on
+their released routed databases. The filter loses learns and live regions in
+two ways that software could not see, and the counters count them:
+
+* ``LEARNS_LOST`` (0x1E) counts learn requests that find the learn queue
+  full, that is ``learn_valid`` while ``learn_count`` is 4. No learn is lost
+  to a clear, because no line write issues during the core clear and learns
+  wait through a filter clear. ``LINES_WRITTEN`` less ``LEARNS_LOST`` is the
+  number of regions queued for learning.
+* ``REGIONS_REPLACED`` (0x1F) counts learn writes into a set whose three ways
+  all hold a tag, so that the write replaces a live region. A learn write due
+  in the first cycle of a filter clear walk is dropped (see `Filter`_), so it
+  replaces nothing and is not counted.
+
+Both wrap and are cleared by a write that wins over the event of its cycle,
+like every other counter, and each sits behind a clock gate of its own,
+enabled by the core reset, its clear write or its event. Both addresses read
+as zero in releases 1.0 to 1.2, and no other behaviour changes. In particular
+a group read is still issued only for a miss that matches the filter.
+
+The events are registered beside the filter (``event_learn_lost`` and
+``event_region_replaced``, reset with the filter's other state) and once more
+in the register block (``learn_event_hold``), as the released counters
+register their events before the adders. The filter macro lies at the east edge of the
+block and the register block at the west edge, about 390 um apart, so the
+stage beside the filter gives the wire across the block a whole cycle. Each
+counter computes the carry into every bit as its own AND of the bits below,
+since a carry chain of 22 gates missed the block's worst slack once its cells
+sat in the free sites of the routed layout.
+
+.. list-table:: Budgets of the new paths
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Path
+     - 1.111 ns
+     - 1.000 ns
+   * - Filter row compare to the event stage, as the filter's write-back
+     - 1,111 - 35 - 240 = 836 ps after the macro read
+     - 1,000 - 35 - 240 = 725 ps
+   * - Event stage to ``learn_event_hold``, about 390 um of buffered wire
+     - 1,111 - 35 = 1,076 ps less clock-to-output and setup
+     - 1,000 - 35 = 965 ps less the same
+   * - ``learn_event_hold`` to the counters' clock-gate enables
+     - inside the register block, less the gate's setup
+     - the same
+   * - Counter to counter, through the 32-bit increment
+     - 1,076 ps less clock-to-output and setup
+     - 965 ps less the same
+   * - ``request_address`` to ``read_hold`` through the read select, which
+       now holds the new counters
+     - the crossing's bound of one ``core_clk`` period, 1,111 ps
+     - 1,000 ps
+
+Every new path must keep the start's worst setup slack within 10 ps, so that
+the ECO costs neither grade its margin.
+
+How the ECO is built
+~~~~~~~~~~~~~~~~~~~~
+
+``rtl/``, ``tb/``, the flow scripts and the configurations ``ruff_btb`` and
+``ruff_btb_1g`` stay as released, and the RTL and testbench are held by the
+lock. The RTL change is ``eco/rtl.patch`` and the testbench change
+``eco/tb.patch``. ``make ECO=1`` (and ``make ECO=1 GRADE=1g``) copies
+``rtl/`` and ``tb/`` into the part's build folder, applies both patches there
+and builds the ECO part, ``ruff_btb_eco1`` or ``ruff_btb_1g_eco1``, into
+``build/ruff_btb_eco1`` or ``build/ruff_btb_1g_eco1``. Each part has its own
+sign-off configuration with its grade's limits (locked under its own name), a
+``[frozen]`` table, its own design description (``design_eco1.json``,
+``design_1g_eco1.json``), timing models and chain table.
+
+The start database of each part is its grade's routed database as make
+rebuilds it from this checkout. The rule that builds it runs the grade's
+layout at 8 threads whatever the caller gives, and fails unless the final DEF
+and netlist have the checksums of the release 1.2 record. The ECO stage then
+runs on a copy:
+
+#. The patched RTL is synthesized at the grade's period. The changed points
+   are the register D pins, clock-gate enables and macro inputs whose function
+   differs between the released and the patched synthesis, found by
+   simulating both netlists on the same random words. Their cones are copied
+   into the start database, with register names kept and gates and nets named
+   anew, and the start logic left driving nothing is removed.
+#. The new cells go into free sites beside the start cells that they read and
+   drive, so the counters stand beside the register block and the event stage
+   beside the filter. No start cell moves.
+#. Each new clock gate hangs from the nearest ungated leaf net of the existing
+   tree, never below another gate, and drives its 32 flops through one buffer.
+   The new flops are scan flops, stitched onto the end of the ``core_clk``
+   chain that ends nearest to them, the ungated ones first.
+#. Spare cells go in with this change (see *Ruff-BTB integration*).
+#. Only the nets whose pins changed are routed again. The new paths are then
+   repaired in two rounds on extracted wires, with every start cell kept as it
+   is, and the released ECO and final scripts follow.
 
 Floorplan
 ---------
