@@ -263,6 +263,38 @@ on its typical-only view, so it is an estimate.
      - 0
      - 0
      - 13,308 and 13,472
+   * - `eco1 <eco1.rst>`_
+     - ``6beab28``, working tree
+     - ECO 1 on both released databases to GDS and views: cones, spares,
+       clock gates, chain, incremental route, two repair rounds; own checks
+       and own equivalence pass
+     - +124.6 (``ruff_btb_eco1``), +21.1 (``ruff_btb_1g_eco1``), layout tool
+     - 0
+     - +10.2, +8.5 (FF)
+     - 6 and 6 after the first incremental route, rerouted to 0
+     - 0
+     - 13,677 (``ruff_btb_eco1``, sign-off)
+   * - `eco1_signoff <eco1.rst>`_
+     - ``6beab28``, working tree
+     - ``make signoff ECO=1`` with ``--record`` on the ``eco1`` build:
+       SIGNOFF FAIL, ``clocks`` (port skew 91.2 ps at the chain's new last
+       flop); the 1 GHz part in three partial runs, every check run passing
+     - +129.2, +34.3 (sign-off, SS)
+     - 0
+     - +9.8, +7.2 (FF)
+     - 0
+     - 0
+     - 13,677 (``ruff_btb_eco1``)
+   * - `eco1_chain_order <eco1.rst>`_
+     - working tree after ``6379857``
+     - both parts laid out again with the chain ending on an ungated flop;
+       not signed off
+     - +124.6, +33.2 (layout tool)
+     - 0
+     - +10.2, +9.5 (FF)
+     - 0
+     - 0
+     - not judged
 
 The checks added with the line merge and the closure were each seen to fail
 once on a bad input, as `checks_fail_once <checks_fail_once.rst>`_ records.

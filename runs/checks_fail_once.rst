@@ -84,3 +84,29 @@ views.
      - ``Contract views: build/ruff_btb_1g/views/ruff_btb.pins differs from
        views/ruff_btb.pins, which ruff_btb_1g must match`` and make's
        ``Error 1``
+
+Release 1.3 added two checks of its own, each seen to fail once on the working
+tree at commit ``6beab28``: the checksum step of a start database, and the
+shared views of an ECO part, which ``make ECO=1 contract-views`` holds to the
+committed pin order and abstract as it does for the 1 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Check
+     - Bad input
+     - Failing line
+   * - Start database checksums (``eco/check_start.sh``)
+     - The final DEF and netlist of ``ruff_btb`` held to the row of
+       ``ruff_btb_1g`` in ``runs/release_1_2.rst``
+     - ``START FAIL ruff_btb_1g: final.def md5
+       bd28a1cca23cc865d9b5db6351c7b4f7, released
+       02675a036e84508084350a11bfc0649c`` and the same for ``final.v``,
+       exit 1
+   * - Shared views of an ECO part (``contract-views`` in ``flow/views.mk``)
+     - A line appended to the committed ``views/ruff_btb.pins``, then
+       restored
+     - ``Contract views: build/ruff_btb_eco1/views/ruff_btb.pins differs
+       from views/ruff_btb.pins, which ruff_btb_eco1 must match`` and make's
+       ``Error 1``

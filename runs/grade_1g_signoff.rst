@@ -1,9 +1,8 @@
 The 1 GHz grade, signed off from a clean checkout
 =================================================
 
-Commit ``7a73722`` was cloned into ``/work/rel12``, beside the locked files,
-with ``build/`` linked to an empty folder, and the grade was built and judged
-there::
+A clean checkout of commit ``7a73722``, a clone of its own beside the locked
+files with ``build/`` linked to an empty folder, built and judged the grade::
 
     make signoff GRADE=1g NUM_THREADS=8 SIGNOFF_FLAGS=--record
 

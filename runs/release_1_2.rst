@@ -12,8 +12,9 @@ grade, and no input of the layout.
 The build
 ---------
 
-Commit ``ef4ccd7`` was cloned into ``/work/rel12z``, beside the locked files,
-with ``build/`` linked to an empty folder. The runs, all at 8 threads, were:
+A clean checkout of commit ``ef4ccd7``, a clone of its own beside the locked
+files with ``build/`` linked to an empty folder, held nothing but the
+commit. The runs, all at 8 threads, were:
 
 1. ``make signoff GRADE=1g NUM_THREADS=8 SIGNOFF_FLAGS=--record``, from
    09:40 to 11:27 (106 minutes): synthesis at 1,000 ps, the layout to GDS
