@@ -10,7 +10,10 @@ region reads its line back and installs the entries again. The block is one
 flat level of about 65,300 synthesized cells and 21 SRAM macros, clocked at
 900 MHz (1.111 ns) by `core_clk`, with a register port on `cfg_clk`. It comes
 in two speed grades on one footprint: `ruff_btb` at 900 MHz and `ruff_btb_1g`
-at 1 GHz (1.000 ns), with the same RTL, outline, pins and abstract.
+at 1 GHz (1.000 ns), with the same RTL, outline, pins and abstract. Release 1.3
+adds two event counters to each grade as a functional ECO on its released
+layout, which gives the parts `ruff_btb_eco1` and `ruff_btb_1g_eco1` on the
+same footprint.
 
 ![Routed layout](doc/images/ruff_btb_final.png)
 
@@ -26,6 +29,13 @@ The 1 GHz grade, run `grade_1g_signoff`: the same macros, channels and pins,
 in a layout of its own.
 
 ## Status
+
+Release 1.3, ECO 1 on both grades, is **not signed off yet**. Both ECO parts
+are built in the working tree and judged there (run `eco1`,
+[runs/eco1.rst](runs/eco1.rst)); the release run from one clean checkout, with
+`signoff run --release` on each part, has not been made. The figures of both
+parts are in [ECO 1 parts](#eco-1-parts-ruff_btb_eco1-and-ruff_btb_1g_eco1)
+below.
 
 Release 1.2 is commit `ef4ccd7`, and both grades are **signed off** at it
 ([runs/release_1_2.rst](runs/release_1_2.rst)). It adds the 1 GHz grade
@@ -51,8 +61,8 @@ Both layouts equal byte for byte those of runs `grade_1g_signoff` and
 `rebuild_1_1` (commit `7a73722`, whose layout inputs are those of `ef4ccd7`),
 so the figures below, which name those runs, hold for the release.
 
-`signoff/pending` is empty. The testbench is that of release 1.0 and is
-locked. Release 1.1 (commit `f1a7a12`) and release 1.0 (commit `a527592`)
+`signoff/pending` is empty. The released RTL and testbench are those of
+release 1.2 and are locked; ECO 1 changes them only as patches in `eco/`. Release 1.1 (commit `f1a7a12`) and release 1.0 (commit `a527592`)
 stay as they were released.
 
 ### `ruff_btb`, 900 MHz
@@ -136,6 +146,43 @@ found no failing endpoint in release 1.1's own layout at 1.000 ns (worst
 +5.5 ps on an LLC response input), so the sizing, Vt, channel buffering and
 south-strip levers of the plan were not needed.
 
+### ECO 1 parts, `ruff_btb_eco1` and `ruff_btb_1g_eco1`
+
+ECO 1 adds `LEARNS_LOST` (0x1E), the learn requests that find the filter's
+learn queue full, and `REGIONS_REPLACED` (0x1F), the learned regions written
+over a live one because their set was full, to both grades. It is a scripted
+stage on each grade's release 1.2 routed database: 104 changed points, their
+cones copied in, 238 (237) dead start cells removed, no start cell moved or
+resized, 54 spare clusters added, and only the changed nets routed again
+([runs/eco1.rst](runs/eco1.rst), [doc/plan.rst](doc/plan.rst), ECO 1). The
+figures are those of sign-off run `eco1_signoff` and of the partial runs of
+the 1 GHz part, on the working tree at commit `6beab28`, before the chain
+order was fixed (run `eco1_chain_order`), and not of a release run.
+
+| Target | Limit | `ruff_btb_eco1` | `ruff_btb_1g_eco1` |
+|---|---|---|---|
+| Setup at SS, func | 900 MHz at least +105.6 ps, 1 GHz at least +23.9 ps (release 1.2: +115.6, +33.9) | +129.2 ps | +34.3 ps |
+| Setup at SS, shift | at least 0 | +219.0 ps | +99.2 ps |
+| Hold at FF, func and shift | at least +5 ps | +9.8 ps | +7.2 ps |
+| Lookup slack at SS, by bank | within 10 ps of release 1.2 | 294.0, 261.7, 250.2, 345.9, 330.3, 291.8, 284.6, 301.1 ps (release 1.2: 294.3, 261.9, 250.5, 345.9, ...) | 190.9, 233.6, 199.9, 215.5, 173.3, 196.3, 209.9, 222.6 ps (release 1.2: 190.7, 233.9, 200.1, 215.7, 173.4, 196.5, 209.7, 222.5) |
+| Lookup latency, lookups and evictions per cycle | 5, 1.0, at least 0.5 | 5, 1.0, 0.96 | 5, 1.0, 0.95 |
+| `frozen` | PASS, `cells_moved` 0 | PASS; 2,288 cells added (632 function, 142 repair, 2 tree, 1,512 spares and ties), 238 removed, 0 resized, 0 moved, 2,482 nets rerouted | PASS (237 removed cells and 180 clock-tree changes excepted); figures not kept |
+| Outline, LEF, pin order | release 1.2's byte for byte | equal (`rebuilt`) | equal (`rebuilt`) |
+| SLVT share of logic cells | at most 28% | 3.5% | 2.7% |
+| Static IR drop per rail | at most 3% | 2.08% on the worse rail, as release 1.2 | not run (stopped before `ir`) |
+| Routing layers | M7 and below | M7 and below | M7 and below |
+| Workload power at TT, with leakage | stated against release 1.2 (113.5 mW, 125.2 mW) | 113.53 mW, of it 2.77 mW leakage (release 1.2: 113.51 mW, 2.77 mW) | `power` passed; figure not kept |
+| Equivalence | `equiv`, `rtl` and the own proof of the final netlist | `equiv`, `rtl` pass; own proof EQUIVALENT | `equiv`, `rtl` pass; own proof EQUIVALENT |
+| Scan chains | the part's own chain table | all nine equal `eco/ruff_btb_eco1_chains.txt`, chain 3 at 2,456 flops | all nine equal `eco/ruff_btb_1g_eco1_chains.txt`, chain 7 at 2,456 flops |
+| Spare cells | about 1% of logic cells, a cluster within about 50 um | 756 spares (0.94% of 80,618 logic cells) and their 756 ties, 54 clusters, every logic cell within 39.4 um | 756 and 756, 54 clusters, within 39.1 um |
+| Sign-off | SIGNOFF PASS, and `--release` with nothing open | SIGNOFF FAIL: 29 passed, `clocks` failed on port skew (91.2 ps against 55.6 ps) at the chain's new last flop; fixed in the ECO script, not signed off again | not judged in one run: every check that ran passed, `clocks` was not reached; the same fix applies |
+
+The counters' RTL and bench changes are `eco/rtl.patch` and `eco/tb.patch`,
+which make applies to a copy in each part's build folder. The bench patch
+adds the case `learn_counters` and changes no released line; sign-off takes at
+most twelve bench runs, so `learn_counters` runs the released `cfg_reset` case
+first and takes its place in the parts' run lists.
+
 ### Rebuilding a release
 
 The layout repeats exactly at a fixed thread count. To rebuild release 1.1 or
@@ -145,9 +192,47 @@ with the figures of that commit's `runs/signoff.csv`. At the release 1.2
 commit, `ef4ccd7`, `make signoff NUM_THREADS=8` rebuilds `ruff_btb` to
 release 1.1's final DEF and netlist, and `make signoff GRADE=1g
 NUM_THREADS=8` rebuilds the 1 GHz grade to release 1.2's, with `--release`
-runs as in [runs/release_1_2.rst](runs/release_1_2.rst).
+runs as in [runs/release_1_2.rst](runs/release_1_2.rst). From this checkout
+the same two commands rebuild release 1.2's grades, whose inputs are
+unchanged.
+
+`make signoff ECO=1` and `make signoff ECO=1 GRADE=1g` build an ECO part from
+nothing: the grade's released layout at 8 threads, held to the checksums of
+the release 1.2 record before the ECO starts (`START PASS`), then the patched
+synthesis, the ECO stages at 8 threads, the views, the sign-off run and the
+own checks.
 
 ### Closed and open
+
+Open in release 1.3, each with its reason:
+
+- `ruff_btb_eco1` failed sign-off's `clocks` in run `eco1_signoff`: the new
+  flops ended scan chain 3 on a gated counter flop, which drives `scan_out[3]`
+  and so counts as a port register, and its clock arrived 91.2 ps after the
+  port registers' mean (at most 55.6 ps). The ECO script now ends the chain on
+  an ungated flop (run `eco1_chain_order`), but neither part has been judged
+  by sign-off since, and the 1 GHz part was never judged in one whole run.
+- The release run has not been made: `make signoff ECO=1` and `make signoff
+  ECO=1 GRADE=1g` from one clean checkout with `build/` empty, then `signoff
+  run --release` on each. Until then neither ECO part is signed off, and
+  `runs/release_1_3.rst` does not exist.
+- The start checksum step was to be seen failing on a start built at 4
+  threads. Built at 4 threads here, both grades came out byte for byte equal
+  to release 1.2, so the step passed; it was seen to fail on a start that
+  differs (`runs/eco1.rst`).
+- In the bench's random runs both new counters stay at zero, because every
+  random region gets a filter set of its own and the learn queue never fills;
+  there they catch only false counts. Counter bits above 7 (`LEARNS_LOST`)
+  and 6 (`REGIONS_REPLACED`) are reached by no run, and a clear write's exact
+  core cycle is known to the bench only within a window of a few cycles.
+- Three terms of the new RTL can change no output, so no test can tell them
+  apart: `~filter_clear_valid` in the replacement event, the clear of the
+  event stage and the reset of `learn_event_hold`.
+- The latest `core_clk` insertion delay of the timing models rises by 73 ps
+  (900 MHz) and 130 ps (1 GHz), because the counters' gates hang from leaves
+  of the tree; no port register is behind them.
+- Sign-off's `rtl` check leaves two CAM registers to random runs in both
+  parts, as in release 1.2; the project's own proof covers each final netlist.
 
 Closed in release 1.2: the 1 GHz grade, signed off with the requirements'
 port budgets in absolute time (review case R12-1 in `doc/design_review.rst`,
@@ -223,13 +308,20 @@ be a link to a larger disk.
 Every command builds the 900 MHz grade `ruff_btb` into `build/ruff_btb` by
 default. With `GRADE=1g` it builds the 1 GHz grade `ruff_btb_1g` into
 `build/ruff_btb_1g`, with `constraints/ruff_btb_1g_*.sdc`, `design_1g.json`
-and `signoff/ruff_btb_1g.toml`, such as `make signoff GRADE=1g`. CI lays out
-`ruff_btb` through placement, and places `ruff_btb_1g` too for its flow
-checks and early sign-off (`ci-grade`).
+and `signoff/ruff_btb_1g.toml`, such as `make signoff GRADE=1g`. With `ECO=1`
+it builds the grade's ECO 1 part into `build/ruff_btb_eco1` or
+`build/ruff_btb_1g_eco1`, with the grade's constraints, `design_eco1.json` or
+`design_1g_eco1.json` and `signoff/ruff_btb_eco1.toml` or
+`signoff/ruff_btb_1g_eco1.toml`. CI lays out `ruff_btb` through placement,
+and places `ruff_btb_1g` too for its flow checks and early sign-off
+(`ci-grade`). It runs the bench, coverage and mutants under sign-off on both
+ECO parts' patched copies; the released grades' RTL and bench are locked, and
+every released case runs in the ECO parts' bench. CI does not run the ECO
+stages, which need the released layouts.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench, coverage and mutants under `signoff`, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed DEF, the floorplan check, and the scan shift and reset tests on the placed netlist; then the 1 GHz grade's placement, flow checks and early sign-off |
+| `make ci` | The test command: the ECO parts' configuration, bench, coverage and mutants under `signoff`, on their patched copies and in the background; beside them the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed DEF, the floorplan check, and the scan shift and reset tests on the placed netlist; then the 1 GHz grade's placement, flow checks and early sign-off |
 | `bash tb/run_bench.sh` | Every bench run in Verilator and in the four-state simulator |
 | `make place`, `make final gds` | Synthesis, floorplan, scan and placement; then clock tree, routing, fill and GDS |
 | `make signoff` | The layout to GDS with its ECO stage, the hand-off views, the whole sign-off run and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
@@ -244,6 +336,12 @@ checks and early sign-off (`ci-grade`).
 | `make model` | The two protocol models |
 | `make path-classes` | The setup endpoints of a routed database under `SLACK_MAX` ps, by path class, at SS under the grade's functional constraints (`CLASS_DATABASE` and `CLASS_SPEF` may name another layout) |
 | `make picture`, `make lookup-slack` | The layout picture and the lookup slack of each bank |
+| `make ECO=1 eco-sources` | The patched copy of the RTL and bench in the ECO part's build folder |
+| `make ECO=1 start` | The grade's released layout at 8 threads, held to the release 1.2 checksums |
+| `make ECO=1 final gds views` | The ECO stages on the start database, then fill, GDS and the part's views (`GRADE=1g` for the 1 GHz part) |
+| `make ECO=1 eco-equiv` | The project's own proof of the ECO part's final netlist against the patched RTL |
+| `make ECO=1 scan-table`, `make ECO=1 frozen-table` | Write the part's chain table and its configuration's `[frozen]` table from the build |
+| `make ECO=1 eco-pictures` | The spare map and the zoomed picture of the change |
 
 ## Documents
 
