@@ -61,8 +61,8 @@ output or macro input changed. The list is ``build/<part>/eco1_points.txt``.
      - 2
      - 2
    * - Repair of the new paths, two rounds
-     - 27 and 115
-     - 76 and 0
+     - 26 and 117 (27 and 115 in the first layout)
+     - 125 and 0 (76 and 0 in the first layout)
    * - Spare cells and their tie cells
      - 756 and 756, in 54 clusters
      - 756 and 756, in 54 clusters
@@ -73,13 +73,15 @@ output or macro input changed. The list is ``build/<part>/eco1_points.txt``.
      - 0
      - 0
    * - Nets routed again, first pass and repair rounds
-     - 1,965, 121 and 224
-     - 1,986, 197 and 0
+     - 1,965, 123 and 248
+     - 1,986, 278 and 2
 
 The 68 new flops went onto chain 3 of ``ruff_btb_eco1`` and chain 7 of
-``ruff_btb_1g_eco1``, after the chain's released last flop, the four ungated
-event flops first, so that only one link passes from the ungated tree to a new
-gate. Each chain is now 2,456 flops long, and ``eco/ruff_btb_eco1_chains.txt``
+``ruff_btb_1g_eco1``, after the chain's released last flop. In the layouts in
+the repository (run ``eco1_chain_order`` below) the two event flops beside the
+filter come first, then the 64 gated counter flops, then the two
+``learn_event_hold`` flops, so that only one link passes from the ungated tree
+to a new gate and the chain ends on an ungated flop. Each chain is now 2,456 flops long, and ``eco/ruff_btb_eco1_chains.txt``
 and ``eco/ruff_btb_1g_eco1_chains.txt`` give the new tables. Every other chain
 is as released.
 
@@ -104,6 +106,8 @@ The spare clusters over the whole block, in green.
 
 Timing through the stages
 -------------------------
+
+These are the first layouts, before the chain order was fixed (see below).
 
 .. list-table:: ``ruff_btb_eco1``
    :header-rows: 1
