@@ -164,11 +164,11 @@ order was fixed (run `eco1_chain_order`), and not of a release run.
 | Setup at SS, func | 900 MHz at least +105.6 ps, 1 GHz at least +23.9 ps (release 1.2: +115.6, +33.9) | +129.2 ps | +34.3 ps |
 | Setup at SS, shift | at least 0 | +219.0 ps | +99.2 ps |
 | Hold at FF, func and shift | at least +5 ps | +9.8 ps | +7.2 ps |
-| Lookup slack at SS, by bank | within 10 ps of release 1.2 | 294.0, 261.7, 250.2, 345.9, 330.3, 291.8, 284.6, 301.1 ps (release 1.2: 294.3, 261.9, 250.5, 345.9, ...) | 190.9, 233.6, 199.9, 215.5, 173.3, 196.3, 209.9, 222.6 ps (release 1.2: 190.7, 233.9, 200.1, 215.7, 173.4, 196.5, 209.7, 222.5) |
+| Lookup slack at SS, by bank | within 10 ps of release 1.2 | 294.0, 261.7, 250.2, 345.9, 330.3, 291.9, 284.6, 301.1 ps (release 1.2: 294.3, 261.9, 250.5, 345.9, ...), run `eco1_chain_order` | 190.9, 233.5, 199.9, 215.5, 173.3, 196.3, 209.9, 222.5 ps (release 1.2: 190.7, 233.9, 200.1, 215.7, 173.4, 196.5, 209.7, 222.5), run `eco1_chain_order` |
 | Lookup latency, lookups and evictions per cycle | 5, 1.0, at least 0.5 | 5, 1.0, 0.96 | 5, 1.0, 0.95 |
 | `frozen` | PASS, `cells_moved` 0 | PASS; 2,288 cells added (632 function, 142 repair, 2 tree, 1,512 spares and ties), 238 removed, 0 resized, 0 moved, 2,482 nets rerouted | PASS (237 removed cells and 180 clock-tree changes excepted); figures not kept |
 | Outline, LEF, pin order | release 1.2's byte for byte | equal (`rebuilt`) | equal (`rebuilt`) |
-| SLVT share of logic cells | at most 28% | 3.5% | 2.7% |
+| SLVT share of logic cells | at most 28% | 3.5%, run `eco1_chain_order` | 2.8%, run `eco1_chain_order` |
 | Static IR drop per rail | at most 3% | 2.08% on the worse rail, as release 1.2 | not run (stopped before `ir`) |
 | Routing layers | M7 and below | M7 and below | M7 and below |
 | Workload power at TT, with leakage | stated against release 1.2 (113.5 mW, 125.2 mW) | 113.53 mW, of it 2.77 mW leakage (release 1.2: 113.51 mW, 2.77 mW) | `power` passed; figure not kept |
