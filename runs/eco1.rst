@@ -307,8 +307,11 @@ At SS, by the layout tool's own timing, the clock of
 ``u_regs.learn_event_hold[0]`` arrives 72 ps before that of
 ``g_learn_counter[1].count[11]``, the old last flop, which sign-off had found
 91 ps past the port registers' mean. That is an estimate, not sign-off's
-measure, and this run has not been signed off. The chain tables, frozen
-tables and timing models in the repository are those of this run.
+measure, and this run has not been signed off. The project's own proof
+(``make ECO=1 eco-equiv``, with and without ``GRADE=1g``) found both final
+netlists of this run EQUIVALENT to the patched RTL, and scan shift passed
+through all nine chains of each. The chain tables, frozen tables and timing
+models in the repository are those of this run.
 
 Start checksums at 4 threads
 ----------------------------

@@ -172,7 +172,7 @@ order was fixed (run `eco1_chain_order`), and not of a release run.
 | Static IR drop per rail | at most 3% | 2.08% on the worse rail, as release 1.2 | not run (stopped before `ir`) |
 | Routing layers | M7 and below | M7 and below | M7 and below |
 | Workload power at TT, with leakage | stated against release 1.2 (113.5 mW, 125.2 mW) | 113.53 mW, of it 2.77 mW leakage (release 1.2: 113.51 mW, 2.77 mW) | `power` passed; figure not kept |
-| Equivalence | `equiv`, `rtl` and the own proof of the final netlist | `equiv`, `rtl` pass; own proof EQUIVALENT | `equiv`, `rtl` pass; own proof EQUIVALENT |
+| Equivalence | `equiv`, `rtl` and the own proof of the final netlist | `equiv`, `rtl` pass; own proof EQUIVALENT, also on the `eco1_chain_order` netlist | `equiv`, `rtl` pass; own proof EQUIVALENT, also on the `eco1_chain_order` netlist |
 | Scan chains | the part's own chain table | all nine equal `eco/ruff_btb_eco1_chains.txt`, chain 3 at 2,456 flops | all nine equal `eco/ruff_btb_1g_eco1_chains.txt`, chain 7 at 2,456 flops |
 | Spare cells | about 1% of logic cells, a cluster within about 50 um | 756 spares (0.94% of 80,618 logic cells) and their 756 ties, 54 clusters, every logic cell within 39.4 um | 756 and 756, 54 clusters, within 39.1 um |
 | Sign-off | SIGNOFF PASS, and `--release` with nothing open | SIGNOFF FAIL: 29 passed, `clocks` failed on port skew (91.2 ps against 55.6 ps) at the chain's new last flop; fixed in the ECO script, not signed off again | not judged in one run: every check that ran passed, `clocks` was not reached; the same fix applies |
