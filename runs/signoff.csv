@@ -59,6 +59,36 @@ ruff_btb_1g,setup_slack_ns,0.03386
 ruff_btb_1g,synth_cells,66329
 ruff_btb_1g,timed_endpoints,83748
 ruff_btb_1g,wire_length_um,1.28156e+06
+ruff_btb_1g_eco1,bench_burst_first_install_cycles,11
+ruff_btb_1g_eco1,bench_clear_walk_edges,258
+ruff_btb_1g_eco1,bench_evictions_per_cycle,0.95
+ruff_btb_1g_eco1,bench_install_crowded_cycles,30
+ruff_btb_1g_eco1,bench_install_crowded_last_write_cycle,24
+ruff_btb_1g_eco1,bench_install_last_write_cycle,7
+ruff_btb_1g_eco1,bench_install_spread_cycles,8
+ruff_btb_1g_eco1,bench_lookup_latency_cycles,5
+ruff_btb_1g_eco1,bench_lookups_per_cycle,1
+ruff_btb_1g_eco1,bench_region_entries_restored,12
+ruff_btb_1g_eco1,bench_regions32_entries_dropped,3325
+ruff_btb_1g_eco1,bench_regions32_evictions_per_cycle,1
+ruff_btb_1g_eco1,bench_regions32_lines_merged,284
+ruff_btb_1g_eco1,bench_regions32_lines_written,459
+ruff_btb_1g_eco1,bench_regions32_lookups_per_cycle,1
+ruff_btb_1g_eco1,bench_reset_after_ack_captured,2
+ruff_btb_1g_eco1,bench_staging_reads_outstanding,64
+ruff_btb_1g_eco1,cell_area_um2,13513.9
+ruff_btb_1g_eco1,core_area_um2,73773.5
+ruff_btb_1g_eco1,die_area_um2,76356.8
+ruff_btb_1g_eco1,excepted_endpoints,2548
+ruff_btb_1g_eco1,exceptions,18
+ruff_btb_1g_eco1,hold_slack_ns,0.00839
+ruff_btb_1g_eco1,max_delays_ns,1
+ruff_btb_1g_eco1,period_ns,1
+ruff_btb_1g_eco1,power_mw,125.228
+ruff_btb_1g_eco1,setup_slack_ns,0.033857
+ruff_btb_1g_eco1,synth_cells,67041
+ruff_btb_1g_eco1,timed_endpoints,84024
+ruff_btb_1g_eco1,wire_length_um,1.29483e+06
 ruff_btb_eco1,bench_burst_first_install_cycles,11
 ruff_btb_eco1,bench_clear_walk_edges,258
 ruff_btb_eco1,bench_evictions_per_cycle,0.96
