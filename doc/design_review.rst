@@ -504,7 +504,8 @@ are those listed in *Runs*.
      - The checksum step of each start database (``START PASS``); built at
        4 threads, both grades came out byte for byte equal to the release
        here, so the step passed, and it was seen to fail on a start that
-       differs (run ``eco1``)
+       differs (run ``eco1``); ``START PASS`` for both grades in the
+       release build (run ``release_1_3``)
    * - R13-6
      - The first plan counted learns lost during a clear as well. No learn is
        lost to a clear in the RTL: line writes do not issue during the core

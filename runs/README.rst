@@ -295,6 +295,18 @@ on its typical-only view, so it is an estimate.
      - 0
      - 0
      - not judged
+   * - `release_1_3 <release_1_3.rst>`_
+     - ``ca47d13``, clean checkout
+     - both ECO parts from one clean checkout with ``make signoff`` and
+       ``--record``: SIGNOFF PASS twice, own checks pass, start checksums as
+       release 1.2, layouts byte for byte those of ``eco1_chain_order``;
+       ``--release`` of ``ruff_btb_eco1`` SIGNOFF PASS; ``--release`` of ``ruff_btb_1g_eco1`` not run
+     - +130.5 (``ruff_btb_eco1``), +33.9 (``ruff_btb_1g_eco1``), sign-off
+     - 0
+     - +9.9, +8.4 (FF)
+     - 0
+     - 0
+     - 13,677 and 13,514
 
 The checks added with the line merge and the closure were each seen to fail
 once on a bad input, as `checks_fail_once <checks_fail_once.rst>`_ records.

@@ -307,7 +307,10 @@ At SS, by the layout tool's own timing, the clock of
 ``u_regs.learn_event_hold[0]`` arrives 72 ps before that of
 ``g_learn_counter[1].count[11]``, the old last flop, which sign-off had found
 91 ps past the port registers' mean. That is an estimate, not sign-off's
-measure, and this run has not been signed off. The project's own proof
+measure, and this run was not signed off itself. The release build
+(`release_1_3 <release_1_3.rst>`_) repeated both layouts byte for byte, and
+there sign-off passed both parts, with port skew of 17.5 ps (900 MHz) and
+26.2 ps (1 GHz). The project's own proof
 (``make ECO=1 eco-equiv``, with and without ``GRADE=1g``) found both final
 netlists of this run EQUIVALENT to the patched RTL, and scan shift passed
 through all nine chains of each. The chain tables, frozen tables and timing
@@ -338,18 +341,12 @@ was seen to fail on a start that differs: the final DEF and netlist of
 What was not checked
 --------------------
 
-* The release run was not made: ``make signoff ECO=1`` and ``make signoff
-  ECO=1 GRADE=1g`` from one clean checkout with ``build/`` empty, then
-  ``signoff run --release`` on each part. Neither part is signed off, and
-  there is no ``runs/release_1_3.rst``.
-* ``ruff_btb_eco1`` was judged by one whole sign-off run with ``--record``
-  (``eco1_signoff``). For ``ruff_btb_1g_eco1`` the whole run beside it was
-  killed when the machine ran out of memory, after ``lock``, ``rebuilt``,
-  ``size``, ``structure``, ``design``, ``bench``, ``coverage``, ``crossings``
-  and ``equiv`` had passed. A run of the remaining checks followed, and
-  ``frozen``, ``lvs`` and ``rtl`` come from an earlier run of the layout's
-  checks on the same build. So the part's verdict rests on three runs, and
-  its figures were not recorded in ``runs/signoff.csv``.
+* The release build (`release_1_3 <release_1_3.rst>`_) gave SIGNOFF PASS
+  for both parts with ``--record``; ``signoff run --release`` on
+  ``ruff_btb_1g_eco1`` was not run, as that record says.
+* Run ``eco1_signoff`` judged ``ruff_btb_1g_eco1`` only in three partial runs,
+  after the whole run beside the 900 MHz one was killed when the machine ran
+  out of memory; its first whole run is run 5 of the release build.
 * The changed points were told apart by simulating both syntheses on 4,096
   random patterns. A function that differs only on patterns the simulation
   missed would be taken as unchanged; the project's own proof of each final

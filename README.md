@@ -30,12 +30,29 @@ in a layout of its own.
 
 ## Status
 
-Release 1.3, ECO 1 on both grades, is **not signed off yet**. Both ECO parts
-are built in the working tree and judged there (run `eco1`,
-[runs/eco1.rst](runs/eco1.rst)); the release run from one clean checkout, with
-`signoff run --release` on each part, has not been made. The figures of both
-parts are in [ECO 1 parts](#eco-1-parts-ruff_btb_eco1-and-ruff_btb_1g_eco1)
-below.
+Release 1.3, ECO 1 on both grades, is **not complete**. Its release build,
+from one clean checkout of commit `ca47d13` beside the locked files and with
+`build/` empty (run `release_1_3`, [runs/release_1_3.rst](runs/release_1_3.rst)),
+gave:
+
+- `make signoff ECO=1 NUM_THREADS=8 SIGNOFF_FLAGS=--record`: SIGNOFF PASS for
+  `ruff_btb_eco1`, 30 checks passed, `frozen`, `lock` and `rebuilt` among
+  them; the own checks passed. Its figures are committed in
+  `runs/signoff.csv` (commit `fb2839d`).
+- `make signoff ECO=1 GRADE=1g NUM_THREADS=8 SIGNOFF_FLAGS=--record`: SIGNOFF
+  PASS for `ruff_btb_1g_eco1`, 30 checks passed; the own checks passed. Its
+  figures are committed in `runs/signoff.csv` (commit `09972ae`).
+- `signoff run --release` on `ruff_btb_eco1`, on the same build at commit
+  `fb2839d`: SIGNOFF PASS with nothing open, 31 checks passed, and `record`
+  found every figure equal to the part's rows. The 900 MHz part has passed
+  its release run.
+- `signoff run --release` on `ruff_btb_1g_eco1` has **not been run**, so the
+  1 GHz part is not released.
+
+Both start databases carry release 1.2's checksums (`START PASS`), and both
+ECO layouts equal those of run `eco1_chain_order` byte for byte. The figures
+of both parts are in
+[ECO 1 parts](#eco-1-parts-ruff_btb_eco1-and-ruff_btb_1g_eco1) below.
 
 Release 1.2 is commit `ef4ccd7`, and both grades are **signed off** at it
 ([runs/release_1_2.rst](runs/release_1_2.rst)). It adds the 1 GHz grade
@@ -155,27 +172,29 @@ stage on each grade's release 1.2 routed database: 104 changed points, their
 cones copied in, 238 (237) dead start cells removed, no start cell moved or
 resized, 54 spare clusters added, and only the changed nets routed again
 ([runs/eco1.rst](runs/eco1.rst), [doc/plan.rst](doc/plan.rst), ECO 1). The
-figures are those of sign-off run `eco1_signoff` and of the partial runs of
-the 1 GHz part, on the working tree at commit `6beab28`, before the chain
-order was fixed (run `eco1_chain_order`), and not of a release run.
+figures are those of the release build (run `release_1_3`, commit `ca47d13`,
+sign-off runs 1 and 5 of [runs/release_1_3.rst](runs/release_1_3.rst)) unless
+a cell names another run; the layouts equal those of run `eco1_chain_order`
+byte for byte.
 
 | Target | Limit | `ruff_btb_eco1` | `ruff_btb_1g_eco1` |
 |---|---|---|---|
-| Setup at SS, func | 900 MHz at least +105.6 ps, 1 GHz at least +23.9 ps (release 1.2: +115.6, +33.9) | +129.2 ps | +34.3 ps |
-| Setup at SS, shift | at least 0 | +219.0 ps | +99.2 ps |
-| Hold at FF, func and shift | at least +5 ps | +9.8 ps | +7.2 ps |
-| Lookup slack at SS, by bank | within 10 ps of release 1.2 | 294.0, 261.7, 250.2, 345.9, 330.3, 291.9, 284.6, 301.1 ps (release 1.2: 294.3, 261.9, 250.5, 345.9, ...), run `eco1_chain_order` | 190.9, 233.5, 199.9, 215.5, 173.3, 196.3, 209.9, 222.5 ps (release 1.2: 190.7, 233.9, 200.1, 215.7, 173.4, 196.5, 209.7, 222.5), run `eco1_chain_order` |
+| Setup at SS, func | 900 MHz at least +105.6 ps, 1 GHz at least +23.9 ps (release 1.2: +115.6, +33.9) | +130.5 ps | +33.9 ps |
+| Setup at SS, shift | at least 0 | +237.1 ps | +182.3 ps |
+| Hold at FF, func and shift | at least +5 ps | +9.9 ps | +8.4 ps |
+| Lookup slack at SS, by bank | within 10 ps of release 1.2 | 294.0, 261.7, 250.2, 345.9, 330.3, 291.9, 284.6, 301.1 ps (release 1.2: 294.3, 261.9, 250.5, 345.9, ...) | 190.9, 233.5, 199.9, 215.5, 173.3, 196.3, 209.9, 222.5 ps (release 1.2: 190.7, 233.9, 200.1, 215.7, 173.4, 196.5, 209.7, 222.5) |
 | Lookup latency, lookups and evictions per cycle | 5, 1.0, at least 0.5 | 5, 1.0, 0.96 | 5, 1.0, 0.95 |
-| `frozen` | PASS, `cells_moved` 0 | PASS; 2,288 cells added (632 function, 142 repair, 2 tree, 1,512 spares and ties), 238 removed, 0 resized, 0 moved, 2,482 nets rerouted | PASS (237 removed cells and 180 clock-tree changes excepted); figures not kept |
-| Outline, LEF, pin order | release 1.2's byte for byte | equal (`rebuilt`) | equal (`rebuilt`) |
-| SLVT share of logic cells | at most 28% | 3.5%, run `eco1_chain_order` | 2.8%, run `eco1_chain_order` |
-| Static IR drop per rail | at most 3% | 2.08% on the worse rail, as release 1.2 | not run (stopped before `ir`) |
-| Routing layers | M7 and below | M7 and below | M7 and below |
-| Workload power at TT, with leakage | stated against release 1.2 (113.5 mW, 125.2 mW) | 113.53 mW, of it 2.77 mW leakage (release 1.2: 113.51 mW, 2.77 mW) | `power` passed; figure not kept |
-| Equivalence | `equiv`, `rtl` and the own proof of the final netlist | `equiv`, `rtl` pass; own proof EQUIVALENT, also on the `eco1_chain_order` netlist | `equiv`, `rtl` pass; own proof EQUIVALENT, also on the `eco1_chain_order` netlist |
+| `frozen` | PASS, `cells_moved` 0 | PASS; 2,289 cells added (632 function, 143 repair, 2 tree, 1,512 spares and ties), 238 removed, 0 resized, 0 moved, 2,479 nets rerouted | PASS; 2,290 cells added (651 function, 125 repair, 2 tree, 1,512 spares and ties), 237 removed, 0 resized, 0 moved, 2,562 nets rerouted |
+| Port skew, `core_clk` | at most 55.6 ps (900 MHz), 50 ps (1 GHz) | 17.5 ps (91.2 ps in run `eco1_signoff`, before the chain order was fixed) | 26.2 ps |
+| Outline, LEF, pin order | release 1.2's byte for byte | equal (`rebuilt`, `frozen`) | equal (`rebuilt`, `frozen`) |
+| SLVT share of logic cells | at most 28% | 3.5% of 80,619 | 2.8% of 80,093 |
+| Static IR drop per rail | at most 3% | 1.60% VDD, 2.08% VSS (release 1.2: 2.08%) | 1.77% VDD, 2.31% VSS (release 1.2: 2.30%) |
+| Routing layers | M7 and below | M7 and below, 0 violations | M7 and below, 0 violations |
+| Workload power at TT, with leakage | stated against release 1.2 (113.51 mW and 2.770 mW; 125.20 mW and 2.757 mW) | 113.53 mW, of it 2.771 mW leakage | 125.23 mW, of it 2.758 mW leakage |
+| Equivalence | `equiv`, `rtl` and the own proof of the final netlist | `equiv`, `rtl` pass; own proof EQUIVALENT | `equiv`, `rtl` pass; own proof EQUIVALENT |
 | Scan chains | the part's own chain table | all nine equal `eco/ruff_btb_eco1_chains.txt`, chain 3 at 2,456 flops | all nine equal `eco/ruff_btb_1g_eco1_chains.txt`, chain 7 at 2,456 flops |
-| Spare cells | about 1% of logic cells, a cluster within about 50 um | 756 spares (0.94% of 80,618 logic cells) and their 756 ties, 54 clusters, every logic cell within 39.4 um | 756 and 756, 54 clusters, within 39.1 um |
-| Sign-off | SIGNOFF PASS, and `--release` with nothing open | SIGNOFF FAIL: 29 passed, `clocks` failed on port skew (91.2 ps against 55.6 ps) at the chain's new last flop; fixed in the ECO script, not signed off again | not judged in one run: every check that ran passed, `clocks` was not reached; the same fix applies |
+| Spare cells | about 1% of logic cells, a cluster within about 50 um | 756 spares (0.94% of the logic cells) and their 756 ties, 54 clusters, every logic cell within 39.4 um (run `eco1`) | 756 and 756, 54 clusters, within 39.1 um (run `eco1`) |
+| Sign-off | SIGNOFF PASS, and `--release` with nothing open | SIGNOFF PASS (30 passed); `--release`: SIGNOFF PASS, nothing open | SIGNOFF PASS (30 passed); `--release` not run |
 
 The counters' RTL and bench changes are `eco/rtl.patch` and `eco/tb.patch`,
 which make applies to a copy in each part's build folder. The bench patch
@@ -206,16 +225,14 @@ own checks.
 
 Open in release 1.3, each with its reason:
 
-- `ruff_btb_eco1` failed sign-off's `clocks` in run `eco1_signoff`: the new
-  flops ended scan chain 3 on a gated counter flop, which drives `scan_out[3]`
-  and so counts as a port register, and its clock arrived 91.2 ps after the
-  port registers' mean (at most 55.6 ps). The ECO script now ends the chain on
-  an ungated flop (run `eco1_chain_order`), but neither part has been judged
-  by sign-off since, and the 1 GHz part was never judged in one whole run.
-- The release run has not been made: `make signoff ECO=1` and `make signoff
-  ECO=1 GRADE=1g` from one clean checkout with `build/` empty, then `signoff
-  run --release` on each. Until then neither ECO part is signed off, and
-  `runs/release_1_3.rst` does not exist.
+- `signoff run --release` has not been run on `ruff_btb_1g_eco1`.
+  Each ECO sign-off run takes about two hours, and two don't fit in the
+  machine's memory side by side (a run's own process keeps 11 to 13 GB after
+  its `frozen` check): a 1 GHz record run beside the 900 MHz one was stopped
+  when memory ran out, and sign-off refuses `--record` and `--release` in one
+  run. The four runs in sequence take longer than one session leaves
+  ([runs/release_1_3.rst](runs/release_1_3.rst)). Until it passes, release 1.3
+  is not complete and the 1 GHz part is not released.
 - The start checksum step was to be seen failing on a start built at 4
   threads. Built at 4 threads here, both grades came out byte for byte equal
   to release 1.2, so the step passed; it was seen to fail on a start that
@@ -233,6 +250,12 @@ Open in release 1.3, each with its reason:
   of the tree; no port register is behind them.
 - Sign-off's `rtl` check leaves two CAM registers to random runs in both
   parts, as in release 1.2; the project's own proof covers each final netlist.
+
+Closed by the release 1.3 build: `ruff_btb_eco1`'s `clocks` failure of run
+`eco1_signoff` (port skew 91.2 ps at the chain's new last flop, a gated
+counter flop); with the chain ending on an ungated flop, port skew is 17.5
+ps. The 1 GHz part, judged in one whole run for the first time there, passes
+with 26.2 ps.
 
 Closed in release 1.2: the 1 GHz grade, signed off with the requirements'
 port budgets in absolute time (review case R12-1 in `doc/design_review.rst`,
