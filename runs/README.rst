@@ -296,11 +296,12 @@ on its typical-only view, so it is an estimate.
      - 0
      - not judged
    * - `release_1_3 <release_1_3.rst>`_
-     - ``ca47d13``, clean checkout
+     - ``ca47d13`` to ``01cbd79``, clean checkout
      - both ECO parts from one clean checkout with ``make signoff`` and
        ``--record``: SIGNOFF PASS twice, own checks pass, start checksums as
        release 1.2, layouts byte for byte those of ``eco1_chain_order``;
-       ``--release`` of ``ruff_btb_eco1`` SIGNOFF PASS; ``--release`` of ``ruff_btb_1g_eco1`` not run
+       ``--release`` of both parts at ``01cbd79``, release 1.3's commit:
+       SIGNOFF PASS, nothing open
      - +130.5 (``ruff_btb_eco1``), +33.9 (``ruff_btb_1g_eco1``), sign-off
      - 0
      - +9.9, +8.4 (FF)

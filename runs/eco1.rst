@@ -341,9 +341,6 @@ was seen to fail on a start that differs: the final DEF and netlist of
 What was not checked
 --------------------
 
-* The release build (`release_1_3 <release_1_3.rst>`_) gave SIGNOFF PASS
-  for both parts with ``--record``; ``signoff run --release`` on
-  ``ruff_btb_1g_eco1`` was not run, as that record says.
 * Run ``eco1_signoff`` judged ``ruff_btb_1g_eco1`` only in three partial runs,
   after the whole run beside the 900 MHz one was killed when the machine ran
   out of memory; its first whole run is run 5 of the release build.

@@ -4,10 +4,12 @@ Release 1.3: the release build of the ECO 1 parts
 Release 1.3 is ECO 1 on both grades: ``ruff_btb_eco1`` (900 MHz) and
 ``ruff_btb_1g_eco1`` (1 GHz), each a scripted change of its grade's release
 1.2 routed database (`eco1 <eco1.rst>`_). This record is the release build of
-both parts from one clean checkout. It is not complete: both parts gave
-SIGNOFF PASS with ``--record``, and ``ruff_btb_eco1`` gave SIGNOFF PASS with
-``--release``, but the ``--release`` run of ``ruff_btb_1g_eco1`` has not been
-made, so release 1.3 has no commit yet.
+both parts from one clean checkout. Both parts gave SIGNOFF PASS with
+``--record`` and then with ``--release``, with nothing open. Release 1.3 is
+commit ``01cbd79``, the checkout on which the last ``--release`` runs were
+made (runs 7 and 8); its layout inputs are those of ``ca47d13``, where the
+build began, since the commits between change only ``runs/signoff.csv`` and
+the docs.
 
 The released grades ``ruff_btb`` and ``ruff_btb_1g`` were not signed off
 again. Each ECO part's start database is its grade's layout as make rebuilds
@@ -56,13 +58,21 @@ at 8 threads. The runs were:
    open. While it ran, commit ``09972ae`` added the 1 GHz part's rows to
    ``runs/signoff.csv``; the rows of ``ruff_btb_eco1`` that it compared
    stayed as committed.
-7. ``signoff run signoff/ruff_btb_1g_eco1.toml -j 8 --release``: **not
-   run**. Started after run 6, it would have ended past the time this
-   session left for landing, so it waits for the next session.
+7. ``signoff run signoff/ruff_btb_1g_eco1.toml -j 8 --release --out
+   build/signoff/ruff_btb_1g_eco1_release``, in the next session, in the same
+   checkout moved on to commit ``01cbd79`` and with the same build folder,
+   from 03:34 to 05:10 (96 minutes), alone. SIGNOFF PASS with nothing open.
+8. ``signoff run signoff/ruff_btb_eco1.toml -j 8 --release --out
+   build/signoff/ruff_btb_eco1_release_b``, at commit ``01cbd79``, alone,
+   from 05:10 to 06:36 (86 minutes): run 6 again, so that both parts' ``--release``
+   runs stand on release 1.3's commit. SIGNOFF PASS with nothing open.
 
 Since one ECO sign-off run takes about two hours and two don't fit in memory
 side by side, the four runs that the issue asks for take about seven hours
-one after another, longer than one session leaves for them.
+one after another, longer than one session leaves for them. The build folder
+was kept between the two sessions. In runs 7 and 8 ``lock`` found none of
+the 36 locked files missing or changed, and ``rebuilt`` found the views in
+the build equal to the committed ones.
 
 Start databases and layouts
 ---------------------------
@@ -108,6 +118,11 @@ the release build.
 
 Sign-off
 --------
+
+Each report below is shortened: the report prints one line a check, with
+its items and time, and notes under it; here the checks between ``rebuilt``
+and ``record`` are grouped by outcome, in the report's order, and the notes
+are left out.
 
 ``ruff_btb_eco1``, run 1 (``--record``)::
 
@@ -262,6 +277,37 @@ With ``--release`` an open item fails, and ``signoff/pending`` was empty.
 ``record`` found every figure of the build equal to the part's rows from run
 1: setup +130.54 ps, hold +9.887 ps, 113.53 mW and 13,677 um2 of cells among
 them.
+
+``--release``, ``ruff_btb_1g_eco1``, run 7::
+
+    PASS  lock         3 of 3 items passed, 4 s
+    PASS  rebuilt      5 of 5 items passed, 7 s
+    PASS  size, structure, bench, design, crossings, equiv, coverage, frozen
+    PASS  lvs, rtl, gatesim, placement, grid, mutants, electrical
+    PASS  parasitics, slack, corners, power, drc, macros, exceptions
+    PASS  constrained, clocks, sdc, ir, routing, goals
+    N/A   antenna, levels, faults
+    PASS  record       32 of 32 items passed, 0 s
+    SIGNOFF PASS ruff_btb_1g_eco1: 31 passed; not applicable: antenna, levels, faults
+
+``record`` found every figure of the build equal to the part's rows from run
+5: setup +33.857 ps, hold +8.39 ps, 125.23 mW and 13,514 um2 of cells among
+them. ``signoff/pending`` was empty, so nothing was open.
+
+``--release``, ``ruff_btb_eco1``, run 8::
+
+    PASS  lock         3 of 3 items passed, 4 s
+    PASS  rebuilt      5 of 5 items passed, 8 s
+    PASS  size, structure, bench, placement, design, crossings, equiv
+    PASS  coverage, frozen, rtl, gatesim, lvs, grid, mutants, power
+    PASS  parasitics, electrical, slack, corners, ir, drc, macros
+    PASS  exceptions, clocks, constrained, sdc, routing, goals
+    N/A   antenna, levels, faults
+    PASS  record       32 of 32 items passed, 0 s
+    SIGNOFF PASS ruff_btb_eco1: 31 passed; not applicable: antenna, levels, faults
+
+As in run 6, ``record`` found every figure equal to the part's rows from
+run 1 (setup +130.54 ps, hold +9.887 ps, 113.53 mW, 13,677 um2 of cells).
 
 Further checks on the release build
 -----------------------------------

@@ -30,10 +30,11 @@ in a layout of its own.
 
 ## Status
 
-Release 1.3, ECO 1 on both grades, is **not complete**. Its release build,
-from one clean checkout of commit `ca47d13` beside the locked files and with
-`build/` empty (run `release_1_3`, [runs/release_1_3.rst](runs/release_1_3.rst)),
-gave:
+Release 1.3 is commit `01cbd79`, and both ECO 1 parts, `ruff_btb_eco1` and
+`ruff_btb_1g_eco1`, are **signed off** at it. Its release build, from one
+clean checkout beside the locked files and with `build/` empty (run
+`release_1_3`, [runs/release_1_3.rst](runs/release_1_3.rst)), began at commit
+`ca47d13`, whose layout inputs are those of `01cbd79`, and gave:
 
 - `make signoff ECO=1 NUM_THREADS=8 SIGNOFF_FLAGS=--record`: SIGNOFF PASS for
   `ruff_btb_eco1`, 30 checks passed, `frozen`, `lock` and `rebuilt` among
@@ -42,12 +43,11 @@ gave:
 - `make signoff ECO=1 GRADE=1g NUM_THREADS=8 SIGNOFF_FLAGS=--record`: SIGNOFF
   PASS for `ruff_btb_1g_eco1`, 30 checks passed; the own checks passed. Its
   figures are committed in `runs/signoff.csv` (commit `09972ae`).
-- `signoff run --release` on `ruff_btb_eco1`, on the same build at commit
-  `fb2839d`: SIGNOFF PASS with nothing open, 31 checks passed, and `record`
-  found every figure equal to the part's rows. The 900 MHz part has passed
-  its release run.
-- `signoff run --release` on `ruff_btb_1g_eco1` has **not been run**, so the
-  1 GHz part is not released.
+- `signoff run --release` on each part, on the same build at commit
+  `01cbd79`: SIGNOFF PASS with nothing open, 31 checks passed for each, and
+  `record` found every figure equal to that part's rows (runs 7 and 8). The
+  900 MHz part's `--release` run had passed at commit `fb2839d` as well (run
+  6).
 
 Both start databases carry release 1.2's checksums (`START PASS`), and both
 ECO layouts equal those of run `eco1_chain_order` byte for byte. The figures
@@ -194,7 +194,7 @@ byte for byte.
 | Equivalence | `equiv`, `rtl` and the own proof of the final netlist | `equiv`, `rtl` pass; own proof EQUIVALENT | `equiv`, `rtl` pass; own proof EQUIVALENT |
 | Scan chains | the part's own chain table | all nine equal `eco/ruff_btb_eco1_chains.txt`, chain 3 at 2,456 flops | all nine equal `eco/ruff_btb_1g_eco1_chains.txt`, chain 7 at 2,456 flops |
 | Spare cells | about 1% of logic cells, a cluster within about 50 um | 756 spares (0.94% of the logic cells) and their 756 ties, 54 clusters, every logic cell within 39.4 um (run `eco1`) | 756 and 756, 54 clusters, within 39.1 um (run `eco1`) |
-| Sign-off | SIGNOFF PASS, and `--release` with nothing open | SIGNOFF PASS (30 passed); `--release`: SIGNOFF PASS, nothing open | SIGNOFF PASS (30 passed); `--release` not run |
+| Sign-off | SIGNOFF PASS, and `--release` with nothing open | SIGNOFF PASS (30 passed); `--release` at `01cbd79`: SIGNOFF PASS, nothing open | SIGNOFF PASS (30 passed); `--release` at `01cbd79`: SIGNOFF PASS, nothing open |
 
 The counters' RTL and bench changes are `eco/rtl.patch` and `eco/tb.patch`,
 which make applies to a copy in each part's build folder. The bench patch
@@ -219,20 +219,16 @@ unchanged.
 nothing: the grade's released layout at 8 threads, held to the checksums of
 the release 1.2 record before the ECO starts (`START PASS`), then the patched
 synthesis, the ECO stages at 8 threads, the views, the sign-off run and the
-own checks.
+own checks. At release 1.3's commit, `01cbd79`, or from this checkout,
+whose ECO inputs are unchanged, they rebuild the released ECO parts, and
+`signoff run signoff/ruff_btb_eco1.toml --release` (or
+`ruff_btb_1g_eco1.toml`) then compares each build with the part's rows of
+`runs/signoff.csv`, as in [runs/release_1_3.rst](runs/release_1_3.rst).
 
 ### Closed and open
 
 Open in release 1.3, each with its reason:
 
-- `signoff run --release` has not been run on `ruff_btb_1g_eco1`.
-  Each ECO sign-off run takes about two hours, and two don't fit in the
-  machine's memory side by side (a run's own process keeps 11 to 13 GB after
-  its `frozen` check): a 1 GHz record run beside the 900 MHz one was stopped
-  when memory ran out, and sign-off refuses `--record` and `--release` in one
-  run. The four runs in sequence take longer than one session leaves
-  ([runs/release_1_3.rst](runs/release_1_3.rst)). Until it passes, release 1.3
-  is not complete and the 1 GHz part is not released.
 - The start checksum step was to be seen failing on a start built at 4
   threads. Built at 4 threads here, both grades came out byte for byte equal
   to release 1.2, so the step passed; it was seen to fail on a start that
@@ -255,7 +251,9 @@ Closed by the release 1.3 build: `ruff_btb_eco1`'s `clocks` failure of run
 `eco1_signoff` (port skew 91.2 ps at the chain's new last flop, a gated
 counter flop); with the chain ending on an ungated flop, port skew is 17.5
 ps. The 1 GHz part, judged in one whole run for the first time there, passes
-with 26.2 ps.
+with 26.2 ps. The `--release` run of `ruff_btb_1g_eco1`, which did not fit in
+the session of the first six runs, was made in the next one on the kept
+build, and passed (run 7 of the record).
 
 Closed in release 1.2: the 1 GHz grade, signed off with the requirements'
 port budgets in absolute time (review case R12-1 in `doc/design_review.rst`,
