@@ -316,8 +316,7 @@ channel and LLC response channel sections of *Ruff-BTB interface*.
   no credit is sent for a discarded beat. The LLC's side must leave reset
   before the block's clear walk ends.
 * A line write whose first beat was taken before a reset may be performed or
-  dropped. The torn line is never read, because the reset also empties the
-  filter.
+  dropped.
 * The LLC never returns more request credits than beats it has taken, and
   sends a response beat only with a response credit in hand.
 

@@ -45,9 +45,10 @@ Clocks and resets
 
 After ``core_rst_n`` rises, the block clears the tag macros and the filter
 macro in 256 cycles (the clear walk). With the two synchronizer stages, every
-port on ``core_clk`` takes its first transfer 258 cycles after the rise, all
-ports in the same cycle. During reset and the clear walk every port on
-``core_clk`` refuses transfers, as listed under `Resets`_.
+port on ``core_clk`` takes its first transfer at the rising edge 258 cycles
+after the first rising edge of ``core_clk`` that samples ``core_rst_n`` high,
+all ports at the same edge, after every reset. During reset and the clear walk
+every port on ``core_clk`` refuses transfers, as listed under `Resets`_.
 
 Formats
 -------
@@ -130,7 +131,8 @@ half 1 is beat 1. Each half holds a 16-bit header in bits ``[15:0]`` and six
    * - ``[8]``
      - first
      - This half was filled first. Set in exactly one non-empty half of a
-       line, and a line that breaks this is rejected.
+       line, and a line that breaks this is rejected. A line with both
+       halves empty passes, installs nothing and is not counted.
    * - ``[15:9]``
      - check
      - Half 0 holds bits ``[6:0]`` and half 1 bits ``[13:7]`` of the
@@ -154,15 +156,15 @@ half 1 is beat 1. Each half holds a 16-bit header in bits ``[15:0]`` and six
      -
    * - ``[39:16]``
      - delta
-     - ``target - pc``, 24 bits two's complement
+     - ``target - pc`` modulo 2\ :sup:`48`, 24 bits two's complement
 
-A target is near when ``target - pc`` lies in -2\ :sup:`23` to
-2\ :sup:`23`-1. A far entry takes two adjacent slots of one half. Its first
-slot carries offset, type and confidence with ``target[23:0]`` in the delta
-field, and its second slot carries ``target[47:24]`` in bits ``[23:0]`` and
-zero above. An empty half has count 0, no far or first bit, its check bits,
-and zero slots. Both halves of every line carry their check bits, so a line
-passes the check only when all 14 bits agree.
+A target is near when ``target - pc``, taken modulo 2\ :sup:`48` as a signed
+48-bit value, lies in -2\ :sup:`23` to 2\ :sup:`23`-1. A far entry takes two
+adjacent slots of one half. Its first slot carries offset, type and confidence
+with ``target[23:0]`` in the delta field, and its second slot carries
+``target[47:24]`` in bits ``[23:0]`` and zero above. An empty half has count 0,
+no far or first bit, its check bits, and zero slots. Both halves of every line
+carry their check bits, so a line passes the check only when all 14 bits agree.
 
 Fetch and prediction
 --------------------
@@ -258,14 +260,16 @@ I-cache misses
      - in
      - Its address
 
-Misses have no ready and are always taken. While ``CTRL.fill_en`` is set,
-each miss is registered, waits in a queue of two and then looks up the spill
-filter with its region. Of four misses in consecutive cycles, the fourth can
-find the queue full. It issues a group read when the filter holds the region and a staging
-line is free. A matching miss that cannot issue is dropped and counted in
-``MISSES_DROPPED``, and so is a miss that finds the queue full, without a
-lookup. A miss that does not match is ignored, and so is every miss while
-``CTRL.fill_en`` is low. The filter forgets a region when its group read
+Misses have no ready and are always taken. While ``CTRL.fill_en`` is set, each
+miss is registered, waits in a queue of two and then looks up the spill filter
+with its region. A miss enters the queue at the edge after the one that
+registered it, unless both places are taken then. A place frees when its miss's
+filter lookup starts, and no lookup starts while an earlier group read waits
+for the request channel. A miss issues a group read when the filter holds the
+region and a staging line is free. A matching miss that cannot issue is dropped
+and counted in ``MISSES_DROPPED``, and so is a miss that finds the queue full,
+without a lookup. A miss that does not match is ignored, and so is every miss
+while ``CTRL.fill_en`` is low. The filter forgets a region when its group read
 issues, so a run of misses in one region reads its line once.
 
 When a line write issues, the filter learns its region. Learns wait in a
@@ -359,9 +363,9 @@ The block relies on the following, which integration must provide:
   leave reset within 256 cycles after ``core_rst_n`` rises, before the clear
   walk ends.
 * A line write whose first beat was taken before a reset may be performed or
-  dropped. The torn line is never read, because the reset also empties the
-  filter, and a region is learned again only when a new line write for it
-  issues.
+  dropped. The reset also empties the filter, so a torn line can be read only
+  through a false match of the filter's partial tag. It then passes the
+  header check, and its entries, from either write, are installed or merged.
 * The LLC never holds back request credits to wait for response credits.
 
 Line merges
@@ -455,7 +459,8 @@ Other addresses read as zero and ignore writes. Unused bits read as zero.
 The block is idle (``STATUS.idle``) when no closed line waits for the LLC or
 for merge data, no line write is in progress, no group read or merge read is
 outstanding, no staging line is in
-use and the filter is not being cleared. A write to ``BASE_LO`` or
+use, the filter is not being cleared, no learn waits for the filter and,
+while ``CTRL.fill_en`` is set, no miss does. A write to ``BASE_LO`` or
 ``BASE_HI`` is performed only while ``CTRL`` is zero and the block is idle
 apart from a filter clear, and is otherwise ignored, so no line is ever
 written or read at a mix of old and new base bits. A performed base write
@@ -466,7 +471,9 @@ again until idle is 1 and set ``CTRL``. ``STATUS.init_done`` always reads 1,
 because no access starts during the clear walk.
 
 Clearing ``spill_en`` discards the open groups and the entries queued for
-packing. Lines that were already closed are still merged and written to the
+packing. Entries still queued are counted in ``EVICTS_DISCARDED`` (evictions)
+or ``VICTIMS_DROPPED`` (victims), and the entries of the open groups are not
+counted. Lines that were already closed are still merged and written to the
 LLC at the current base, and their merge reads are still issued. Clearing
 ``fill_en`` stops new group reads. Outstanding group reads complete and are
 installed. Outstanding merge reads complete and are merged, not installed,

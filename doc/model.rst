@@ -240,9 +240,12 @@ state those that it does not state yet.
   ``core_rst_n`` rises. Either side may enter reset first, and a beat or
   credit sent to a side in reset is lost.
 * The LLC may perform or drop a line write whose first beat it took before a
-  reset. A line torn this way is never read, because the reset empties the
-  filter and a region is read only after a whole new write of it. The model
-  checks this for group reads and merge reads.
+  reset. In the model a line torn this way is never read, by group reads or
+  merge reads: the reset empties the filter, and the model's only partial-tag
+  false match is between the two regions of the shared line, each learned
+  only when a whole write of that line issues. The block can also match a
+  region of another line by partial tag and then read the torn line (see the
+  Requirements on the LLC section of *Ruff-BTB interface*).
 * A bank performs one install read-modify-write at a time, in the order that
   it took the entries. It holds both rows that the read returns (192 bits) in
   a register until the write, because a lookup between the two replaces the

@@ -284,7 +284,9 @@ A 16-entry region CAM holds the open groups. Each CAM entry keeps the region
 (``pc[47:12]``), the slots used, the far marks and the line that holds the
 group. An entry whose region hits joins that group. An entry whose region
 misses takes a free CAM entry and a free line, or else reclaims the oldest open
-group, which closes. A group also closes when its twelve slots are full.
+group, which closes. A group also closes when its twelve slots are full, or
+when its second half is full after a far entry left a slot of the first half
+unused.
 
 A group fills the half that it starts in, slot by slot, and then the other
 half. Bit [8] of a half's header marks the half that the group filled first,
@@ -545,13 +547,15 @@ of 4,000 cycles in ``workload`` and 3,000 cycles in ``regions32``.
        cycles
      - As in ``workload``
 
-``lookups_per_cycle`` is the number of predictions in the window divided by
-its cycles, and ``evictions_per_cycle`` the number of entries taken in the
-window divided by its cycles. ``lookup_latency_cycles`` is the largest latency
-of any lookup in the run. A run fails when ``lookups_per_cycle`` is below 1.0,
-``evictions_per_cycle`` below 0.5 or the latency above five cycles. When the
-window ends the traffic stops. Once the block is quiet, every counter is read
-and compared with what the bench saw at the pins, and ``regions32`` also
+``lookups_per_cycle`` is the number of predictions in the window divided by its
+cycles, and ``evictions_per_cycle`` the number of entries taken in the window
+divided by its cycles. ``lookup_latency_cycles`` is the largest latency of any
+lookup in the run. A run fails when ``lookups_per_cycle`` is below 1.0,
+``evictions_per_cycle`` below 0.5 or the latency above five cycles. The
+measured ``evictions_per_cycle`` depends on the victims that installs displace,
+which this traffic does not fix, so only its limit of 0.5 is specified. When
+the window ends the traffic stops. Once the block is quiet, every counter is
+read and compared with what the bench saw at the pins, and ``regions32`` also
 reports ``ENTRIES_DROPPED``.
 
 In ``workload`` the eight live regions fit in the CAM and groups close full.
@@ -684,13 +688,14 @@ I-cache misses section of *Ruff-BTB interface* gives the outcome of every
 miss, dropped and ignored ones included.
 
 The filter learns a region when a line write for it issues. It reads the set,
-and if the tag is absent it writes it into an empty way or the way that the
-pointer names, and advances the pointer. If the tag is present, the row is not
-written. Learn requests wait in a four-entry queue, and a learn that finds the
-queue full is lost (counted by ``LEARNS_LOST`` in the ECO 1 parts). A closed
-line that is not full probes the filter before it can be merged or written (see `Line merge`_). A probe reads
-the set, changes nothing and is answered in close order, and a closed line
-waits until its probe is answered. The filter performs one operation at a
+and if the tag is absent it writes it into the lowest empty way, else the way
+that the pointer names, and advances the pointer by one (0, 1, 2, 0) on every
+learn write. If the tag is present, the row is not written. Learn requests wait
+in a four-entry queue, and a learn that finds the queue full is lost (counted
+by ``LEARNS_LOST`` in the ECO 1 parts). A closed line that is not full probes
+the filter before it can be merged or written (see `Line merge`_). A probe
+reads the set, changes nothing and is answered in close order, and a closed
+line waits until its probe is answered. The filter performs one operation at a
 time from its read to its write-back, so two operations on one set never
 overlap. The port serves the clear walk first, then miss lookups, then
 learning, then probes.
@@ -699,18 +704,17 @@ LLC unit
 ~~~~~~~~
 
 ``btb_llc`` shares the request channel between line writes and reads (group
-reads ahead of merge reads) and
-counts credits per beat in both directions. The request count is 8 and the
-LLC's response count is 4 at the end of a core reset, and no credit pulse is
-sent at start-up. A line write starts only with two credits in hand and sends
-its two beats in consecutive cycles. A group read needs one credit and a free
-staging line. When a write and a read both wait they alternate, and the one
-whose turn it is keeps the turn until it holds the credits it needs, even when
-the other already has its own. A waiting read is therefore passed by at most
-one line write, and a waiting write by at most one read. The LLC's side of the
-port must leave reset before the clear walk ends, and a line write torn by a
-reset is never read (see `Resets`_). The pin-level rules are in the LLC request
-channel and LLC response channel sections of *Ruff-BTB interface*.
+reads ahead of merge reads) and counts credits per beat in both directions. The
+request count is 8 and the LLC's response count is 4 at the end of a core
+reset, and no credit pulse is sent at start-up. A line write starts only with
+two credits in hand and sends its two beats in consecutive cycles. A group read
+needs one credit and a free staging line. When a write and a read both wait
+they alternate, and the one whose turn it is keeps the turn until it holds the
+credits it needs, even when the other already has its own. A waiting read is
+therefore passed by at most one line write, and a waiting write by at most one
+read. The LLC's side of the port must leave reset before the clear walk ends
+(see `Resets`_). The pin-level rules are in the LLC request channel and LLC
+response channel sections of *Ruff-BTB interface*.
 
 Staging store
 ~~~~~~~~~~~~~
@@ -804,10 +808,16 @@ beat (bench run ``installs`` under sign-off at commit ``1f560dc``):
    * - Case
      - Cycles after the last beat
      - Figure
-   * - Twelve entries spread over the banks, all found
+   * - Twelve entries spread over the banks, all found: the first edge from
+       which lookups of the group, one a cycle in slot order, all hit. Looked
+       up alone, each entry is found once its write lands, at the spacing of
+       the issue table above.
      - 8
      - ``install_spread_cycles``
-   * - Twelve entries in bank 0, all found
+   * - Twelve entries for bank 0, all found: eight branches that fill both
+       ways of four sets of bank 0, four of them sent twice. A line's entries
+       share ``pc[17:12]`` and so find only four sets of two ways in bank 0.
+       The lookups of the sweep take bank 0 too.
      - 52
      - ``install_crowded_cycles``
    * - Eight lines returned back to back, first entry of the first line
@@ -864,23 +874,23 @@ Resets
 A core reset alone clears all ``core_clk`` registers except the holding
 registers of the register handshake. Open groups, queued lines, lines waiting
 for merge data, outstanding group and merge reads, staging lines and install
-buffers are discarded, and the credit counts
-return to their start values. When the reset ends, ``btb_init`` writes zero to
-row r of all eight tag macros and of the filter macro in cycle r, 256 cycles in
-all. During the walk the ports take no transfers, the install lanes are idle
-and register accesses wait. The data macros are not cleared, because a data way
-counts only when its tag way is valid. Line-store and staging rows are written
-before they are read, and are not cleared either. From the rise of
-``core_rst_n`` to the first transfer the bench counts 258 cycles, two in the
-synchronizer and 256 in the walk (``clear_walk_edges``, bench run
-``workload``).
+buffers are discarded, and the credit counts return to their start values. When
+the reset ends, ``btb_init`` writes zero to row r of all eight tag macros and
+of the filter macro in cycle r, 256 cycles in all. During the walk the ports
+take no transfers, the install lanes are idle and register accesses wait. The
+data macros are not cleared, because a data way counts only when its tag way is
+valid. Line-store and staging rows are written before they are read, and are
+not cleared either. From the first rising edge of ``core_clk`` that samples
+``core_rst_n`` high to the edge of the first transfer the bench counts 258
+cycles, two in the synchronizer and 256 in the walk (``clear_walk_edges``,
+bench run ``workload``).
 
 Because no register access starts during the walk, ``STATUS.init_done`` reads
 1 in every access that completes. The LLC's side of the port is reset with the
 block and must leave reset before the walk ends. The LLC may perform or drop a
-line write that a reset tore, and the torn line is never read because the walk
-empties the filter. These integration requirements stand in the Requirements
-on the LLC section of *Ruff-BTB interface*.
+line write that a reset tore. These integration requirements, and when a torn
+line can still be read, stand in the Requirements on the LLC section of
+*Ruff-BTB interface*.
 
 A register-port reset alone clears only the ``cfg_clk`` side of the handshake.
 Configuration and counters keep their values, and a write already performed on
