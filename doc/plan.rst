@@ -678,7 +678,13 @@ Short tags follow the miss classification table of "Hardware Identification of
 Cache Conflict Misses" (Collins and Tullsen), section 3, which keeps only the
 low bits of each evicted tag and shows that about ten bits lose little accuracy
 at a fraction of the storage. Here a false match costs a group read for a line
-that the header check then rejects, or that holds no slots.
+that the header check then rejects, or that holds no slots, unless the line
+still holds a write of the missing region itself. That happens when the
+region's tag has left the filter (by a reset, a replacement in its set or an
+earlier group read) while its line keeps the region's last write: the line
+passes the header check and its entries are installed, each a real branch of
+the region. The Requirements on the LLC section of *Ruff-BTB interface* covers
+the line that a reset tears.
 
 While ``CTRL.fill_en`` is set, misses wait in a two-entry queue and then look
 up the filter. A matching miss issues a group read when a staging line is free,
